@@ -1,0 +1,76 @@
+.. ===========================================================================
+.. design_review.rst: review findings against the plan and their fixes
+.. ===========================================================================
+
+=========================
+tbf Design Review Results
+=========================
+
+1. Scope
+========
+
+The architecture plan was reviewed against the requirements by reading, with
+each finding worked through as a concrete failing case. A second reading
+added the cases R13 to R17. Every finding below has been fixed in the
+specification, and the last column names the bench run (``+test=NAME`` of
+``tb/tbf_tb.sv``), assertion or flow run that covers it.
+
+2. Findings
+===========
+
+The findings are listed below with their severity, fix and coverage.
+
+=====  ============================================  ========  ========================================  ============================
+Item   Failing case                                  Severity  Fix                                       Covered by
+=====  ============================================  ========  ========================================  ============================
+R1     Table and power-sum drain reads fall in the   serious   Every SRAM port serves its user first     bench ``bus_load``, port
+       cycles first planned for bus accesses, so a             and grants the bus only in cycles its     assertions in the RTL
+       feed reads a wrong segment or the bus waits             user leaves idle
+R2     One held request word allows one bus access   serious   Posted writes through a four-entry queue  bench ``bus_load`` (FIGURE
+       per instant, so a table load takes 512                  with Gray pointers, reads by handshake    writes_per_instant)
+       instants
+R3     A reset of one domain alone leaves the other  serious   Either reset clears the queue and         bench ``reset_core``,
+       side's request and acknowledge state, so a              handshake on both sides, the idle level   ``reset_fabric``,
+       write is lost, mixed or performed twice                 is seen before a new handshake, minimum   ``reset_both``
+                                                               reset length 100 ns
+R4     A core reset in mid-instant misaligns the     serious   The beat count restarts at each TLAST,    bench ``framing``
+       beat count, and the input either stops or               and an early or missing TLAST discards
+       mixes instants                                          the partial instant and sets FRAMING
+R5     A gain strobe at the sequencer's instant      serious   Applied gains load at the drain read of   bench ``window``,
+       start splits an output instant between two              feed 0, and monitor gains apply from the  one-gain-set assertion in
+       gain sets when the input is late                        second output instant of the next window  the RTL
+R6     A small output buffer loses the 6 Msps rate   serious   Buffer derived from the schedule: 10      bench ``workload`` (FIGURE
+                                                               beats for a 34-cycle start-to-first-beat  instant_cycles)
+                                                               latency (the plan assumed a shorter
+                                                               latency and nine beats)
+R7     The feed path's margin is two cycles, not     minor     Bound counted to the output register, 12  feed-path assertion in the
+       three                                                   of 14 cycles used                         RTL
+R8     A rounded product reaches +8192 and wraps     minor     Rounding at bit 10 and saturation to 14   bench ``saturation``
+                                                               bits in the lane
+R9     A lane far from the file costs                minor     Products, feed and first registered       placed timing in runs/
+       accumulate-loop margin                                  again at the file's input, lanes and
+                                                               file placed as one cluster
+R10    The table read margin was overstated (0.9     minor     Capture register at the table's data      placed timing in runs/
+       ns, not 1.2 ns)                                         pins
+R11    A TopMetal1 pitch can leave VDD! of a         minor     Each SRAM's supply bands found by query,  floorplan check, grid check
+       rotated SRAM without a via                              one strap of each net placed in its band
+R12    Four lanes do not fit the west column         minor     Fourth weight list on the south edge if   sizing record in runs/
+                                                               LANES becomes 4
+R13    An asynchronous core reset changes SRAM       serious   Core reset synchronized on both edges,    bench ``reset_core`` (plans
+       address and enable pins inside the macro's              so SRAM pins change only after a clock    kept over a reset)
+       hold window and can corrupt stored plans and            edge on timed paths
+       tables
+R14    A fabric reset clears the write pointer, and  serious   Write pointer crosses through three       bench ``reset_fabric``
+       if the core sees the pointer before the                 flip-flops and the reset indication
+       reset it replays an old entry                           through two, and the reset blocks the
+                                                               reader
+R15    A read overtakes an earlier posted write to   serious   Reads start only when the queue is        bench ``ordering``
+       the same address and returns old data                   empty, and the read pointer advances
+                                                               only after a write is performed
+R16    A signed gain lets the power loop lock at     serious   Gain unsigned (0 to 4095), update         bench ``window``
+       full inverted gain                                      clamped at 0
+R17    A bus read of a power sum meets the           minor     Port B read held a cycle when port A      bench ``ordering``
+       monitor's write of the same word and reads              writes the same address
+       an unstable value
+=====  ============================================  ========  ========================================  ============================
+

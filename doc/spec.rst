@@ -1,0 +1,437 @@
+.. ===========================================================================
+.. spec.rst: tbf block specification
+.. ===========================================================================
+
+=================
+tbf Specification
+=================
+
+1. Design
+=========
+
+The block ``tbf`` is a transmit beam synthesizer with per-feed power
+equalization, one of eight instances in a mobile-satellite payload processor.
+The eight instances drive the chip's 128 feeds, 16 each. Every instant (20
+cycles of the 120 MHz core clock, 6 Msps) the block takes 12 complex beam
+samples, applies up to 16 complex weights per lane from a stored plan, sums the
+products per feed, applies a per-feed gain and a power-indexed predistortion
+gain, and sends 16 complex feed samples. A power monitor adjusts the feed
+gains so that every feed reaches a common power target.
+
+The block is hardened flat on IHP SG13G2 as one level named ``tbf``, with about
+33,000 placed cells and five SRAM macros. The sizing parameter ``LANES``
+(2 to 4) sets the number of multiply-accumulate lanes and is 3 in this
+design. Each lane owns four beams and one weight-list SRAM. The ports,
+registers and ordering rules are given in the tbf Interface Description.
+
+2. Units
+========
+
+The block is divided into the units below, one module each.
+
+======================  ===========  =============================================================
+Module                  Clock        Function
+======================  ===========  =============================================================
+``tbf``                 both         top level, wiring only
+``tbf_beam_in``         core         AXI4-Stream receiver, framing, double-buffered beam banks
+``tbf_sequencer``       core         instant start, slot counter, drain counter, buffer credits
+``tbf_lane``            core         weight read, beam select, complex multiply, rounding
+``tbf_acc_file``        core         16 feed accumulators in flip-flops, plan rule flags
+``tbf_feed_path``       core         gain, power, table read, interpolation, output multiply
+``tbf_feed_out``        core         output buffer and AXI4-Stream transmitter
+``tbf_power_monitor``   core         power sums, window counter, gain update, gain registers
+``tbf_regs``            core         registers, write queue reader, SRAM access requests
+``tbf_ahb``             fabric       AHB-Lite subordinate, write queue, read handshake
+``tbf_sram_1p``         core         single-port SRAM macro and its read capture register
+``tbf_sram_2p``         core         two-port SRAM macro and its read capture register
+``tbf_clock_gate``      core         integrated clock gate cell
+``tbf_sync``            either       multi-stage synchronizer
+``tbf_reset_sync``      either       reset synchronizer
+======================  ===========  =============================================================
+
+Kit cells and macros are instantiated only inside the last five modules.
+
+3. Arithmetic
+=============
+
+3.1 Notation
+------------
+
+All values are two's complement unless called unsigned. ``floor(x / 2^n)``
+is an arithmetic right shift by n. ``satN(x)`` clamps x to the N-bit signed
+range [-2^(N-1), 2^(N-1) - 1]. ``clampU(x)`` clamps x to [0, 4095].
+
+3.2 Lane product
+----------------
+
+A lane multiplies weight (wI, wQ) by beam sample (xI, xQ), both 12-bit, as
+below. The sums are exact (25 bits).
+
+::
+
+    pI = wI*xI - wQ*xQ
+    pQ = wI*xQ + wQ*xI
+    rI = sat14(floor((pI + 512) / 1024))
+    rQ = sat14(floor((pQ + 512) / 1024))
+
+Rounding is half up at bit 10. The single value that leaves the 14-bit range
+is +8192, reached by rQ when all four operands are -2048, and it is saturated
+to +8191.
+
+3.3 Accumulation
+----------------
+
+Each of the 16 feed entries holds an 18-bit I and Q sum. A write with the
+first flag stores the product (sign-extended), and a write without it adds the
+product to the entry. The sum wraps modulo 2^18, so a plan must scale its
+weights to stay in range.
+
+::
+
+    aI = (FIRST ? 0 : aI) + rI    (mod 2^18)
+
+3.4 Feed path
+-------------
+
+The feed path takes the drained entry (aI, aQ) of feed f and computes, in
+order:
+
+::
+
+    gI = sat16(floor((aI*G + 512) / 1024))         G = gain of feed f, unsigned 12-bit
+    gQ = sat16(floor((aQ*G + 512) / 1024))
+    P  = floor((gI*gI + gQ*gQ + 2048) / 4096)      unsigned, 0 to 524288, 20 bits
+    i  = 32*f + P[19:15]                           table word
+    u  = P[14:7]                                   unsigned, 0 to 255
+    hI = sat16(START_I + floor(SLOPE_I*u / 256))   START and SLOPE of word i
+    hQ = sat16(START_Q + floor(SLOPE_Q*u / 256))
+    yI = sat14(floor((gI*hI - gQ*hQ + 32768) / 65536))
+    yQ = sat14(floor((gI*hQ + gQ*hI + 32768) / 65536))
+
+The gain 1024 and the table gain 16384 are unity, so with both at unity the
+output is the accumulator value divided by 4. The output (yI, yQ) is sent
+sign-extended to 16 bits. P goes to the power monitor.
+
+3.5 Power sums and gain update
+------------------------------
+
+For each output instant in which the monitor is enabled, with window index W
+(section 10), the sum of feed f becomes:
+
+::
+
+    S = (W == 0 ? 0 : S) + P                      unsigned, 31 bits, cannot overflow
+
+After the sum of the last instant of a window (W = 2047) the gain of feed f
+becomes:
+
+::
+
+    e  = TARGET - S                               signed, 32 bits
+    G' = clampU(G + floor(e / 2^SHIFT))
+
+The gain is unsigned, so a loop that overshoots stops at 0 and recovers
+instead of locking at an inverted full-scale gain.
+
+4. Instant Schedule
+===================
+
+An instant starts in cycle s when the conditions of the tbf Interface
+Description, section 5, hold. Its cycles are counted from s. The table below
+gives the schedule of one instant, where c is the slot (0 to 19) and f the
+feed (0 to 15).
+
+==============================  ===============  ==================================================
+Event                           Cycle            Unit
+==============================  ===============  ==================================================
+instant start, bank swap        s                sequencer, beam input
+weight address c at SRAM pins   s + c, c < 16    sequencer, lane
+weight captured at macro        s + c + 1        lane
+beam select, weight fields      s + c + 2        lane
+four partial products           s + c + 3        lane
+sum, round, saturate            s + c + 4        lane
+file input register             s + c + 5        accumulator file
+accumulate cycle c              s + c + 6        accumulator file
+drain read of feed f            s + 22 + f       accumulator file, feed path
+beat k on the output port       s + 34 + 4k      feed output, when the buffer is empty
+==============================  ===============  ==================================================
+
+The lane latency L from weight address to accumulate is 6 cycles, so weight c
+of an instant is accumulated in accumulate cycle c (cycle s + 6 + c). The
+drain reads feed f in accumulate cycle 16 + f, so feeds 0 to 3 are drained in
+the instant's spare cycles and feeds 4 to 15 during the first 12 accumulate
+cycles of the next instant when instants follow each other at full rate.
+
+A plan is valid when, in every accumulate cycle, the lanes write distinct
+feeds, and when the first weight of feed f lies in accumulate cycle f - 4 or
+later. At full rate the drain of feed f and the next instant's first write to
+it then meet at the earliest in one cycle, in which the drain reads the value
+before the write.
+
+5. Memories
+===========
+
+The five SRAMs are kit macros behind the wrappers ``tbf_sram_1p`` and
+``tbf_sram_2p``. Each read ends in a capture register inside the wrapper, to be
+placed at the macro's data pins. A_DLY and B_DLY are tied to 1, and the BIST
+ports are tied inactive inside the wrappers. The memories are listed below.
+
+=================  ==================================  ===============  ==============================
+Role               Macro                               Size (um)        Users
+=================  ==================================  ===============  ==============================
+weight list, lane  RM_IHPSG13_1P_256x32_c2_bm_bist     416.64 x 118.78  lane reads, bus reads and writes
+predistortion      RM_IHPSG13_1P_512x64_c2_bm_bist     784.48 x 191.34  drain reads, bus reads and writes
+power sums         RM_IHPSG13_2P_256x32_c2_bm_bist     702.83 x 136.97  A: monitor writes; B: monitor
+                                                                        and bus reads
+=================  ==================================  ===============  ==============================
+
+Every SRAM port serves its datapath user first. A bus access is granted to a
+port in a cycle in which the user does not use it, and for port B of the power
+sums also not in a cycle in which port A writes the same address. The user's
+accesses of one instant are in consecutive cycles, so a bus write never lands
+between two reads of one instant. An RTL assertion holds that no port is given
+two accesses in one cycle.
+
+6. Lanes
+========
+
+Lane l reads weight c of the active page at address 16*PAGE + c in slot c.
+The captured word selects beam 4l + BEAM from the active bank, and the product
+of section 3.2 leaves the lane in a register with the word's FEED and FIRST
+fields and a valid bit. Bit 31 of the word is ignored.
+
+7. Accumulator File
+===================
+
+7.1 Structure
+-------------
+
+The file holds 16 entries of 18-bit I and Q in flip-flops, with no SRAM or
+latch array. Each entry has its own clock gate, enabled when any lane writes
+that entry in the cycle. Each lane has a read port (a 16:1 multiplexer), an
+adder pair and a write port, and the drain has one read port. The lanes' feed
+index, first flag and product are registered again at the file's input, so
+the accumulate loop is one entry, one read multiplexer, the first-flag select,
+an 18-bit adder and the entry's write select. The file keeps its hierarchy
+through synthesis so that its cell area and each lane's loop slack can be
+reported.
+
+7.2 Plan rule cases
+-------------------
+
+The file detects the cases below and sets the STATUS flags. The stored result
+of each case is given, so that the output is defined for every plan.
+
+==================================  ===========  =====================================================
+Case                                Flag         Stored result
+==================================  ===========  =====================================================
+two or more lanes write feed f in   COLLISION    the write of the lowest-numbered lane is stored, the
+one accumulate cycle                             other writes to f in that cycle are lost
+a lane writes feed f while the      OVERRUN      the write is stored as usual, and the later drain of
+drain of the previous instant is                 f reads the entry with this write included
+active and has not yet read f
+a stored write without first flag   NO_FIRST     the product is added to the value left in the entry
+reaches a feed not yet started in                from earlier instants (0 after reset)
+this instant
+a feed has no stored first write    NO_FIRST     the entry keeps its value, which the drain reads
+by accumulate cycle 15                           (flag set in accumulate cycle 15)
+==================================  ===========  =====================================================
+
+A feed is started in an instant by a stored write with the first flag. Writes
+lost by a collision neither start a feed nor set NO_FIRST. A write to feed f in
+the cycle in which the drain reads f is not an overrun. The entries reset to 0.
+
+8. Feed Path
+============
+
+The feed path processes one feed per cycle in the order of the drain, with the
+stages below. Its latency from the drain read to the output buffer is a
+localparam, and an RTL assertion holds that every feed reaches the output
+register at most 14 cycles after its drain read.
+
+=====  ======================================================================
+Cycle  Stage
+=====  ======================================================================
+0      drain read (16:1), registered
+1      gain multiply, rounding, saturation to 16 bits
+2      power, rounding to 20 bits, table address
+3      table address at the SRAM pins
+4      table word captured at the macro
+5      interpolation
+6      four partial products of the output multiply
+7      sum, rounding, saturation to 14 bits, write into the beat register
+11     output register loaded (feed 4k + 3 reaches the beat register in cycle 10)
+=====  ======================================================================
+
+The gains used by the feed path are the applied set. The applied set is loaded
+from the gain registers in the cycle of the drain read of feed 0, according to
+section 10.3, so all 16 feeds of an output instant use one gain set. An RTL
+assertion holds this.
+
+9. Feed Output
+==============
+
+The output buffer holds 10 beats of 112 bits (the 14-bit fields only), and
+its head is the output register that drives ``m_axis_feed_tdata``. A beat is
+loaded directly into the output register when the buffer is empty.
+
+The size follows from the schedule. With ``m_axis_feed_tready`` high, the beats
+of an instant started in cycle s leave in cycles s + 34, s + 38, s + 42 and
+s + 46. When instant k starts, cycle 20k at full rate, the four beats of
+instant k - 1 and the last two of instant k - 2 are still committed, and
+instant k commits four more, so ten beats keep the rate at one instant per 20
+cycles. The sequencer holds a count of free beats (credits), takes four at
+each start and returns one for each beat that leaves.
+
+10. Power Monitor and Gains
+===========================
+
+10.1 Window
+-----------
+
+The monitor runs while MON_CTRL.ENABLE, sampled in the cycle of the drain
+read of feed 0 of each output instant, is 1. The window index W of an output
+instant is 0 for the first instant after ENABLE was 0 or after reset, and
+otherwise the previous instant's index plus 1, modulo 2048. An instant with
+ENABLE at 0 is not summed.
+
+10.2 Sums
+---------
+
+The sum of feed f for the current window is held in the power-sum SRAM at word
+16*SLOT + f. For each feed the monitor reads the word on port B, adds P and
+writes the word on port A, with distinct feeds in consecutive cycles. After
+the last feed of the instant with W = 2047, SLOT advances by 1 modulo 16, so
+the 15 past sums stay readable.
+
+10.3 Gains
+----------
+
+The gain registers GAIN[f] hold the next gain set. They are written by the bus
+while ENABLE is 0 and by the monitor at the end of each window while ENABLE is
+1. In the cycle of the drain read of feed 0 of output instant n the applied set
+is loaded from the gain registers when ENABLE is 0, or when ENABLE is 1 and
+W(n) = 1. The monitor writes the new gains of a window during the last instant
+of that window and the first instant of the next, so the new gains are applied
+from the second output instant of the next window, whatever the spacing of the
+instants.
+
+11. Bus Crossing
+================
+
+11.1 Posted writes
+------------------
+
+A bus write is posted into a four-entry queue in the fabric domain, whose
+write pointer is a 3-bit Gray count. The core synchronizes the write pointer
+through three flip-flops, one more than the fabric reset indication, so that a
+fabric reset is always seen before the pointer that it clears. The core loads
+the queue head into a request register, performs it in a cycle that its
+target grants, and only then advances the read pointer, which returns to the
+fabric through two flip-flops. The queue entries have no reset.
+
+11.2 Reads
+----------
+
+The fabric starts a read only when the queue is empty, as seen through the
+returned read pointer, so every earlier write has been performed. The read
+address is held in a fabric register, and a request level crosses to the core
+through two flip-flops. The core copies the address when it sees the request,
+performs the read, holds the data in a register and raises the acknowledge,
+which crosses back through two flip-flops. The fabric then returns the data
+and drops the request, and the core drops the acknowledge when it sees the
+request low (four-phase handshake).
+
+11.3 Resets
+-----------
+
+Each side synchronizes the other side's reset pin through two flip-flops. The
+fabric holds the queue empty, ends a read in flight with ERROR and answers every
+transfer with ERROR while it sees the core in reset. The core holds its read
+pointer at 0, drops the request register and the acknowledge, and performs no
+queue entry while it sees the fabric in reset. After its own reset each side
+waits for the other side's handshake signal to be low before it takes a new
+one.
+
+The minimum low time of each reset is 100 ns. It covers the other side's
+detection (at most three cycles of its clock, 60 ns on the fabric side) and the
+return of the cleared pointer through two more flip-flops.
+
+12. Clocks, Resets and Modes
+============================
+
+The clocks and modes are given below.
+
+====================  ===========================  =========================
+Signal                Functional mode (``func``)   Scan shift (``shift``)
+====================  ===========================  =========================
+``clk_core``          120 MHz, 8.333 ns            25 MHz, 40 ns
+``clk_fabric``        50 MHz, 20 ns, asynchronous  25 MHz, 40 ns
+``scan_en``           0                            1
+``test_mode``         0                            1
+====================  ===========================  =========================
+
+``rst_core_n`` is synchronized on both edges, because a reset that asserts
+asynchronously would change the SRAM address and enable pins inside the
+macros' setup and hold window and could disturb stored words.
+``rst_fabric_n`` asserts asynchronously and is released through two
+flip-flops. While ``test_mode`` is 1, both internal resets are held inactive.
+Every flip-flop is a scan flip-flop, and chains 0 to 6 are on ``clk_core`` and
+chain 7 on ``clk_fabric``. Clock gates are ``sg13g2_slgcp_1`` with SCE driven
+by ``scan_en``.
+
+13. Unit Connections
+====================
+
+The signals between the units are listed below, and their exact module ports
+are in the RTL. Pulses are high for one cycle. All are in the core domain
+unless marked.
+
+==================================  ========================================  ====================================================
+Signal                              From and to                               Meaning
+==================================  ========================================  ====================================================
+swap                                sequencer to beam input                   instant start: load side copied to the active banks
+                                                                              and freed
+load_full                           beam input to sequencer                   load side holds a complete instant
+active_bank                         beam input to lanes                       active beam banks, lane l in bits [96l +: 96]
+framing_error                       beam input to registers                   pulse, sets STATUS.FRAMING
+run, page                           registers to sequencer                    CTRL fields
+weight_read, weight_addr            sequencer to lanes                        lane SRAM read in this cycle, address 16*page + slot
+acc_first_cycle                     sequencer to file                         accumulate cycle 0 of an instant (cycle s + 6)
+acc_last_cycle                      sequencer to file                         accumulate cycle 15 of an instant (cycle s + 21)
+drain_valid, drain_feed             sequencer to file, feed path, monitor     drain read of feed drain_feed in this cycle
+beat_sent                           feed output to sequencer                  pulse, a beat left the block
+product_*                           lane to file                              valid, feed, first, I and Q of a rounded product
+drain_i, drain_q                    file to feed path                         entry drain_feed, combinational
+collision, overrun, no_first        file to registers                         pulses that set STATUS flags
+apply, gains                        monitor to feed path                      load of the applied gain set from the gain registers
+power_*                             feed path to monitor                      valid, feed and P of section 3.4
+beat_*                              feed path to feed output                  valid, last and the 14-bit fields of feeds 4k to
+                                                                              4k+3
+mon_*                               registers to monitor                      MON_CTRL and MON_TARGET fields
+gain_write, gain_index, gain_data   registers to monitor                      bus write of GAIN[f]
+slot, window, instants              monitor to registers                      MON_STATE and INSTANTS
+*_bus_*                             registers to lanes, feed path, monitor    SRAM request, write, address and data, a
+                                                                              combinational grant, and read data valid two cycles
+                                                                              after the grant
+queue words, write pointer          bus interface to registers                four entries of word address and data, Gray write
+                                                                              pointer (fabric domain)
+read pointer                        registers to bus interface                Gray pointer of performed writes
+read_request, read_address          bus interface to registers                read handshake (fabric domain)
+read_ack, read_data                 registers to bus interface                read handshake (core domain)
+==================================  ========================================  ====================================================
+
+
+14. Floorplan
+=============
+
+The outline is derived below from the first synthesis. The placement plan is
+fixed.
+
+* West column, pin edges facing east (R90): weight lists of lanes 0, 1 and 2
+  from north to south, 40 um apart.
+* East column, pin edges facing west (R270): the predistortion table in the
+  north, the power-sum SRAM below it.
+* North edge: beam input pins in the west half from bit 0 at the west end,
+  feed output pins in the east half from bit 0 at the east end.
+* West edge: bus, clocks, resets and scan.
