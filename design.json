@@ -31,7 +31,19 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=backpressure",
+      "+test=bus_load",
+      "+test=plan_flags",
+      "+test=framing",
+      "+test=saturation",
+      "+test=window",
+      "+test=ordering"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tbf_model_pkg.sv",

@@ -169,6 +169,10 @@ HSIZE other than 3'b010, or HADDR[1:0] != 0     ERROR, no effect
 any transfer while the core is seen in reset   ERROR, no effect (section 8)
 write, write queue not full                    OKAY with no wait state; the write is posted
 write, write queue full                        wait states until an entry is free, then as above
+write waiting for an entry when the core is     ERROR, no effect
+seen in reset
+transfer in the first two cycles after the      wait states until the fabric knows the core's
+fabric leaves reset                             reset state, then as above
 read                                           wait states until every earlier posted write has
                                                been performed and the read is done in the core,
                                                then OKAY with the data
@@ -364,7 +368,8 @@ Case                                            Outcome
 ==============================================  ================================================
 posted write not yet performed, either reset    discarded, never performed
 posted write already performed                  kept (a core reset then resets core registers)
-read in flight, core reset                      completes with ERROR
+read in flight, core reset                      ERROR, or OKAY with the data when the core
+                                                had performed the read before its reset
 read in flight, fabric reset                    abandoned, the core drops it
 transfer started while the fabric sees the      ERROR, no effect
 core in reset

@@ -1,0 +1,2114 @@
+// ============================================================================
+// tbf_tb.sv: self-checking top-level testbench of tbf
+// ============================================================================
+timeunit 1ns;
+timeprecision 1ps;
+
+import tbf_model_pkg::*;
+
+// ============================================================================
+// Port signals
+// ============================================================================
+
+interface tbf_tb_if;
+  logic         clk_core;
+  logic         clk_fabric;
+  logic         rst_core_n;
+  logic         rst_fabric_n;
+
+  logic [95:0]  beam_tdata;
+  logic         beam_tvalid;
+  logic         beam_tlast;
+  logic         beam_tready;
+
+  logic [127:0] feed_tdata;
+  logic         feed_tvalid;
+  logic         feed_tlast;
+  logic         feed_tready;
+
+  logic         ahb_hsel;
+  logic [15:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+endinterface
+
+// ============================================================================
+// Stimulus, checkers and tests
+// ============================================================================
+
+// Kept in a class so that each task is compiled once and not inlined at
+// every call
+class tbf_bench;
+
+  // ==========================================================================
+  // Run control and random numbers
+  // ==========================================================================
+
+  localparam real RESET_LOW_NS     = 100.0;
+  localparam int  MAX_REPORTS      = 30;
+
+  localparam bit [1:0] HTRANS_IDLE   = 2'b00;
+  localparam bit [1:0] HTRANS_BUSY   = 2'b01;
+  localparam bit [1:0] HTRANS_NONSEQ = 2'b10;
+
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         core_period_ns = 8.333;
+  real         fabric_phase_ns = 3.0;
+  int          errors = 0;
+  longint      checks = 0;
+  tbf_model    model;
+  virtual tbf_tb_if port;
+
+  // Input levels, applied by the top level at each clock edge
+  bit [95:0]   drive_beam_tdata = '0;
+  bit          drive_beam_tvalid = 0;
+  bit          drive_beam_tlast = 0;
+  bit          drive_feed_tready = 0;
+  bit          drive_ahb_hsel = 0;
+  bit [15:0]   drive_ahb_haddr = '0;
+  bit [1:0]    drive_ahb_htrans = '0;
+  bit          drive_ahb_hwrite = 0;
+  bit [2:0]    drive_ahb_hsize = 3'b010;
+  bit [31:0]   drive_ahb_hwdata = '0;
+
+  // Reset pin levels, applied by the top level at once
+  bit          rst_core_n_level = 0;
+  bit          rst_fabric_n_level = 0;
+  event        pin_change;
+
+  function void set_core_pin(bit value);
+    rst_core_n_level = value;
+    -> pin_change;
+  endfunction
+
+  function void set_fabric_pin(bit value);
+    rst_fabric_n_level = value;
+    -> pin_change;
+  endfunction
+
+  function new(virtual tbf_tb_if port);
+    this.port = port;
+  endfunction
+
+  bit [63:0]   main_random_state = 64'h243F6A8885A308D3;
+  bit [63:0]   core_random_state = 64'h13198A2E03707344;
+
+  function bit [63:0] mix(bit [63:0] state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state;
+  endfunction
+
+  function int unsigned random32();
+    main_random_state = mix(main_random_state);
+    return main_random_state[31:0] ^ main_random_state[63:32];
+  endfunction
+
+  function int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function int core_random_percent();
+    core_random_state = mix(core_random_state);
+    return int'((core_random_state[31:0] ^ core_random_state[63:32]) % 100);
+  endfunction
+
+  function void fail(string text);
+    errors++;
+    if (errors <= MAX_REPORTS)
+      $display("MISMATCH [%s] t=%0t ns: %s", test_name, $realtime, text);
+  endfunction
+
+  function void check(bit condition, string text);
+    checks++;
+    if (!condition)
+      fail(text);
+  endfunction
+
+  // ==========================================================================
+  // Core clock domain: beam source, feed sink, monitors
+  // ==========================================================================
+
+  typedef struct {
+    bit [95:0] data;
+    bit        last;
+    int        gap;
+    int        index;
+  } source_beat_t;
+
+  source_beat_t source_queue [$];
+  bit          source_active = 0;
+  int          source_wait = -1;
+  int          sink_ready_percent = 100;
+  int          sink_hold = 0;
+
+  longint      core_cycle = 0;
+  tbf_instant  loaded [$];
+  tbf_instant  flight [$];
+  int          output_beat = 0;
+  longint      output_instants = 0;
+  longint      output_beats = 0;
+  longint      latency_min = 1000000;
+  longint      latency_max = 0;
+  longint      unexpected_beats = 0;
+  longint      starts = 0;
+  longint      starts_since_reset = 0;
+  longint      last_start_cycle = 0;
+  longint      completion_cycle = -10;
+  bit          beam_ready_seen = 0;
+  longint      instant_end_cycle [$];
+
+  bit          feed_stalled = 0;
+  bit [127:0]  feed_stalled_data = '0;
+  bit          feed_stalled_last = 0;
+
+  int          core_low_edges = 0;
+  int          core_release_edges = 0;
+  bit          core_resetting = 1;
+  int          core_resets = 0;
+  bit          ready_after_reset_pending = 0;
+  int          ready_after_reset_wait = 0;
+  int          presented_index = -1;
+  int          accepted_index = -1;
+  longint      accepted_cycle = -1;
+  int          resets_at_accept = 0;
+  int          resumed_index = -1;
+  int          resumed_at [4] = '{0, 0, 0, 0};
+
+  function void core_edge();
+    bit          accepted;
+    bit          sent;
+    tbf_instant  instant;
+    core_cycle++;
+
+    // Core reset window
+    if (!port.rst_core_n) begin
+      if (!core_resetting) begin
+        core_resetting = 1;
+        core_low_edges = 0;
+      end
+      core_low_edges++;
+      core_release_edges = 0;
+      if (core_low_edges >= 4) begin
+        check(port.beam_tready == 1'b0, "s_axis_beam_tready high while the core is in reset");
+        check(port.feed_tvalid == 1'b0, "m_axis_feed_tvalid high while the core is in reset");
+      end
+    end else if (core_resetting) begin
+      core_release_edges++;
+      check(port.beam_tready == 1'b0, "s_axis_beam_tready high before the core reset ends");
+      check(port.feed_tvalid == 1'b0, "m_axis_feed_tvalid high before the core reset ends");
+      if (core_release_edges == 1)
+        flush_core();
+      if (core_release_edges == 2) begin
+        core_resetting = 0;
+        core_resets++;
+        ready_after_reset_pending = 1;
+        ready_after_reset_wait = 0;
+      end
+    end
+
+    // Beam input after a reset: tready must rise while the load side is empty
+    if (ready_after_reset_pending && !core_resetting) begin
+      ready_after_reset_wait++;
+      if (port.beam_tready) begin
+        ready_after_reset_pending = 0;
+        checks++;
+      end else if (ready_after_reset_wait > 4) begin
+        ready_after_reset_pending = 0;
+        fail("s_axis_beam_tready not high within 3 cycles after the core reset ends");
+      end
+    end
+
+    // Beam handshake
+    accepted = port.beam_tvalid && port.beam_tready;
+    if (port.rst_core_n && !core_resetting) begin
+      if (core_cycle == completion_cycle + 1)
+        check(port.beam_tready == 1'b0, "s_axis_beam_tready not low in the cycle after the load side completes");
+      if (port.beam_tready && !beam_ready_seen && loaded.size() > 0)
+        start_seen();
+    end
+    beam_ready_seen = port.beam_tready;
+    if (accepted) begin
+      instant = model.beam_accept(port.beam_tdata, port.beam_tlast);
+      if (instant != null) begin
+        if (loaded.size() > 0)
+          fail("a second instant completed while the load side was full");
+        loaded.push_back(instant);
+        completion_cycle = core_cycle;
+      end
+      source_active = 0;
+      accepted_index = presented_index;
+      accepted_cycle = core_cycle;
+      if (core_resets != resets_at_accept) begin
+        resets_at_accept = core_resets;
+        resumed_index = accepted_index;
+        resumed_at[accepted_index]++;
+      end
+    end
+
+    // Feed output
+    sent = port.feed_tvalid && port.feed_tready;
+    if (feed_stalled && port.rst_core_n && !core_resetting) begin
+      check(port.feed_tvalid == 1'b1, "m_axis_feed_tvalid dropped while stalled");
+      check(port.feed_tdata == feed_stalled_data && port.feed_tlast == feed_stalled_last,
+            $sformatf("m_axis_feed_tdata changed while stalled: %h to %h", feed_stalled_data, port.feed_tdata));
+    end
+    feed_stalled = port.feed_tvalid && !port.feed_tready;
+    feed_stalled_data = port.feed_tdata;
+    feed_stalled_last = port.feed_tlast;
+    if (sent)
+      check_output_beat();
+
+    // Drive the beam source
+    if (!source_active && source_queue.size() > 0) begin
+      if (source_wait < 0)
+        source_wait = source_queue[0].gap;
+      if (source_wait > 0) begin
+        source_wait--;
+      end else begin
+        drive_beam_tdata = source_queue[0].data;
+        drive_beam_tlast = source_queue[0].last;
+        presented_index = source_queue[0].index;
+        source_queue.pop_front();
+        source_active = 1;
+        source_wait = -1;
+      end
+    end
+    drive_beam_tvalid = source_active;
+
+    // Drive the feed sink
+    if (sink_hold > 0) begin
+      sink_hold--;
+    end else if (sink_ready_percent >= 100) begin
+      drive_feed_tready = 1'b1;
+    end else begin
+      drive_feed_tready = core_random_percent() < sink_ready_percent;
+      if (core_random_percent() < 3)
+        sink_hold = core_random_percent() % 12;
+    end
+
+    // Keep the source busy while streaming
+    if (streaming && source_queue.size() < 6)
+      queue_instant(stream_gap_max > 0 ? random_range(0, stream_gap_max) : 0, stream_scale);
+  endfunction
+
+  // Instant start seen on s_axis_beam_tready
+  function void start_seen();
+    tbf_instant instant;
+    longint start_cycle;
+    int spacing;
+    instant = loaded.pop_front();
+    start_cycle = core_cycle - 1;
+    spacing = 0;
+    if (starts_since_reset > 0) begin
+      check(start_cycle - last_start_cycle >= 20,
+            $sformatf("instants started %0d cycles apart", start_cycle - last_start_cycle));
+      if (model.draining != null)
+        spacing = int'(start_cycle - last_start_cycle);
+    end
+    instant.start_cycle = start_cycle;
+    model.start_instant(instant, spacing);
+    flight.push_back(instant);
+    last_start_cycle = start_cycle;
+    starts++;
+    starts_since_reset++;
+  endfunction
+
+  function void check_output_beat();
+    tbf_instant instant;
+    bit [127:0] expected;
+    output_beats++;
+    if (flight.size() == 0) begin
+      if (loaded.size() > 0) begin
+        fail("output beat of an instant whose start was not seen on s_axis_beam_tready");
+        start_seen();
+      end else begin
+        unexpected_beats++;
+        fail($sformatf("unexpected output beat %h", port.feed_tdata));
+        return;
+      end
+    end
+    instant = flight[0];
+    if (output_beat == 0) begin
+      model.compute_outputs(instant);
+      latency_min = core_cycle - instant.start_cycle < latency_min ? core_cycle - instant.start_cycle : latency_min;
+      latency_max = core_cycle - instant.start_cycle > latency_max ? core_cycle - instant.start_cycle : latency_max;
+    end
+    expected = model.output_beat(instant, output_beat);
+    checks++;
+    if (port.feed_tdata !== expected || port.feed_tlast !== (output_beat == 3)) begin
+      fail($sformatf("instant %0d beat %0d: expected %h last %0d, got %h last %0d",
+                     instant.number, output_beat, expected, output_beat == 3, port.feed_tdata, port.feed_tlast));
+      for (int lane = 0; lane < 4; lane++) begin
+        int feed;
+        feed = 4 * output_beat + lane;
+        if (port.feed_tdata[32 * lane +: 32] !== expected[32 * lane +: 32] && errors <= MAX_REPORTS)
+          $display("  feed %0d: expected I %0d Q %0d, got I %0d Q %0d (drained %0d %0d, gain %0d, power %0d)",
+                   feed, instant.out_i[feed], instant.out_q[feed],
+                   $signed(port.feed_tdata[32 * lane +: 16]), $signed(port.feed_tdata[32 * lane + 16 +: 16]),
+                   instant.drain_i[feed], instant.drain_q[feed], instant.gain[feed], instant.power[feed]);
+      end
+    end
+    output_beat++;
+    if (output_beat == 4) begin
+      output_beat = 0;
+      output_instants++;
+      instant_end_cycle.push_back(core_cycle);
+      flight.pop_front();
+    end
+  endfunction
+
+  // Core reset: load side, pipelines, output buffer and registers are cleared
+  function void flush_core();
+    model.finish_drain();
+    model.core_reset();
+    loaded.delete();
+    flight.delete();
+    output_beat = 0;
+    feed_stalled = 0;
+    beam_ready_seen = 0;
+    completion_cycle = -10;
+    starts_since_reset = 0;
+  endfunction
+
+  // ==========================================================================
+  // Fabric clock domain: AHB-Lite manager
+  // ==========================================================================
+
+  localparam int XFER_QUEUED  = 0;
+  localparam int XFER_ADDRESS = 1;
+  localparam int XFER_DATA    = 2;
+  localparam int XFER_DONE    = 3;
+  localparam int XFER_ABORTED = 4;
+
+  typedef struct {
+    bit        write;
+    bit [15:0] address;
+    bit [31:0] wdata;
+    bit [2:0]  size;
+    bit [1:0]  trans;
+    int        state;
+    bit        response;
+    bit [31:0] rdata;
+    int        wait_states;
+    longint    done_fabric_cycle;
+    longint    done_starts;
+  } transfer_t;
+
+  transfer_t   transfers [$];
+  int          bus_pending [$];
+  int          address_phase = -1;
+  int          data_phase = -1;
+  longint      fabric_cycle = 0;
+  int          fabric_release_edges = 0;
+  bit          fabric_ready = 0;
+  bit          previous_error_cycle = 0;
+  longint      writes_done = 0;
+  int          fabric_reset_edges = 0;
+
+  function void fabric_edge();
+    fabric_cycle++;
+    if (!port.rst_fabric_n) begin
+      fabric_reset_edges++;
+      if (fabric_reset_edges == 1)
+        while (bus_pending.size() > 0)
+          transfers[bus_pending.pop_front()].state = XFER_ABORTED;
+      if (address_phase >= 0)
+        transfers[address_phase].state = XFER_ABORTED;
+      if (data_phase >= 0)
+        transfers[data_phase].state = XFER_ABORTED;
+      address_phase = -1;
+      data_phase = -1;
+      fabric_ready = 0;
+      fabric_release_edges = 0;
+      previous_error_cycle = 0;
+      // The power-on reset has no falling edge, so it acts at the first clock edge
+      if (fabric_reset_edges >= 2 || fabric_cycle > 4)
+        check(port.ahb_hreadyout == 1'b1 && port.ahb_hresp == 1'b0, "HREADYOUT low or HRESP ERROR during the fabric reset");
+      drive_address();
+    end else if (!fabric_ready) begin
+      fabric_reset_edges = 0;
+      fabric_release_edges++;
+      check(port.ahb_hreadyout == 1'b1 && port.ahb_hresp == 1'b0, "HREADYOUT low or HRESP ERROR while the fabric is released");
+      if (fabric_release_edges >= 2) begin
+        fabric_ready = 1;
+        next_address();
+      end
+    end else if (port.ahb_hreadyout) begin
+      if (data_phase >= 0) begin
+        transfers[data_phase].state = XFER_DONE;
+        transfers[data_phase].response = port.ahb_hresp;
+        transfers[data_phase].rdata = port.ahb_hrdata;
+        transfers[data_phase].done_fabric_cycle = fabric_cycle;
+        transfers[data_phase].done_starts = starts_since_reset;
+        if (port.ahb_hresp)
+          check(previous_error_cycle, "ERROR response without its first cycle (HREADYOUT low, HRESP high)");
+        if (!port.ahb_hresp && transfers[data_phase].write && transfers[data_phase].trans[1])
+          writes_done++;
+      end
+      data_phase = address_phase;
+      if (data_phase >= 0) begin
+        transfers[data_phase].state = XFER_DATA;
+        drive_ahb_hwdata = transfers[data_phase].wdata;
+      end
+      next_address();
+      previous_error_cycle = 0;
+    end else begin
+      if (data_phase >= 0)
+        transfers[data_phase].wait_states++;
+      previous_error_cycle = port.ahb_hresp;
+    end
+  endfunction
+
+  function void next_address();
+    address_phase = -1;
+    if (bus_pending.size() > 0) begin
+      address_phase = bus_pending.pop_front();
+      transfers[address_phase].state = XFER_ADDRESS;
+    end
+    drive_address();
+  endfunction
+
+  function void drive_address();
+    if (address_phase >= 0) begin
+      drive_ahb_hsel = 1'b1;
+      drive_ahb_htrans = transfers[address_phase].trans;
+      drive_ahb_haddr = transfers[address_phase].address;
+      drive_ahb_hwrite = transfers[address_phase].write;
+      drive_ahb_hsize = transfers[address_phase].size;
+    end else begin
+      drive_ahb_hsel = 1'b0;
+      drive_ahb_htrans = HTRANS_IDLE;
+      drive_ahb_haddr = '0;
+      drive_ahb_hwrite = 1'b0;
+      drive_ahb_hsize = 3'b010;
+    end
+  endfunction
+
+  function int bus_push(bit write, bit [15:0] address, bit [31:0] data,
+                                  bit [2:0] size = 3'b010, bit [1:0] trans = HTRANS_NONSEQ);
+    transfer_t transfer;
+    transfer.write = write;
+    transfer.address = address;
+    transfer.wdata = data;
+    transfer.size = size;
+    transfer.trans = trans;
+    transfer.state = XFER_QUEUED;
+    transfer.response = 0;
+    transfer.rdata = '0;
+    transfer.wait_states = 0;
+    transfer.done_fabric_cycle = 0;
+    transfer.done_starts = 0;
+    transfers.push_back(transfer);
+    bus_pending.push_back(transfers.size() - 1);
+    return transfers.size() - 1;
+  endfunction
+
+  task bus_wait(int id);
+    int cycles;
+    cycles = 0;
+    while (transfers[id].state < XFER_DONE) begin
+      @(posedge port.clk_fabric);
+      cycles++;
+      if (cycles > 20000) begin
+        fail($sformatf("bus transfer to %h did not complete", transfers[id].address));
+        return;
+      end
+    end
+  endtask
+
+  task bus_write(bit [15:0] address, bit [31:0] data);
+    int id;
+    id = bus_push(1, address, data);
+    bus_wait(id);
+    check(transfers[id].state == XFER_DONE && transfers[id].response == 1'b0,
+          $sformatf("write %h to %h: response %0d state %0d", data, address, transfers[id].response, transfers[id].state));
+    if (transfers[id].state == XFER_DONE && !transfers[id].response)
+      model.bus_write(address, data);
+  endtask
+
+  task bus_read(bit [15:0] address, output bit [31:0] data);
+    int id;
+    id = bus_push(0, address, '0);
+    bus_wait(id);
+    check(transfers[id].state == XFER_DONE && transfers[id].response == 1'b0,
+          $sformatf("read of %h: response %0d state %0d", address, transfers[id].response, transfers[id].state));
+    data = transfers[id].rdata;
+  endtask
+
+  // Read and compare with the model, where the model knows the value
+  task bus_check(bit [15:0] address, string what = "");
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit known;
+    bus_read(address, data);
+    expected = model.bus_read(address, known);
+    if (known)
+      check(data === expected, $sformatf("read %s%h: expected %h, got %h", what, address, expected, data));
+  endtask
+
+  // A read completes only after every earlier write has been performed
+  task bus_sync();
+    bit [31:0] data;
+    bus_read(ADDR_CONFIG, data);
+    check(data == 32'(LANES), $sformatf("CONFIG reads %h", data));
+  endtask
+
+  // Back-to-back writes; the model follows each OKAY response
+  task bus_write_burst(bit [15:0] address [$], bit [31:0] data [$]);
+    int ids [$];
+    foreach (address[index])
+      ids.push_back(bus_push(1, address[index], data[index]));
+    foreach (ids[index]) begin
+      bus_wait(ids[index]);
+      check(transfers[ids[index]].state == XFER_DONE && transfers[ids[index]].response == 1'b0,
+            $sformatf("burst write to %h failed", address[index]));
+      if (transfers[ids[index]].state == XFER_DONE && !transfers[ids[index]].response)
+        model.bus_write(address[index], data[index]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  bit streaming = 0;
+  int stream_gap_max = 0;
+  int stream_beat_gap = 0;
+  int stream_scale = 2047;
+  int fixed_beam0 = 0;
+
+  function longint random_sample(int scale);
+    longint value;
+    value = longint'(random_range(-scale, scale));
+    return saturate(value, 12);
+  endfunction
+
+  function void queue_instant(int gap, int scale);
+    longint sample_i [4];
+    longint sample_q [4];
+    source_beat_t beat;
+    if (scale == 0)
+      scale = instant_scale();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int beam = 0; beam < 4; beam++) begin
+        if (scale < 0) begin
+          int pick;
+          pick = random_range(0, 5);
+          sample_i[beam] = pick == 0 ? -2048 : pick == 1 ? 2047 : pick == 2 ? -2047 : random_sample(2047);
+          pick = random_range(0, 5);
+          sample_q[beam] = pick == 0 ? -2048 : pick == 1 ? 2047 : pick == 2 ? -2047 : random_sample(2047);
+        end else begin
+          sample_i[beam] = random_sample(scale);
+          sample_q[beam] = random_sample(scale);
+        end
+      end
+      if (lane == 0 && fixed_beam0) begin
+        sample_i[0] = -2048;
+        sample_q[0] = -2048;
+      end
+      beat.data = beam_beat(sample_i, sample_q);
+      beat.last = lane == LANES - 1;
+      beat.gap = lane == 0 ? gap : stream_beat_gap;
+      beat.index = lane;
+      source_queue.push_back(beat);
+    end
+  endfunction
+
+  function void queue_beat(bit last, int gap, int index);
+    longint sample_i [4];
+    longint sample_q [4];
+    source_beat_t beat;
+    for (int beam = 0; beam < 4; beam++) begin
+      sample_i[beam] = random_sample(2047);
+      sample_q[beam] = random_sample(2047);
+    end
+    beat.data = beam_beat(sample_i, sample_q);
+    beat.last = last;
+    beat.gap = gap;
+    beat.index = index;
+    source_queue.push_back(beat);
+  endfunction
+
+  function int instant_scale();
+    int pick;
+    pick = random_range(0, 3);
+    return pick == 0 ? 2047 : pick == 1 ? 1200 : pick == 2 ? 600 : 250;
+  endfunction
+
+  task queue_instants(int count, int gap_max, int scale);
+    for (int index = 0; index < count; index++)
+      queue_instant(gap_max > 0 ? random_range(0, gap_max) : 0, scale);
+  endtask
+
+  task queue_spaced_instants(int count, int gap, int scale);
+    for (int index = 0; index < count; index++)
+      queue_instant(gap, scale);
+  endtask
+
+  // Waits until every queued beat has left and every instant has been output
+  task wait_idle(int limit_cycles = 20000);
+    int cycles;
+    longint beats_seen;
+    int queued;
+    cycles = 0;
+    beats_seen = output_beats;
+    queued = source_queue.size();
+    while (source_queue.size() > 0 || source_active || loaded.size() > 0 || flight.size() > 0) begin
+      @(posedge port.clk_core);
+      if (output_beats != beats_seen || source_queue.size() != queued) begin
+        beats_seen = output_beats;
+        queued = source_queue.size();
+        cycles = 0;
+      end
+      cycles++;
+      if (cycles > limit_cycles) begin
+        fail($sformatf("outputs missing: %0d beats queued, %0d loaded, %0d in flight",
+                       source_queue.size(), loaded.size(), flight.size()));
+        return;
+      end
+    end
+    repeat (60) @(posedge port.clk_core);
+  endtask
+
+  task stop_stream();
+    streaming = 0;
+    wait_idle();
+  endtask
+
+  task core_cycles(int count);
+    repeat (count) @(posedge port.clk_core);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Plans, tables and gains
+  // --------------------------------------------------------------------------
+
+  bit        plan_fixed [LANES][PAGE_WEIGHTS];
+  bit [31:0] plan_fixed_word [LANES][PAGE_WEIGHTS];
+  int        plan_scale [FEEDS];
+  bit        plan_exclusive [FEEDS];
+
+  function void plan_clear_constraints(int scale);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int cycle = 0; cycle < PAGE_WEIGHTS; cycle++)
+        plan_fixed[lane][cycle] = 0;
+    for (int feed = 0; feed < FEEDS; feed++) begin
+      plan_scale[feed] = scale;
+      plan_exclusive[feed] = 0;
+    end
+  endfunction
+
+  function longint random_weight(int scale);
+    if (scale < 0) begin
+      int pick;
+      pick = random_range(0, 4);
+      return pick == 0 ? -2048 : pick == 1 ? 2047 : random_sample(2047);
+    end
+    return random_sample(scale);
+  endfunction
+
+  // A plan that meets both plan rules: distinct feeds in every accumulate
+  // cycle, and the first weight of feed f in cycle f - 4 or later
+  function bit make_plan(output bit [31:0] words [LANES][PAGE_WEIGHTS]);
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      bit started [FEEDS];
+      bit failed;
+      int unstarted;
+      failed = 0;
+      unstarted = 0;
+      for (int feed = 0; feed < FEEDS; feed++) begin
+        started[feed] = 0;
+        if (!plan_exclusive[feed])
+          unstarted++;
+      end
+      for (int cycle = 0; cycle < PAGE_WEIGHTS && !failed; cycle++) begin
+        bit used [FEEDS];
+        int order [LANES];
+        for (int feed = 0; feed < FEEDS; feed++)
+          used[feed] = 0;
+        for (int lane = 0; lane < LANES; lane++)
+          if (plan_fixed[lane][cycle]) begin
+            int feed;
+            feed = int'(plan_fixed_word[lane][cycle][29:26]);
+            used[feed] = 1;
+            words[lane][cycle] = plan_fixed_word[lane][cycle];
+          end
+        for (int lane = 0; lane < LANES; lane++)
+          order[lane] = lane;
+        for (int lane = LANES - 1; lane > 0; lane--) begin
+          int other;
+          int keep;
+          other = random_range(0, lane);
+          keep = order[lane];
+          order[lane] = order[other];
+          order[other] = keep;
+        end
+        for (int position = 0; position < LANES; position++) begin
+          int lane;
+          int fresh [$];
+          int running [$];
+          int feed;
+          bit first;
+          int slots_left;
+          lane = order[position];
+          if (plan_fixed[lane][cycle])
+            continue;
+          for (int candidate = 0; candidate < FEEDS; candidate++) begin
+            if (used[candidate] || plan_exclusive[candidate])
+              continue;
+            if (!started[candidate] && candidate - 4 <= cycle)
+              fresh.push_back(candidate);
+            else if (started[candidate])
+              running.push_back(candidate);
+          end
+          slots_left = LANES * (PAGE_WEIGHTS - cycle);
+          if (fresh.size() > 0 && (running.size() == 0 || random_range(0, 99) < 45 + 100 * unstarted / slots_left)) begin
+            feed = fresh[random_range(0, fresh.size() - 1)];
+            first = 1;
+            started[feed] = 1;
+            unstarted--;
+          end else if (running.size() > 0) begin
+            feed = running[random_range(0, running.size() - 1)];
+            first = random_range(0, 99) < 12;
+          end else begin
+            failed = 1;
+            break;
+          end
+          used[feed] = 1;
+          words[lane][cycle] = weight_word(random_weight(plan_scale[feed]), random_weight(plan_scale[feed]),
+                                           random_range(0, 3), feed, first, random_range(0, 1));
+        end
+      end
+      if (!failed && unstarted == 0)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  task load_page(int page, bit [31:0] words [LANES][PAGE_WEIGHTS]);
+    bit [15:0] address [$];
+    bit [31:0] data [$];
+    for (int lane = 0; lane < LANES; lane++)
+      for (int cycle = 0; cycle < PAGE_WEIGHTS; cycle++) begin
+        address.push_back(ADDR_WEIGHT + 16'(lane * 16'h400) + 16'(4 * (PAGE_WEIGHTS * page + cycle)));
+        data.push_back(words[lane][cycle]);
+      end
+    bus_write_burst(address, data);
+  endtask
+
+  task load_valid_page(int page, int scale);
+    bit [31:0] words [LANES][PAGE_WEIGHTS];
+    plan_clear_constraints(scale);
+    if (!make_plan(words))
+      fail("no valid plan found");
+    load_page(page, words);
+  endtask
+
+  task load_table(int mode);
+    bit [15:0] address [$];
+    bit [31:0] data [$];
+    for (int index = 0; index < TABLE_WORDS; index++) begin
+      bit [63:0] word;
+      if (mode == 0)
+        word = table_entry(16384, 0, 0, 0);
+      else if (mode == 1)
+        word = table_entry(16384 + random_range(-4000, 4000), random_range(-4000, 4000),
+                           random_range(-2500, 2500), random_range(-2500, 2500));
+      else
+        word = table_entry(extreme_value(), extreme_value(), extreme_value(), extreme_value());
+      address.push_back(ADDR_TABLE + 16'(8 * index));
+      data.push_back(word[31:0]);
+      address.push_back(ADDR_TABLE + 16'(8 * index + 4));
+      data.push_back(word[63:32]);
+    end
+    bus_write_burst(address, data);
+  endtask
+
+  function longint extreme_value();
+    int pick;
+    pick = random_range(0, 6);
+    return pick == 0 ? 32767 : pick == 1 ? -32768 : pick == 2 ? 0 : pick == 3 ? 16384 :
+           pick == 4 ? -16384 : longint'(random_range(-32768, 32767));
+  endfunction
+
+  task load_gains(int low, int high);
+    for (int feed = 0; feed < FEEDS; feed++)
+      bus_write(ADDR_GAIN + 16'(4 * feed), 32'(random_range(low, high)));
+  endtask
+
+  task set_run(int page);
+    bus_write(ADDR_CTRL, {24'd0, 4'(page), 3'd0, 1'b1});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  task wait_core_ready();
+    int cycles;
+    cycles = 0;
+    while (core_resetting || !port.rst_core_n) begin
+      @(posedge port.clk_core);
+      if (++cycles > 100000) begin
+        fail("core reset never ended");
+        return;
+      end
+    end
+  endtask
+
+  task wait_fabric_ready();
+    int cycles;
+    cycles = 0;
+    while (!fabric_ready || !port.rst_fabric_n) begin
+      @(posedge port.clk_fabric);
+      if (++cycles > 100000) begin
+        fail("fabric reset never ended");
+        return;
+      end
+    end
+  endtask
+
+  // Both resets at their minimum length from the start of the run
+  task power_on();
+    set_core_pin(1'b0);
+    set_fabric_pin(1'b0);
+    #(RESET_LOW_NS + 20.0);
+    set_fabric_pin(1'b1);
+    #(3.1);
+    set_core_pin(1'b1);
+    wait_core_ready();
+    wait_fabric_ready();
+    repeat (4) @(posedge port.clk_fabric);
+  endtask
+
+  // Restores the registers that a core reset cleared
+  task restore_core(int page, bit random_gains);
+    if (random_gains)
+      load_gains(300, 3000);
+    set_run(page);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  int page_in_use = 0;
+
+  // --------------------------------------------------------------------------
+  // workload: both streams at full rate
+  // --------------------------------------------------------------------------
+  task test_workload();
+    bit [31:0] data;
+    longint first_cycle;
+    longint last_cycle;
+    int count;
+    real mean;
+
+    load_table(1);
+    load_gains(600, 1800);
+    for (int page = 0; page < 4; page++)
+      load_valid_page(page, 2047);
+    page_in_use = 2;
+    set_run(page_in_use);
+    bus_sync();
+
+    // Steady stream
+    stream_scale = 0;
+    queue_instants(320, 0, 0);
+    wait_idle();
+    count = instant_end_cycle.size();
+    check(count == 320, $sformatf("%0d output instants, expected 320", count));
+    if (count >= 300) begin
+      first_cycle = instant_end_cycle[20];
+      last_cycle = instant_end_cycle[count - 21];
+      mean = real'(last_cycle - first_cycle) / real'(count - 41);
+      $display("FIGURE instant_cycles %0.3f", mean);
+      $display("workload: first beat %0d to %0d cycles after the instant start", latency_min, latency_max);
+      check(latency_min == 34 && latency_max == 34,
+            $sformatf("first beat %0d to %0d cycles after the instant start, expected 34", latency_min, latency_max));
+      check(mean <= 20.0, $sformatf("mean %0.3f cycles per output instant, goal 20", mean));
+    end
+
+    // New gains and page while idle
+    load_gains(200, 4095);
+    page_in_use = 1;
+    set_run(page_in_use);
+    queue_instants(80, 0, 0);
+    wait_idle();
+    bus_check(ADDR_INSTANTS, "INSTANTS ");
+    bus_check(ADDR_CTRL, "CTRL ");
+    bus_check(ADDR_STATUS, "STATUS ");
+    for (int feed = 0; feed < FEEDS; feed++)
+      bus_check(ADDR_GAIN + 16'(4 * feed), "GAIN ");
+    check(output_instants == 400, $sformatf("%0d output instants, expected 400", output_instants));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets: core, fabric or both, mid-traffic and across bus crossings
+  // --------------------------------------------------------------------------
+
+  // Trial words: segments 20 to 31 of every feed, which no power reaches
+  function bit [15:0] trial_address(int number);
+    int feed;
+    int segment;
+    feed = number % FEEDS;
+    segment = 20 + (number / FEEDS) % 12;
+    return ADDR_TABLE + 16'(8 * (SEGMENTS * feed + segment) + 4 * ((number / 192) % 2));
+  endfunction
+
+  int trial_number = 0;
+  bit pulse_done = 0;
+  int trial_error_responses = 0;
+  int trial_okay_first = 0;
+
+  task pulse_resets(int kind);
+    if (kind == 3) begin
+      int skew;
+      skew = random_range(-25, 25);
+      if (skew >= 0) begin
+        set_core_pin(1'b0);
+        #(real'(skew));
+        set_fabric_pin(1'b0);
+        #(RESET_LOW_NS - real'(skew));
+        set_core_pin(1'b1);
+        #(real'(skew));
+        set_fabric_pin(1'b1);
+      end else begin
+        set_fabric_pin(1'b0);
+        #(real'(-skew));
+        set_core_pin(1'b0);
+        #(RESET_LOW_NS + real'(skew));
+        set_fabric_pin(1'b1);
+        #(real'(-skew));
+        set_core_pin(1'b1);
+      end
+    end else if (kind == 1) begin
+      set_core_pin(1'b0);
+      #(RESET_LOW_NS);
+      set_core_pin(1'b1);
+    end else begin
+      set_fabric_pin(1'b0);
+      #(RESET_LOW_NS);
+      set_fabric_pin(1'b1);
+    end
+  endtask
+
+  // One reset placed offset core cycles after a bus transfer starts crossing
+  // (crossing 0 none, 1 write, 2 read), then an access in the first cycle
+  // after the reset ends and the checks of the crossing outcomes
+  task reset_trial(int kind, int crossing, int offset);
+    bit [15:0] target;
+    bit [15:0] probe;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] probe_old;
+    bit [31:0] probe_value;
+    bit [31:0] data;
+    bit known;
+    int trial;
+    int probe_id;
+    int middle_id;
+    bit [15:0] middle;
+    int core_resets_before;
+
+    trial = -1;
+    middle_id = -1;
+    target = trial_address(trial_number);
+    probe = trial_address(trial_number + 1);
+    middle = trial_address(trial_number + 2);
+    trial_number += 3;
+    old_value = model.bus_read(target, known);
+    probe_old = model.bus_read(probe, known);
+    new_value = random32();
+    probe_value = random32();
+    core_resets_before = core_resets;
+
+    @(posedge port.clk_fabric);
+    if (crossing == 1)
+      trial = bus_push(1, target, new_value);
+    else if (crossing == 2)
+      trial = bus_push(0, target, '0);
+    #(real'(offset) * core_period_ns + real'(random_range(0, 7000)) / 1000.0);
+
+    // Reset, with the access after it
+    if (kind == 1) begin
+      // A write whose address phase falls while the fabric surely sees
+      // the core in reset (3 to 5 fabric cycles after the pin falls)
+      if (crossing == 0) begin
+        pulse_done = 0;
+        fork
+          begin
+            pulse_resets(kind);
+            pulse_done = 1;
+          end
+        join_none
+        #41;
+        middle_id = bus_push(1, middle, random32());
+        while (!pulse_done)
+          #1;
+      end else begin
+        pulse_resets(kind);
+      end
+      while (core_resets == core_resets_before) begin
+        @(posedge port.clk_core);
+        #0.1;
+      end
+      @(posedge port.clk_fabric);
+      probe_id = bus_push(crossing == 2 ? 0 : 1, probe, probe_value);
+    end else begin
+      pulse_done = 0;
+      fork
+        begin
+          pulse_resets(kind);
+          pulse_done = 1;
+        end
+      join_none
+      #1;
+      wait_reset_low(kind);
+      probe_id = bus_push(crossing == 2 ? 0 : 1, probe, probe_value);
+      while (!pulse_done)
+        #1;
+    end
+    bus_wait(probe_id);
+    if (kind != 2)
+      wait_core_ready();
+    wait_fabric_ready();
+
+    // Transfer during the core reset
+    if (middle_id >= 0) begin
+      bus_wait(middle_id);
+      check(transfers[middle_id].state == XFER_DONE && transfers[middle_id].response == 1'b1,
+            "write started while the core is in reset not answered with ERROR");
+    end
+
+    // Outcome of the access in the first cycle
+    if (transfers[probe_id].state != XFER_DONE) begin
+      fail("access in the first cycle after the reset did not complete");
+    end else if (transfers[probe_id].response) begin
+      trial_error_responses++;
+      check(kind != 2, "access in the first cycle after a fabric reset alone got ERROR");
+    end else begin
+      trial_okay_first++;
+      if (crossing == 2)
+        check(transfers[probe_id].rdata == probe_old,
+              $sformatf("read in the first cycle after reset: expected %h, got %h", probe_old, transfers[probe_id].rdata));
+      else
+        model.bus_write(probe, probe_value);
+    end
+
+    // Registers that a core reset cleared
+    if (core_resets != core_resets_before)
+      restore_core(page_in_use, random_range(0, 1));
+
+    // Outcome of the crossing
+    if (crossing == 2) begin
+      if (transfers[trial].state == XFER_DONE && !transfers[trial].response)
+        check(transfers[trial].rdata == old_value,
+              $sformatf("read crossing a reset %0d cycles after it started returned OKAY with %h, expected %h or ERROR",
+                        offset, transfers[trial].rdata, old_value));
+      if (transfers[trial].state == XFER_DONE && transfers[trial].response)
+        check(kind != 2, "read got ERROR from a fabric reset alone");
+    end
+    if (crossing == 1) begin
+      bus_read(target, data);
+      if (transfers[trial].state == XFER_DONE && transfers[trial].response)
+        check(data == old_value, $sformatf("write answered ERROR was performed: %h", data));
+      else
+        check(data == old_value || data == new_value,
+              $sformatf("write crossing a reset left %h, expected %h or %h", data, old_value, new_value));
+      model.bus_write(target, data);
+    end
+    if (crossing != 2)
+      bus_check(probe, "probe ");
+    if (middle_id >= 0)
+      bus_check(middle, "write during the core reset ");
+
+    // No replay: a later write must stick
+    new_value = random32();
+    bus_write(target, new_value);
+    bus_check(target, "after reset ");
+    core_cycles(40);
+    bus_check(target, "replay check ");
+    bus_check(probe, "replay check ");
+  endtask
+
+  task wait_reset_low(int kind);
+    while (fabric_reset_edges == 0)
+      #1;
+  endtask
+
+  // Case b: queue empty with non-zero pointers, then a reset must not
+  // replay an old entry
+  task replay_check(int kind, int count);
+    bit [15:0] target;
+    bit [15:0] address [$];
+    bit [31:0] data [$];
+    bit [31:0] final_value;
+    int core_resets_before;
+    target = trial_address(trial_number);
+    trial_number++;
+    for (int index = 0; index < count; index++) begin
+      address.push_back(target);
+      data.push_back(random32());
+    end
+    final_value = data[count - 1];
+    bus_write_burst(address, data);
+    bus_check(target, "before replay ");
+    core_cycles(random_range(0, 30));
+    core_resets_before = core_resets;
+    pulse_resets(kind);
+    if (kind != 2)
+      wait_core_ready();
+    wait_fabric_ready();
+    core_cycles(30);
+    bus_check(target, "replay after reset ");
+    core_cycles(60);
+    bus_check(target, "replay after reset ");
+    if (core_resets != core_resets_before)
+      restore_core(page_in_use, 0);
+  endtask
+
+  task test_resets(int kind);
+    load_table(1);
+    load_gains(600, 1800);
+    load_valid_page(0, 2047);
+    load_valid_page(5, 1500);
+    page_in_use = 5;
+    set_run(page_in_use);
+    bus_sync();
+    stream_scale = 0;
+    streaming = 1;
+    core_cycles(200);
+
+    // Mid-traffic at random points
+    for (int index = 0; index < 6; index++) begin
+      core_cycles(random_range(30, 400));
+      reset_trial(kind, 0, 0);
+    end
+
+    // Every core cycle of a write and of a read crossing
+    for (int offset = 0; offset < 24; offset++)
+      reset_trial(kind, 1, offset);
+    for (int offset = 0; offset < 40; offset++)
+      reset_trial(kind, 2, offset);
+
+    // Pointers at non-zero values with an empty queue
+    for (int count = 1; count <= 7; count++)
+      replay_check(kind, count);
+
+    // Plans and tables kept: traffic continues without a reload
+    core_cycles(300);
+    stop_stream();
+    $display("resets: %0d core resets, first-cycle accesses %0d OKAY %0d ERROR, %0d output instants",
+             core_resets, trial_okay_first, trial_error_responses, output_instants);
+    check(output_instants > 300, $sformatf("only %0d output instants", output_instants));
+    if (kind != 2)
+      check(core_resets >= 6 + 24 + 40 + 7, $sformatf("%0d core resets", core_resets));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // backpressure: m_axis_feed_tready at random
+  // --------------------------------------------------------------------------
+  task test_backpressure();
+    load_table(1);
+    load_gains(600, 1800);
+    load_valid_page(3, 2047);
+    page_in_use = 3;
+    set_run(page_in_use);
+    bus_sync();
+    stream_scale = 0;
+    sink_ready_percent = 60;
+    queue_instants(120, 0, 0);
+    wait_idle();
+    sink_ready_percent = 25;
+    queue_instants(60, 2, 0);
+    wait_idle();
+    sink_ready_percent = 90;
+    queue_instants(100, 0, 0);
+    wait_idle();
+    sink_ready_percent = 100;
+    check(output_instants == 280, $sformatf("%0d output instants, expected 280", output_instants));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // bus_load: bus at its highest rate while both streams run
+  // --------------------------------------------------------------------------
+  task test_bus_load();
+    int ids [$];
+    bit [15:0] power_address [$];
+    int power_ids [$];
+    longint power_first [$];
+    longint writes_before;
+    longint instants_before;
+    longint instants_after;
+    real rate;
+
+    load_table(1);
+    load_gains(600, 1800);
+    load_valid_page(0, 2047);
+    page_in_use = 0;
+    set_run(page_in_use);
+    bus_sync();
+    stream_scale = 0;
+
+    // Four warm-up instants with the monitor off, then the monitor on
+    queue_instants(4, 0, 0);
+    wait_idle();
+    bus_write(ADDR_MON_TARGET, 32'd1000000);
+    bus_write(ADDR_MON_CTRL, {19'd0, 5'd8, 7'd0, 1'b1});
+    streaming = 1;
+    core_cycles(400);
+
+    // Saturated writes to one weight list, page 7 not in use
+    for (int cycle = 0; cycle < 40; cycle++)
+      ids.push_back(bus_push(1, ADDR_WEIGHT + 16'(4 * (16 * 7 + cycle % 16)), random32()));
+    wait_ids(ids, 0);
+    writes_before = writes_done;
+    instants_before = output_instants;
+    for (int cycle = 0; cycle < 480; cycle++)
+      ids.push_back(bus_push(1, ADDR_WEIGHT + 16'(4 * (16 * 7 + cycle % 16)), random32()));
+    wait_ids(ids, 0);
+    instants_after = output_instants;
+    rate = real'(writes_done - writes_before) / real'(instants_after - instants_before);
+    $display("FIGURE writes_per_instant %0.2f", rate);
+    check(rate >= 3.9, $sformatf("%0.2f writes per instant to one SRAM, expected 4", rate));
+
+    // Mixed traffic: other lists, table words with their own values or out
+    // of reach, power sums, registers
+    for (int round = 0; round < 900; round++) begin
+      int pick;
+      pick = random_range(0, 9);
+      if (pick <= 1) begin
+        int lane;
+        lane = random_range(0, LANES - 1);
+        ids.push_back(bus_push(1, ADDR_WEIGHT + 16'(lane * 16'h400) + 16'(4 * (16 * random_range(8, 15) + random_range(0, 15))),
+                               random32()));
+      end else if (pick <= 3) begin
+        int index;
+        bit known;
+        bit [15:0] address;
+        index = random_range(0, TABLE_WORDS - 1);
+        address = ADDR_TABLE + 16'(8 * index + 4 * random_range(0, 1));
+        ids.push_back(bus_push(1, address, model.bus_read(address, known)));
+      end else if (pick <= 5) begin
+        ids.push_back(bus_push(1, trial_address(random_range(0, 383)), random32()));
+      end else if (pick <= 7) begin
+        bit [15:0] address;
+        address = ADDR_POWER + 16'(4 * random_range(0, FEEDS - 1));
+        power_address.push_back(address);
+        power_first.push_back(model.instants);
+        power_ids.push_back(bus_push(0, address, '0));
+        ids.push_back(power_ids[$]);
+      end else if (pick == 8) begin
+        ids.push_back(bus_push(1, ADDR_CTRL, {24'd0, 4'(page_in_use), 3'd0, 1'b1}));
+      end else begin
+        ids.push_back(bus_push(1, ADDR_STATUS, 32'd0));
+      end
+      if (round % 8 == 7)
+        wait_ids(ids, 1);
+    end
+    wait_ids(ids, 1);
+    stop_stream();
+
+    // Every write landed and every power read was a valid sum
+    check_power_reads(power_address, power_ids, power_first, 8);
+    for (int cycle = 0; cycle < 16; cycle++)
+      for (int lane = 0; lane < LANES; lane++)
+        bus_check(ADDR_WEIGHT + 16'(lane * 16'h400) + 16'(4 * (16 * 7 + cycle)), "weight page 7 ");
+    for (int number = 0; number < 384; number += 5)
+      bus_check(trial_address(number), "table ");
+    for (int index = 0; index < TABLE_WORDS; index += 7)
+      bus_check(ADDR_TABLE + 16'(8 * index), "table ");
+    bus_check(ADDR_STATUS, "STATUS ");
+    $display("bus_load: %0d output instants, %0d writes", output_instants, writes_done);
+  endtask
+
+  // Waits for transfers; the model follows writes in order
+  task wait_ids(ref int ids [$], input bit allow_reads);
+    while (ids.size() > 0) begin
+      int id;
+      id = ids.pop_front();
+      bus_wait(id);
+      check(transfers[id].state == XFER_DONE && !transfers[id].response,
+            $sformatf("transfer to %h failed", transfers[id].address));
+      if (transfers[id].write && transfers[id].state == XFER_DONE && !transfers[id].response)
+        model.bus_write(transfers[id].address, transfers[id].wdata);
+    end
+  endtask
+
+  // Power-sum reads during traffic: each must be a sum that its word held
+  int power_reads_checked = 0;
+  int power_reads_unknown = 0;
+
+  task check_power_reads(bit [15:0] address [$], int ids [$], longint first [$], int slack);
+    foreach (ids[index]) begin
+      bit known;
+      bit valid;
+      valid = model.power_value_valid((address[index] - ADDR_POWER) >> 2, first[index] - slack,
+                                      transfers[ids[index]].done_starts + slack,
+                                      longint'(transfers[ids[index]].rdata), known);
+      if (!known) begin
+        power_reads_unknown++;
+        continue;
+      end
+      power_reads_checked++;
+      check(valid, $sformatf("power read of %h returned %0d, not a sum held between instants %0d and %0d",
+                             address[index], transfers[ids[index]].rdata, first[index] - slack,
+                             transfers[ids[index]].done_starts + slack));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // plan_flags: plan rule violations
+  // --------------------------------------------------------------------------
+
+  task flags_case(int page, bit [3:0] expected, int count, int gap, string name);
+    bit [31:0] data;
+    // Valid instants first, so the entries hold known values
+    set_run(0);
+    bus_sync();
+    queue_instants(3, 0, 2047);
+    wait_idle();
+    bus_write(ADDR_STATUS, 32'hF);
+    bus_check(ADDR_STATUS, {name, " STATUS before "});
+    set_run(page);
+    bus_sync();
+    if (gap > 0)
+      queue_spaced_instants(count, gap, 2047);
+    else
+      queue_instants(count, 0, 2047);
+    wait_idle();
+    bus_read(ADDR_STATUS, data);
+    check(data[3:0] == expected, $sformatf("%s: STATUS %b, expected %b", name, data[3:0], expected));
+    check(model.status == expected, $sformatf("%s: model STATUS %b, expected %b", name, model.status, expected));
+
+    // Write 0 keeps the flags, write 1 clears its own bit only
+    bus_write(ADDR_STATUS, 32'h0);
+    bus_check(ADDR_STATUS, {name, " STATUS after writing 0 "});
+    for (int flag = 0; flag < 4; flag++)
+      if (expected[flag]) begin
+        bus_write(ADDR_STATUS, 32'(1 << flag));
+        bus_check(ADDR_STATUS, {name, " STATUS after W1C "});
+      end
+    check(model.status == 0, $sformatf("%s: STATUS not cleared in the model", name));
+  endtask
+
+  task test_plan_flags();
+    bit [31:0] words [LANES][PAGE_WEIGHTS];
+    int feed;
+
+    load_table(1);
+    load_gains(600, 1800);
+    stream_scale = 2047;
+    fixed_beam0 = 1;
+
+    // Page 0 valid
+    plan_clear_constraints(1500);
+    void'(make_plan(words));
+    load_page(0, words);
+
+    // Page 1: lanes 0 and 1 write feed 6 in cycle 9, lane 2 and lane 1
+    // write feed 9 in cycle 12 with the lost write carrying the first flag
+    plan_clear_constraints(1500);
+    plan_fixed[0][3] = 1;
+    plan_fixed_word[0][3] = weight_word(700, -300, 1, 6, 1, 0);
+    plan_fixed[0][9] = 1;
+    plan_fixed_word[0][9] = weight_word(-900, 400, 2, 6, 0, 0);
+    plan_fixed[1][9] = 1;
+    plan_fixed_word[1][9] = weight_word(1200, 800, 3, 6, 0, 0);
+    plan_fixed[1][6] = 1;
+    plan_fixed_word[1][6] = weight_word(500, 500, 0, 9, 1, 0);
+    plan_fixed[1][12] = 1;
+    plan_fixed_word[1][12] = weight_word(-1500, 100, 0, 9, 0, 0);
+    plan_fixed[2][12] = 1;
+    plan_fixed_word[2][12] = weight_word(300, -1100, 1, 9, 1, 1);
+    plan_exclusive[6] = 1;
+    plan_exclusive[9] = 1;
+    if (!make_plan(words))
+      fail("no collision plan");
+    load_page(1, words);
+
+    // Page 2: feed 15 first written in cycle 0 and feed 12 in cycle 2, so the
+    // drain of the previous instant has not read them yet
+    plan_clear_constraints(1500);
+    plan_fixed[2][0] = 1;
+    plan_fixed_word[2][0] = weight_word(1000, -600, 2, 15, 1, 0);
+    plan_fixed[2][5] = 1;
+    plan_fixed_word[2][5] = weight_word(-400, 900, 1, 15, 0, 0);
+    plan_fixed[1][2] = 1;
+    plan_fixed_word[1][2] = weight_word(-1800, -200, 3, 12, 1, 0);
+    plan_exclusive[15] = 1;
+    plan_exclusive[12] = 1;
+    if (!make_plan(words))
+      fail("no overrun plan");
+    load_page(2, words);
+
+    // Page 3: feed 10 has two weights and no first flag
+    plan_clear_constraints(1500);
+    plan_fixed[0][8] = 1;
+    plan_fixed_word[0][8] = weight_word(2047, 1500, 0, 10, 0, 0);
+    plan_fixed[2][13] = 1;
+    plan_fixed_word[2][13] = weight_word(-1700, 1900, 3, 10, 0, 0);
+    plan_exclusive[10] = 1;
+    if (!make_plan(words))
+      fail("no missing-first plan");
+    load_page(3, words);
+
+    // Page 4: feed 7 has no weight at all
+    plan_clear_constraints(1500);
+    plan_exclusive[7] = 1;
+    if (!make_plan(words))
+      fail("no empty-feed plan");
+    load_page(4, words);
+
+    // Page 5: feed 11 gets a weight without first flag in cycle 8 before its
+    // first weight in cycle 14
+    plan_clear_constraints(1500);
+    plan_fixed[1][8] = 1;
+    plan_fixed_word[1][8] = weight_word(1300, -1300, 2, 11, 0, 0);
+    plan_fixed[0][14] = 1;
+    plan_fixed_word[0][14] = weight_word(-600, 700, 1, 11, 1, 0);
+    plan_fixed[2][15] = 1;
+    plan_fixed_word[2][15] = weight_word(900, 900, 0, 11, 0, 0);
+    plan_exclusive[11] = 1;
+    if (!make_plan(words))
+      fail("no late-first plan");
+    load_page(5, words);
+    bus_sync();
+
+    flags_case(0, 4'b0000, 6, 0, "valid plan");
+    flags_case(1, 4'b0001, 8, 0, "COLLISION");
+    flags_case(2, 4'b0010, 10, 0, "OVERRUN");
+    flags_case(3, 4'b0100, 12, 0, "NO_FIRST without first");
+    flags_case(4, 4'b0100, 6, 0, "NO_FIRST no weight");
+    flags_case(5, 4'b0100, 6, 0, "NO_FIRST late first");
+    flags_case(2, 4'b0000, 6, 60, "OVERRUN spaced");
+
+    // Missing first flags over many instants wrap the 18-bit entry
+    flags_case(3, 4'b0100, 60, 0, "NO_FIRST wrap");
+    check(model.hit_accumulator_wrap > 0, "accumulator wrap not reached");
+    check(model.overruns > 0 && model.collisions > 0 && model.no_firsts > 0, "a plan rule case was not reached");
+    $display("plan_flags: %0d collisions, %0d overruns, %0d missing first, %0d wraps", model.collisions,
+             model.overruns, model.no_firsts, model.hit_accumulator_wrap);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // framing: TLAST early, late and missing, core resets in each beat
+  // --------------------------------------------------------------------------
+  task framing_flag(bit expected, string name);
+    bit [31:0] data;
+    bus_read(ADDR_STATUS, data);
+    check(data[3] == expected, $sformatf("%s: FRAMING %0d, expected %0d", name, data[3], expected));
+    check(model.status[3] == expected, $sformatf("%s: model FRAMING %0d", name, model.status[3]));
+    bus_write(ADDR_STATUS, 32'h8);
+    bus_check(ADDR_STATUS, {name, " STATUS "});
+  endtask
+
+  task test_framing();
+    load_table(1);
+    load_gains(600, 1800);
+    load_valid_page(6, 2047);
+    page_in_use = 6;
+    set_run(page_in_use);
+    bus_sync();
+    stream_scale = 2047;
+
+    queue_instants(5, 0, 2047);
+    wait_idle();
+    framing_flag(0, "clean");
+
+    // TLAST on beat 0, then on beat 1
+    for (int beat = 0; beat < 2; beat++) begin
+      queue_instants(3, 0, 2047);
+      for (int index = 0; index <= beat; index++)
+        queue_beat(index == beat, 0, index);
+      queue_instants(4, random_range(0, 3), 2047);
+      wait_idle();
+      framing_flag(1, $sformatf("TLAST on beat %0d", beat));
+    end
+
+    // TLAST late: a fourth beat carries it
+    queue_instants(3, 0, 2047);
+    for (int index = 0; index < 4; index++)
+      queue_beat(index == 3, 0, index);
+    queue_instants(4, 0, 2047);
+    wait_idle();
+    framing_flag(1, "TLAST late");
+
+    // TLAST missing: the next instant is discarded with it
+    queue_instants(3, 0, 2047);
+    for (int index = 0; index < 3; index++)
+      queue_beat(0, 0, index);
+    queue_instants(5, 1, 2047);
+    wait_idle();
+    framing_flag(1, "TLAST missing");
+
+    // Long run of stray TLAST beats while instants are in flight
+    queue_instants(2, 0, 2047);
+    for (int index = 0; index < 7; index++)
+      queue_beat(1, random_range(0, 2), 0);
+    queue_instants(4, 0, 2047);
+    wait_idle();
+    framing_flag(1, "stray TLAST");
+
+    // Core reset in each beat of an instant, in mid-traffic
+    // A slow source resumes in the middle of the instant, a fast one may
+    // complete it before the reset acts
+    for (int beat = 0; beat < LANES; beat++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        stream_beat_gap = variant == 0 ? 5 : 0;
+        streaming = 1;
+        core_cycles(random_range(60, 200));
+        do begin
+          @(posedge port.clk_core);
+          #0.2;
+        end while (accepted_cycle != core_cycle || accepted_index != beat);
+        #(variant == 0 ? 0.3 : core_period_ns * 0.4);
+        set_core_pin(1'b0);
+        #(RESET_LOW_NS);
+        set_core_pin(1'b1);
+        wait_core_ready();
+        wait_fabric_ready();
+        restore_core(page_in_use, 0);
+        core_cycles(200);
+        stop_stream();
+        stream_beat_gap = 0;
+        $display("framing: core reset after beat %0d, resumed at beat %0d, FRAMING expected %0d", beat,
+                 resumed_index, model.status[3]);
+        framing_flag(model.status[3], $sformatf("core reset after beat %0d", beat));
+      end
+    end
+    for (int beat = 0; beat < LANES; beat++)
+      check(resumed_at[beat] > 0, $sformatf("no core reset resumed the stream at beat %0d", beat));
+    check(model.framings >= 8, $sformatf("%0d framing events", model.framings));
+    $display("framing: %0d framing events, %0d output instants", model.framings, output_instants);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // saturation: arithmetic limits
+  // --------------------------------------------------------------------------
+  task test_saturation();
+    bit [31:0] words [LANES][PAGE_WEIGHTS];
+    bit [15:0] address [$];
+    bit [31:0] data [$];
+
+    load_table(2);
+
+    // Unity segments for feeds 0 and 1
+    for (int segment = 0; segment < SEGMENTS; segment++)
+      for (int feed = 0; feed < 2; feed++) begin
+        bit [63:0] word;
+        word = table_entry(16384, 0, 0, 0);
+        address.push_back(ADDR_TABLE + 16'(8 * (SEGMENTS * feed + segment)));
+        data.push_back(word[31:0]);
+        address.push_back(ADDR_TABLE + 16'(8 * (SEGMENTS * feed + segment) + 4));
+        data.push_back(word[63:32]);
+      end
+    bus_write_burst(address, data);
+
+    // Gains: unity for feed 0, full scale for feed 1, then the extremes
+    for (int feed = 0; feed < FEEDS; feed++) begin
+      int gain;
+      gain = feed == 0 ? 1024 : feed == 1 ? 4095 : feed % 4 == 0 ? 0 : feed % 4 == 1 ? 4095 :
+             feed % 4 == 2 ? 1 : random_range(2048, 4095);
+      bus_write(ADDR_GAIN + 16'(4 * feed), 32'(gain));
+    end
+
+    // Feed 0: full-scale negative weight and sample give +8192, saturated to
+    // +8191. Feed 1: three products of -4094 each, so both gained parts
+    // saturate and the power reaches the top segment.
+    plan_clear_constraints(-1);
+    plan_fixed[0][0] = 1;
+    plan_fixed_word[0][0] = weight_word(-2048, -2048, 0, 0, 1, 0);
+    for (int cycle = 1; cycle < 4; cycle++) begin
+      plan_fixed[0][cycle] = 1;
+      plan_fixed_word[0][cycle] = weight_word(2047, 0, 0, 1, cycle == 1, 0);
+    end
+    plan_exclusive[0] = 1;
+    plan_exclusive[1] = 1;
+    if (!make_plan(words))
+      fail("no saturation plan");
+    load_page(9, words);
+    page_in_use = 9;
+    set_run(page_in_use);
+    bus_sync();
+
+    fixed_beam0 = 1;
+    queue_instants(40, 0, -1);
+    wait_idle();
+    queue_instants(20, 0, 2047);
+    wait_idle();
+
+    // Random extreme plans on other pages
+    for (int page = 10; page < 13; page++) begin
+      plan_clear_constraints(-1);
+      if (!make_plan(words))
+        fail("no extreme plan");
+      load_page(page, words);
+      page_in_use = page;
+      set_run(page_in_use);
+      bus_sync();
+      queue_instants(25, 0, -1);
+      wait_idle();
+    end
+    fixed_beam0 = 0;
+
+    check(model.hit_product_limit > 0, "the +8192 product was not reached");
+    check(model.hit_gain_saturation > 0, "gain saturation was not reached");
+    check(model.hit_table_saturation > 0, "table saturation was not reached");
+    check(model.hit_output_saturation > 0, "output saturation was not reached");
+    check(model.hit_top_segment > 0, "the top reachable segment was not reached");
+    check(model.hit_gain_zero > 0, "gain 0 was not used");
+    $display("saturation: product limit %0d, gain sat %0d, table sat %0d, output sat %0d, top segment %0d",
+             model.hit_product_limit, model.hit_gain_saturation, model.hit_table_saturation,
+             model.hit_output_saturation, model.hit_top_segment);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // window: power monitor across window boundaries
+  // --------------------------------------------------------------------------
+  task window_boundary_checks(int window_number);
+    bit [31:0] data;
+    int done_slot;
+    done_slot = (model.slot + SLOTS - 1) % SLOTS;
+    for (int feed = 0; feed < FEEDS; feed++)
+      bus_check(ADDR_POWER + 16'(4 * (FEEDS * done_slot + feed)), $sformatf("window %0d POWER ", window_number));
+    for (int feed = 0; feed < FEEDS; feed++)
+      bus_check(ADDR_GAIN + 16'(4 * feed), $sformatf("window %0d GAIN ", window_number));
+    bus_read(ADDR_MON_STATE, data);
+    check(data[3:0] == 4'(model.slot), $sformatf("MON_STATE SLOT %0d, expected %0d", data[3:0], model.slot));
+    check(data[26:16] >= 11'(model.window) && data[26:16] <= 11'(model.window + 12),
+          $sformatf("MON_STATE WINDOW %0d, model at %0d", data[26:16], model.window));
+  endtask
+
+  task test_window();
+    bit [31:0] words [LANES][PAGE_WEIGHTS];
+    bit [15:0] power_address [$];
+    int power_ids [$];
+    longint power_first [$];
+    int boundary;
+    int gains_after_first [FEEDS];
+
+    load_table(1);
+    for (int feed = 0; feed < FEEDS; feed++)
+      bus_write(ADDR_GAIN + 16'(4 * feed), 32'(GAIN_UNITY));
+
+    // Feeds 0 to 3 strong, 4 to 7 silent, 8 to 15 moderate
+    plan_clear_constraints(0);
+    for (int feed = 0; feed < FEEDS; feed++)
+      plan_scale[feed] = feed < 4 ? 2047 : feed < 8 ? 0 : feed < 12 ? 1000 : 600;
+    if (!make_plan(words))
+      fail("no window plan");
+    load_page(4, words);
+    page_in_use = 4;
+    set_run(page_in_use);
+    bus_sync();
+    stream_scale = 2047;
+
+    // Monitor enabled after instants with ENABLE at 0
+    queue_instants(3, 0, 2047);
+    wait_idle();
+    bus_write(ADDR_MON_TARGET, 32'(3500 << 10));
+    bus_write(ADDR_MON_CTRL, {19'd0, 5'd10, 7'd0, 1'b1});
+    bus_check(ADDR_MON_CTRL, "MON_CTRL ");
+    bus_check(ADDR_MON_TARGET, "MON_TARGET ");
+
+    stream_gap_max = 6;
+    streaming = 1;
+    boundary = 0;
+    while (boundary < 2) begin
+      // Power reads of the current slot at random phases
+      for (int index = 0; index < 4; index++) begin
+        bit [15:0] address;
+        address = ADDR_POWER + 16'(4 * (FEEDS * model.slot + random_range(0, FEEDS - 1)));
+        power_address.push_back(address);
+        power_first.push_back(model.instants);
+        power_ids.push_back(bus_push(0, address, '0));
+      end
+      bus_wait(power_ids[$]);
+      if (model.instants >= (boundary + 1) * WINDOW_INSTANTS + 12) begin
+        boundary++;
+        window_boundary_checks(boundary);
+        if (boundary == 1)
+          gains_after_first = model.gain_register;
+      end
+      if (model.instants > 3 * WINDOW_INSTANTS) begin
+        fail("window boundary checks never ran");
+        break;
+      end
+    end
+    core_cycles(100);
+    stop_stream();
+    stream_gap_max = 0;
+    check_power_reads(power_address, power_ids, power_first, 3);
+
+    // Clamps and recovery
+    check(model.hit_gain_clamp_low > 0, "no gain clamped at 0");
+    check(model.hit_gain_clamp_high > 0, "no gain clamped at 4095");
+    check(gains_after_first[0] == 0 && model.gain_register[0] > 0,
+          $sformatf("feed 0 gain %0d after the first window and %0d after the second, expected 0 then above 0",
+                    gains_after_first[0], model.gain_register[0]));
+    check(power_reads_checked > 100, $sformatf("only %0d power reads checked", power_reads_checked));
+    $display("window: %0d output instants, slot %0d, %0d power reads checked, %0d undefined",
+             output_instants, model.slot, power_reads_checked, power_reads_unknown);
+    $display("window: gains after window 1: %p", gains_after_first);
+    $display("window: gains after window 2: %p", model.gain_register);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ordering: bus rules and requests that meet
+  // --------------------------------------------------------------------------
+  task test_ordering();
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [15:0] power_address [$];
+    int power_ids [$];
+    longint power_first [$];
+    int id;
+    int ids [$];
+    int set_count;
+    int clear_count;
+
+    load_table(1);
+    load_gains(600, 1800);
+    load_valid_page(8, 2047);
+    page_in_use = 8;
+    set_run(page_in_use);
+    bus_sync();
+    stream_scale = 0;
+
+    // Responses
+    id = bus_push(0, ADDR_CONFIG, '0, 3'b001);
+    bus_wait(id);
+    check(transfers[id].response == 1'b1, "HSIZE halfword not answered with ERROR");
+    id = bus_push(1, ADDR_GAIN + 16'h2, 32'h123, 3'b010);
+    bus_wait(id);
+    check(transfers[id].response == 1'b1, "misaligned write not answered with ERROR");
+    bus_check(ADDR_GAIN, "GAIN after misaligned write ");
+    id = bus_push(1, ADDR_GAIN + 16'h4, 32'h0F0, 3'b000);
+    bus_wait(id);
+    check(transfers[id].response == 1'b1, "byte write not answered with ERROR");
+    bus_check(ADDR_GAIN + 16'h4, "GAIN after byte write ");
+    for (int trans = 0; trans < 2; trans++) begin
+      id = bus_push(1, ADDR_GAIN, 32'h7, 3'b010, trans == 0 ? HTRANS_IDLE : HTRANS_BUSY);
+      bus_wait(id);
+      check(transfers[id].response == 1'b0 && transfers[id].wait_states == 0,
+            $sformatf("HTRANS %0d: response %0d after %0d wait states", trans, transfers[id].response,
+                      transfers[id].wait_states));
+    end
+    bus_check(ADDR_GAIN, "GAIN after IDLE ");
+    load_gains(600, 1800);
+    bus_write(16'h0800, 32'hDEADBEEF);
+    bus_check(16'h0800, "unmapped ");
+    bus_check(16'h3FFC + 16'h0400, "unmapped ");
+    bus_write(ADDR_POWER + 16'h10, 32'h1234);
+    bus_write(ADDR_CONFIG, 32'h7);
+    bus_check(ADDR_CONFIG, "CONFIG ");
+    bus_write(ADDR_WEIGHT + 16'h0800 + 16'h3FC, 32'hFFFF_FFFF);
+    bus_check(ADDR_WEIGHT + 16'h0800 + 16'h3FC, "weight bit 31 ");
+    bus_write(16'h1C00, 32'h1234_5678);
+    bus_check(16'h1C00, "lane 3 ");
+    bus_write(ADDR_TABLE + 16'h0FFC, 32'h5555_AAAA);
+    bus_check(ADDR_TABLE + 16'h0FF8, "table low half ");
+    bus_check(ADDR_TABLE + 16'h0FFC, "table high half ");
+
+    // Write then read of one SRAM address behind writes to other SRAMs,
+    // back to back while both streams run
+    streaming = 1;
+    core_cycles(200);
+    for (int round = 0; round < 60; round++) begin
+      bit [15:0] first;
+      bit [15:0] second;
+      bit [31:0] first_value;
+      bit [31:0] second_value;
+      int lane;
+      lane = random_range(0, LANES - 1);
+      first = ADDR_WEIGHT + 16'(lane * 16'h400) + 16'(4 * (16 * random_range(9, 15) + random_range(0, 15)));
+      second = trial_address(random_range(0, 383));
+      first_value = random32();
+      second_value = random32();
+      ids.delete();
+      if (round % 3 == 0) begin
+        ids.push_back(bus_push(1, second, second_value));
+        ids.push_back(bus_push(1, first, first_value));
+        ids.push_back(bus_push(0, first, '0));
+      end else if (round % 3 == 1) begin
+        ids.push_back(bus_push(1, first, first_value));
+        ids.push_back(bus_push(1, second, second_value));
+        ids.push_back(bus_push(0, first, '0));
+      end else begin
+        ids.push_back(bus_push(1, first, first_value));
+        ids.push_back(bus_push(1, second, second_value));
+        ids.push_back(bus_push(0, second, '0));
+      end
+      for (int index = 0; index < 3; index++)
+        bus_wait(ids[index]);
+      check(transfers[ids[2]].response == 1'b0, "read after writes failed");
+      check(transfers[ids[2]].rdata == (round % 3 == 2 ? second_value : first_value),
+            $sformatf("read after write of %h returned %h, expected %h", transfers[ids[2]].address,
+                      transfers[ids[2]].rdata, round % 3 == 2 ? second_value : first_value));
+      model.bus_write(first, first_value);
+      model.bus_write(second, second_value);
+      core_cycles(random_range(0, 25));
+    end
+
+    // Power-sum reads against the monitor's writes
+    stop_stream();
+    bus_write(ADDR_MON_TARGET, 32'd5000000);
+    bus_write(ADDR_MON_CTRL, {19'd0, 5'd6, 7'd0, 1'b1});
+
+    // GAIN writes while ENABLE is 1 are ignored, also at window index 1
+    for (int feed = 0; feed < FEEDS; feed++)
+      bus_write(ADDR_GAIN + 16'(4 * feed), 32'(random_range(0, 4095)));
+    for (int feed = 0; feed < FEEDS; feed++)
+      bus_check(ADDR_GAIN + 16'(4 * feed), "GAIN written while ENABLE is 1 ");
+    streaming = 1;
+    for (int index = 0; index < 400; index++) begin
+      bit [15:0] address;
+      address = ADDR_POWER + 16'(4 * (FEEDS * model.slot + random_range(0, FEEDS - 1)));
+      power_address.push_back(address);
+      power_first.push_back(model.instants);
+      power_ids.push_back(bus_push(0, address, '0));
+      if (index % 2 == 1)
+        bus_wait(power_ids[$]);
+      if (index % 50 == 0)
+        bus_write(ADDR_GAIN + 16'(4 * random_range(0, FEEDS - 1)), random32());
+    end
+    bus_wait(power_ids[$]);
+    stop_stream();
+    check_power_reads(power_address, power_ids, power_first, 3);
+    for (int feed = 0; feed < FEEDS; feed++)
+      bus_check(ADDR_GAIN + 16'(4 * feed), "GAIN after writes while ENABLE is 1 ");
+    bus_write(ADDR_MON_CTRL, 32'd0);
+
+    // STATUS clear against a framing event: the event is moved across the
+    // clearing write in steps of one core cycle
+    set_count = 0;
+    clear_count = 0;
+    for (int offset = 0; offset < 48; offset++) begin
+      bus_write(ADDR_STATUS, 32'hF);
+      bus_sync();
+      @(posedge port.clk_fabric);
+      fork
+        begin
+          id = bus_push(1, ADDR_STATUS, 32'h8);
+        end
+        begin
+          core_cycles(offset);
+          queue_beat(1, 0, 0);
+        end
+      join
+      bus_wait(id);
+      bus_sync();
+      core_cycles(60);
+      bus_read(ADDR_STATUS, data);
+      if (data[3])
+        set_count++;
+      else
+        clear_count++;
+      // The first event comes long before the write reaches the core
+      if (offset == 0)
+        check(data[3] == 1'b0, "FRAMING event before the clearing write survived it");
+      else if (offset >= 40)
+        check(data[3] == 1'b1, $sformatf("FRAMING event %0d cycles after the clear was lost", offset));
+      model.status[3] = data[3];
+    end
+    $display("ordering: STATUS race: flag kept %0d times, cleared %0d times", set_count, clear_count);
+    check(clear_count > 0 && set_count > 0, "the clear and the event never crossed");
+    $display("ordering: %0d power reads checked, %0d undefined", power_reads_checked, power_reads_unknown);
+    check(power_reads_checked > 100, $sformatf("only %0d power reads checked", power_reads_checked));
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  function void start();
+    main_random_state = mix(64'h243F6A8885A308D3 ^ {32'd0, seed});
+    core_random_state = mix(64'h13198A2E03707344 ^ {seed, 32'd0});
+    fabric_phase_ns = 1.0 + real'(random32() % 17000) / 1000.0;
+    model = new();
+  endfunction
+
+  task run();
+    int model_failures;
+    $display("tbf_tb: test %s seed %0d core period %0.3f ns fabric phase %0.3f ns", test_name, seed,
+             core_period_ns, fabric_phase_ns);
+    model_failures = self_check();
+    check(model_failures == 0, $sformatf("model self-check: %0d failures", model_failures));
+
+    power_on();
+    case (test_name)
+      "workload":     test_workload();
+      "reset_core":   test_resets(1);
+      "reset_fabric": test_resets(2);
+      "reset_both":   test_resets(3);
+      "backpressure": test_backpressure();
+      "bus_load":     test_bus_load();
+      "plan_flags":   test_plan_flags();
+      "framing":      test_framing();
+      "saturation":   test_saturation();
+      "window":       test_window();
+      "ordering":     test_ordering();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    streaming = 0;
+    wait_idle();
+
+    check(unexpected_beats == 0, $sformatf("%0d unexpected output beats", unexpected_beats));
+    check(flight.size() == 0 && loaded.size() == 0, "instants left without output");
+    $display("tbf_tb: %0d checks, %0d output instants, %0d output beats, %0d errors", checks, output_instants,
+             output_beats, errors);
+    if (errors == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+  endtask
+endclass
+
+// ============================================================================
+// Top level
+// ============================================================================
+
+module tbf_tb;
+
+  tbf_tb_if  port ();
+  tbf_bench  bench;
+  real       core_period_ns = 8.333;
+  real       fabric_phase_ns = 3.0;
+
+  logic         clk_core = 1'b0;
+  logic         clk_fabric = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_fabric_n = 1'b0;
+  logic [95:0]  beam_tdata = '0;
+  logic         beam_tvalid = 1'b0;
+  logic         beam_tlast = 1'b0;
+  logic         feed_tready = 1'b0;
+  logic         ahb_hsel = 1'b0;
+  logic [15:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'b010;
+  logic [31:0]  ahb_hwdata = '0;
+  wire  [7:0]   scan_out;
+
+  tbf dut (
+    .clk_core           (clk_core),
+    .clk_fabric         (clk_fabric),
+    .rst_core_n         (rst_core_n),
+    .rst_fabric_n       (rst_fabric_n),
+    .s_axis_beam_tdata  (beam_tdata),
+    .s_axis_beam_tvalid (beam_tvalid),
+    .s_axis_beam_tlast  (beam_tlast),
+    .s_axis_beam_tready (port.beam_tready),
+    .m_axis_feed_tdata  (port.feed_tdata),
+    .m_axis_feed_tvalid (port.feed_tvalid),
+    .m_axis_feed_tlast  (port.feed_tlast),
+    .m_axis_feed_tready (feed_tready),
+    .ahb_hsel           (ahb_hsel),
+    .ahb_haddr          (ahb_haddr),
+    .ahb_htrans         (ahb_htrans),
+    .ahb_hwrite         (ahb_hwrite),
+    .ahb_hsize          (ahb_hsize),
+    .ahb_hwdata         (ahb_hwdata),
+    .ahb_hready         (port.ahb_hreadyout),
+    .ahb_hreadyout      (port.ahb_hreadyout),
+    .ahb_hresp          (port.ahb_hresp),
+    .ahb_hrdata         (port.ahb_hrdata),
+    .scan_en            (1'b0),
+    .test_mode          (1'b0),
+    .scan_in            (8'h00),
+    .scan_out           (scan_out)
+  );
+
+  // The bench reads its own inputs through the interface
+  assign port.clk_core = clk_core;
+  assign port.clk_fabric = clk_fabric;
+  assign port.rst_core_n = rst_core_n;
+  assign port.rst_fabric_n = rst_fabric_n;
+  assign port.beam_tdata = beam_tdata;
+  assign port.beam_tvalid = beam_tvalid;
+  assign port.beam_tlast = beam_tlast;
+  assign port.feed_tready = feed_tready;
+  assign port.ahb_hsel = ahb_hsel;
+  assign port.ahb_haddr = ahb_haddr;
+  assign port.ahb_htrans = ahb_htrans;
+  assign port.ahb_hwrite = ahb_hwrite;
+  assign port.ahb_hsize = ahb_hsize;
+  assign port.ahb_hwdata = ahb_hwdata;
+
+  // Clocks, started once the plusargs are read
+  initial begin
+    #1;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #1;
+    #(fabric_phase_ns);
+    forever #(10.0) clk_fabric = ~clk_fabric;
+  end
+
+  // Inputs are driven only here. Verilator did not re-evaluate the design's
+  // continuous assignments after writes through the virtual interface.
+  always @(posedge clk_core)
+    if (bench != null) begin
+      bench.core_edge();
+      beam_tdata <= bench.drive_beam_tdata;
+      beam_tvalid <= bench.drive_beam_tvalid;
+      beam_tlast <= bench.drive_beam_tlast;
+      feed_tready <= bench.drive_feed_tready;
+    end
+
+  always @(posedge clk_fabric)
+    if (bench != null) begin
+      bench.fabric_edge();
+      ahb_hsel <= bench.drive_ahb_hsel;
+      ahb_haddr <= bench.drive_ahb_haddr;
+      ahb_htrans <= bench.drive_ahb_htrans;
+      ahb_hwrite <= bench.drive_ahb_hwrite;
+      ahb_hsize <= bench.drive_ahb_hsize;
+      ahb_hwdata <= bench.drive_ahb_hwdata;
+    end
+
+  // Watchdog
+  initial begin
+    #(8_000_000.0);
+    $display("MISMATCH watchdog: the run did not finish in 8 ms of simulated time");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  initial begin
+    $timeformat(-9, 1, "", 1);
+    bench = new(port);
+    void'($value$plusargs("test=%s", bench.test_name));
+    void'($value$plusargs("seed=%d", bench.seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    bench.core_period_ns = core_period_ns;
+    bench.start();
+    fabric_phase_ns = bench.fabric_phase_ns;
+
+    // Reset pins follow the bench at once
+    fork
+      forever begin
+        @(bench.pin_change);
+        rst_core_n = bench.rst_core_n_level;
+        rst_fabric_n = bench.rst_fabric_n_level;
+      end
+    join_none
+    #2;
+    bench.run();
+    $finish;
+  end
+
+endmodule
