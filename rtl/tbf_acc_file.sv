@@ -26,9 +26,10 @@ module tbf_acc_file #(
 
   localparam int FEEDS = 16;
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Feed decode and lane input registers
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   // The feed index is decoded ahead of the input registers, so the read
   // selects, the write selects and the entry enables leave flip-flops one-hot
   // and only the sums arrive late in the loop.
@@ -43,7 +44,7 @@ module tbf_acc_file #(
       end
     end
 
-    // lowest lane wins
+    // Lowest lane wins
     input_lower[0] = '0;
     for (int l = 1; l < LANES; l++) begin
       input_lower[l] = input_lower[l-1] | input_hit[l-1];
@@ -82,19 +83,20 @@ module tbf_acc_file #(
     end
   end
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Accumulate loop
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   // Entry, read multiplexer, first-flag select, adder and write select close
   // in one cycle with no bypass, because consecutive weights may hit one feed.
-  logic [17:0] entry_i [FEEDS];
-  logic [17:0] entry_q [FEEDS];
-  logic [17:0] read_i  [LANES];
-  logic [17:0] read_q  [LANES];
-  logic [17:0] sum_i   [LANES];
-  logic [17:0] sum_q   [LANES];
-  logic [17:0] write_i [FEEDS];
-  logic [17:0] write_q [FEEDS];
+  logic [17:0]      entry_i [FEEDS];
+  logic [17:0]      entry_q [FEEDS];
+  logic [17:0]      read_i  [LANES];
+  logic [17:0]      read_q  [LANES];
+  logic [17:0]      sum_i   [LANES];
+  logic [17:0]      sum_q   [LANES];
+  logic [17:0]      write_i [FEEDS];
+  logic [17:0]      write_q [FEEDS];
   logic [FEEDS-1:0] entry_enable;
 
   // Read multiplexer with the first-flag select folded into its selects
@@ -155,15 +157,17 @@ module tbf_acc_file #(
     assign entry_q[e] = stored_q;
   end
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Drain read port
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   assign drain_i = entry_i[drain_feed];
   assign drain_q = entry_q[drain_feed];
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Plan rule checks
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   logic [FEEDS-1:0] started;
   logic [FEEDS-1:0] started_before;
   logic [FEEDS-1:0] first_hit;
@@ -174,7 +178,7 @@ module tbf_acc_file #(
   logic             overrun_now;
   logic             no_first_now;
 
-  // feeds that had a stored first write earlier in this instant
+  // Feeds with a stored first write earlier in this instant
   assign started_before = acc_first_cycle ? '0 : started;
 
   // A valid write that is not stored was lost to a lower lane

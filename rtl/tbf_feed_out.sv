@@ -19,9 +19,10 @@ module tbf_feed_out (
   localparam int QUEUE_BEATS = 9;
   localparam int INDEX_BITS  = $clog2(QUEUE_BEATS);
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Queue behind the output register
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   logic [112:0]          queue      [QUEUE_BEATS];
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
@@ -38,12 +39,15 @@ module tbf_feed_out (
   assign pop         = head_free & ~queue_empty;
   assign push        = beat_valid & ~(head_free & queue_empty);
 
+  // Every beat is written at the write index, so the storage enables do not
+  // wait for tready. A beat that bypasses the queue is not counted and its
+  // copy is overwritten by the next one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < QUEUE_BEATS; b++) begin
         queue[b] <= '0;
       end
-    end else if (push) begin
+    end else if (beat_valid) begin
       queue[write_index] <= {beat_last, beat_data};
     end
   end
@@ -76,9 +80,10 @@ module tbf_feed_out (
 
   assign {head_last, head_data} = queue[read_index];
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Output register
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   // A beat goes straight to the output register when nothing is queued.
   logic [111:0] output_data;
 
@@ -110,9 +115,10 @@ module tbf_feed_out (
 
   assign beat_sent = m_axis_feed_tvalid & m_axis_feed_tready;
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Assertions
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   no_overflow : assert property (
     @(posedge clk) !push || pop || queued < (INDEX_BITS+1)'(QUEUE_BEATS)
   ) else $error("feed output buffer overflow");

@@ -52,9 +52,10 @@ module tbf_feed_path (
     return value[13:0];
   endfunction
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Stage 0: drain read and gain select
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   // The applied set loads at the end of the cycle of feed 0's drain read, so
   // feed 0 takes its gain straight from the new set.
   logic [11:0]        applied_gain [16];
@@ -95,9 +96,10 @@ module tbf_feed_path (
     end
   end
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Stage 1: feed gain and rounding
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   logic signed [20:0] rounded_i;
   logic signed [20:0] rounded_q;
   logic        [9:0]  unused_gain_fraction_i;
@@ -124,9 +126,10 @@ module tbf_feed_path (
     end
   end
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Stage 2: saturation to 16 bits and squares
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   // Each square is taken from the unsaturated low half and replaced by the
   // square of the clamp value on overflow, so the multiplier does not wait for
   // the clamp.
@@ -167,9 +170,10 @@ module tbf_feed_path (
     end
   end
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Stage 3: power, rounding to 20 bits, table read
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   // The table address goes from the power sum straight to the SRAM pins. The
   // drain reads in 16 consecutive cycles, and the bus gets the port only in a
   // cycle that the feed path leaves idle.
@@ -219,9 +223,10 @@ module tbf_feed_path (
 
   assign table_bus_rdata = read_half ? table_word[63:32] : table_word[31:0];
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Stage 4: table word captured at the macro
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   logic               fetch_valid;
   logic [3:0]         fetch_feed;
   logic [7:0]         fetch_fraction;
@@ -266,9 +271,10 @@ module tbf_feed_path (
     end
   end
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Stage 5: interpolation
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   logic signed [15:0] start_i;
   logic signed [15:0] start_q;
   logic signed [15:0] slope_i;
@@ -310,14 +316,17 @@ module tbf_feed_path (
       shaped_feed   <= word_feed;
       shaped_i      <= word_i;
       shaped_q      <= word_q;
-      shaped_gain_i <= saturate16(segment_i);
-      shaped_gain_q <= saturate16(segment_q);
+      if (word_valid) begin
+        shaped_gain_i <= saturate16(segment_i);
+        shaped_gain_q <= saturate16(segment_q);
+      end
     end
   end
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Stage 6: partial products of the output multiply
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   logic               partial_valid;
   logic [3:0]         partial_feed;
   logic signed [31:0] partial_ii;
@@ -343,9 +352,10 @@ module tbf_feed_path (
     end
   end
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Stage 7: round, saturate to 14 bits, beat register
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   logic signed [16:0] output_i;
   logic signed [16:0] output_q;
   logic        [15:0] unused_output_fraction_i;
@@ -357,8 +367,12 @@ module tbf_feed_path (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_data <= '0;
-    end else if (partial_valid) begin
-      beat_data[28*partial_feed[1:0] +: 28] <= {saturate14(output_q), saturate14(output_i)};
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (partial_valid && partial_feed[1:0] == 2'(slot)) begin
+          beat_data[28*slot +: 28] <= {saturate14(output_q), saturate14(output_i)};
+        end
+      end
     end
   end
 
@@ -372,9 +386,10 @@ module tbf_feed_path (
     end
   end
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Assertions
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   table_port_single_access : assert property (
     @(posedge clk) !(table_read && table_bus_grant)
   ) else $error("table port given two accesses in one cycle");

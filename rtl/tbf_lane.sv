@@ -23,9 +23,10 @@ module tbf_lane #(
   output logic [13:0] product_q
 );
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Weight list
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   // The lane reads in slots 0 to 15, and the bus gets the port only in a
   // cycle that the lane leaves idle.
   logic        ram_enable;
@@ -67,9 +68,12 @@ module tbf_lane #(
     end
   end
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Beam select and weight fields
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
+  // Loaded only for lane reads, so bus reads through the capture register do
+  // not ripple down the multipliers.
   logic        [1:0]  word_beam;
   logic        [23:0] word_sample;
   logic               select_valid;
@@ -94,18 +98,21 @@ module tbf_lane #(
       sample_q     <= '0;
     end else begin
       select_valid <= word_valid;
-      select_feed  <= weight_word[29:26];
-      select_first <= weight_word[30];
-      weight_i     <= weight_word[11:0];
-      weight_q     <= weight_word[23:12];
-      sample_i     <= word_sample[11:0];
-      sample_q     <= word_sample[23:12];
+      if (word_valid) begin
+        select_feed  <= weight_word[29:26];
+        select_first <= weight_word[30];
+        weight_i     <= weight_word[11:0];
+        weight_q     <= weight_word[23:12];
+        sample_i     <= word_sample[11:0];
+        sample_q     <= word_sample[23:12];
+      end
     end
   end
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Partial products
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   logic               partial_valid;
   logic        [3:0]  partial_feed;
   logic               partial_first;
@@ -134,9 +141,10 @@ module tbf_lane #(
     end
   end
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Sum, round half up at bit 10, saturate to 14 bits
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   // Only +8192 leaves the 14-bit range (all four operands at -2048), so the
   // clamp has one side.
   function automatic logic [13:0] saturate(input logic signed [14:0] value);
@@ -170,9 +178,10 @@ module tbf_lane #(
     end
   end
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Assertions
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+
   weight_port_single_access : assert property (
     @(posedge clk) !(weight_read && bus_grant)
   ) else $error("lane %0d: weight list port given two accesses in one cycle", LANE);

@@ -133,6 +133,8 @@ module tbf_regs #(
   logic        performed;
   logic        performed_write;
   logic        register_read;
+  logic        register_access;
+  logic        register_write;
   logic        sram_read;
 
   assign hit_gain   = access_address[13:4] == 10'h004;
@@ -161,7 +163,11 @@ module tbf_regs #(
 
   assign performed       = access_valid && !fabric_down && (granted || !needs_grant);
   assign performed_write = performed && access_write;
-  assign register_read   = performed && !access_write && !needs_grant;
+  assign register_read   = register_access && !access_write;
+
+  // Register accesses never wait, so their enables stay clear of the SRAM grants
+  assign register_access = access_valid && !fabric_down && !needs_grant;
+  assign register_write  = register_access && access_write;
   assign sram_read       = performed && !access_write && needs_grant;
 
   // ==========================================================================
@@ -367,7 +373,7 @@ module tbf_regs #(
   logic [3:0] status_clear;
 
   assign status_set   = {framing_error, no_first, overrun, collision};
-  assign status_clear = (performed_write && access_address == STATUS_ADDRESS) ? access_wdata[3:0] : 4'd0;
+  assign status_clear = (register_write && access_address == STATUS_ADDRESS) ? access_wdata[3:0] : 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -376,7 +382,7 @@ module tbf_regs #(
       mon_enable <= 1'b0;
       mon_shift  <= '0;
       mon_target <= '0;
-    end else if (performed_write) begin
+    end else if (register_write) begin
       case (access_address)
         CTRL_ADDRESS: begin
           run  <= access_wdata[0];
@@ -404,7 +410,7 @@ module tbf_regs #(
     end
   end
 
-  assign gain_write = performed_write && hit_gain;
+  assign gain_write = register_write && hit_gain;
   assign gain_index = access_address[3:0];
   assign gain_data  = access_wdata[11:0];
 
