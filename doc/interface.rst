@@ -147,7 +147,7 @@ high and the input at full rate, an output instant leaves every 20 cycles of
 An instant starts in a cycle in which all of the following hold: CTRL.RUN is
 1, the load side holds a complete instant, at least 20 cycles have passed
 since the previous instant started, and the feed output buffer has room for
-four beats beyond every beat already committed to it (the buffer holds nine
+four beats beyond every beat already committed to it (the buffer holds ten
 beats). Instant starts are separated by at least 20 cycles. CTRL.PAGE is
 sampled when an instant starts and selects the plan page for the whole
 instant.

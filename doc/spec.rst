@@ -253,10 +253,11 @@ register at most 14 cycles after its drain read.
 Cycle  Stage
 =====  ======================================================================
 0      drain read (16:1), registered
-1      gain multiply, rounding, saturation to 16 bits
-2      power, rounding to 20 bits, table address
-3      table address at the SRAM pins
-4      table word captured at the macro
+1      gain multiply and rounding
+2      saturation to 16 bits, squares of the unsaturated low halves (replaced
+       on overflow)
+3      power sum, rounding to 20 bits, table address at the SRAM pins
+4      table word captured at the macro, P registered for the monitor
 5      interpolation
 6      four partial products of the output multiply
 7      sum, rounding, saturation to 14 bits, write into the beat register
