@@ -2,13 +2,27 @@
 # tbf.toml: sign-off configuration of the tbf block
 # ============================================================================
 include = "signoff/tbf.limits.toml"
-design = "design.json"
+design  = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
 
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/tbf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tbf_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -17,3 +31,44 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace plain ones before the power grid and chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.write_pointer", "u_ahb.read_request", "u_regs.read_pointer", "u_regs.read_ack"]
+reason = "Gray queue pointers and the read handshake levels, each through its own tbf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.queue_storage", "u_ahb.read_address"]
+to     = ["u_regs.access_address", "u_regs.lane_bus_wdata"]
+reason = "queue words and the read address are held until the synchronized write pointer or read request selects them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data"]
+to     = ["u_ahb.ahb_hrdata"]
+reason = "read data is held until the synchronized acknowledge loads it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fabric_n"]
+to     = ["u_fabric_reset_sync.stage", "u_regs.u_fabric_reset_sync.stage"]
+reason = "fabric reset pin: asserted asynchronously, released through tbf_reset_sync, and seen by the core through tbf_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.stage", "u_ahb.u_core_reset_sync.stage"]
+reason = "core reset pin: sampled by tbf_reset_sync on both edges, and seen by the fabric through tbf_sync"

@@ -1,0 +1,129 @@
+# ============================================================================
+# settings.tcl: physical flow settings of tbf
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+# Fixed, so that placement repeats from run to run
+set threads 6
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
+set tech_lef  $platform_dir/lef/sg13g2_tech.lef
+set cell_lef  $platform_dir/lef/sg13g2_stdcell.lef
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set start_utilization 0.53
+set aspect_ratio      1.6
+set site_width        0.48
+set row_height        3.78
+set core_margin_x     [expr {21 * $site_width}]
+set core_margin_y     [expr {3 * $row_height}]
+
+# Track pitches in x and y on every signal layer, on the cells' own grid
+set track_layers  {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Top-level supply tracks as in the platform
+set supply_tracks {
+  TopMetal1 1.46 2.28 1.46 2.28
+  TopMetal2 2.0  4.0  2.0  4.0
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Each row: instance pattern (RTL path, the generate block of the wrapper
+# left open), master, column and orientation. A column is filled from the
+# north edge down in the order given.
+set macro_plan {
+  {{gen_lane\[0\].u_lane/u_weight_ram/*u_macro} RM_IHPSG13_1P_256x32_c2_bm_bist west R90}
+  {{gen_lane\[1\].u_lane/u_weight_ram/*u_macro} RM_IHPSG13_1P_256x32_c2_bm_bist west R90}
+  {{gen_lane\[2\].u_lane/u_weight_ram/*u_macro} RM_IHPSG13_1P_256x32_c2_bm_bist west R90}
+  {u_feed_path/u_table_ram/*u_macro             RM_IHPSG13_1P_512x64_c2_bm_bist east R270}
+  {u_power_monitor/u_power_ram/*u_macro         RM_IHPSG13_2P_256x32_c2_bm_bist east R270}
+}
+set macro_gap   40.0
+set pin_keepout 10.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set north_pin_layer Metal4
+set west_pin_layer  Metal3
+set pin_length      1.0
+set pin_margin      10.0
+
+# West half of the north edge, listed from the west end
+set beam_pins {}
+for {set bit 0} {$bit < 96} {incr bit} {
+  lappend beam_pins "s_axis_beam_tdata\[$bit\]"
+}
+lappend beam_pins s_axis_beam_tvalid s_axis_beam_tlast s_axis_beam_tready
+
+# East half of the north edge, listed from the east end
+set feed_pins {}
+for {set bit 0} {$bit < 128} {incr bit} {
+  lappend feed_pins "m_axis_feed_tdata\[$bit\]"
+}
+lappend feed_pins m_axis_feed_tvalid m_axis_feed_tlast m_axis_feed_tready
+
+# West edge, listed from the south end: bus and fabric clock beside the bus
+# interface in the south-west corner, then the core clock, resets and scan
+set west_pins {}
+foreach {name width} {
+  ahb_hsel 1 ahb_htrans 2 ahb_hwrite 1 ahb_hsize 3 ahb_haddr 16 ahb_hwdata 32
+  ahb_hready 1 ahb_hreadyout 1 ahb_hresp 1 ahb_hrdata 32
+} {
+  if {$width == 1} {
+    lappend west_pins $name
+  } else {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend west_pins "$name\[$bit\]"
+    }
+  }
+}
+lappend west_pins rst_fabric_n clk_fabric clk_core rst_core_n test_mode scan_en
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend west_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width        0.44
+set metal5_width      2.2
+set metal5_pitch      37.8
+set topmetal1_width   2.2
+set topmetal1_spacing 1.64
+set topmetal1_pitch   75.6
+set macro_halo        2.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density 0.65
+
+# Metal1 carries the rails and cell pins, so routing starts on Metal2
+set signal_layers {Metal2 Metal5}
+set clock_layers  {Metal2 Metal5}

@@ -1,0 +1,66 @@
+# ============================================================================
+# stage.tcl: database load and save for each flow stage
+# ============================================================================
+
+proc open_stage {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+  read_db $::env(STAGE_INPUT)
+  read_constraints
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+}
+
+# A constraint that matches nothing stops the flow
+proc read_constraints {} {
+  sta::redirect_string_begin
+  read_sdc constraints/tbf_func.sdc
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {[regexp {WARNING|ERROR} $messages]} {
+    error "constraints/tbf_func.sdc does not read cleanly"
+  }
+}
+
+# Unconstrained endpoints, unclocked registers and loops stop the flow. Scan
+# pins that no net reaches yet wait for chain stitching.
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose
+  set messages [sta::redirect_string_end]
+  set faults {}
+  foreach line [split $messages \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [[sta::sta_to_db_pin $pin] getNet] eq "NULL" && [regexp {/SC[DE]$} $name]} {
+      continue
+    }
+    lappend faults $name
+  }
+  if {[llength $faults]} {
+    puts $messages
+    error "check_setup: [llength $faults] faults, first [lindex $faults 0]"
+  }
+}
+
+proc save_stage {} {
+  write_db $::env(STAGE_OUTPUT)
+}
+
+# The one instance of a master whose name, without escapes, fits the pattern
+proc find_macro {pattern master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro $pattern of $master_name: [llength $found] instances found, one expected"
+  }
+  return [lindex $found 0]
+}
