@@ -192,10 +192,11 @@ module tbf_power_monitor (
   // Power-sum SRAM and bus port
   // ==========================================================================
 
-  // A bus read waits while the monitor reads, or while port A writes the
-  // same word, so that it returns the new sum a cycle later.
+  // A bus read waits in every cycle that brings a feed's power, read or not,
+  // so that the grant does not wait for the window decode, and while port A
+  // writes the same word, so that it returns the new sum a cycle later.
   assign power_bus_grant = power_bus_request
-                        && !monitor_read
+                        && !power_valid
                         && !(write_enable && write_address == power_bus_address);
 
   assign read_enable  = monitor_read || power_bus_grant;
