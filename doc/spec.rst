@@ -426,13 +426,53 @@ read_ack, read_data                 registers to bus interface                re
 14. Floorplan
 =============
 
-The outline is derived below from the first synthesis. The placement plan is
-fixed.
+14.1 Outline
+------------
+
+The outline is a portrait rectangle, height over width 1.6, sized for a
+starting utilization of 53% of standard cells and macros over the core. The
+first synthesis of the full RTL (``LANES = 3``) replaced the plan's estimate
+of 500,000 um2 of cells, and the outline follows from it as below. The cell
+area is counted after ABC's buffers are removed and before scan replacement.
+
+==============================  ================
+Quantity                        Value
+==============================  ================
+standard-cell area              697,994 um2
+macro area (five SRAMs)         394,835 um2
+core area at 53%                2,063,998 um2
+core width x height             1,135.20 x 1,818.18 um
+height over width               1.602
+core margin (x, y)              10.08 um, 11.34 um
+die width x height              1,155.36 x 1,840.86 um
+==============================  ================
+
+The core width is a whole number of placement sites and the height a whole
+number of rows, so the utilization is 52.9%.
+
+14.2 Placement plan
+-------------------
+
+The macros stand on the long sides, because the five strips (2,737 um in all)
+cannot lie along one edge and the north edge must stay free for the streams.
 
 * West column, pin edges facing east (R90): weight lists of lanes 0, 1 and 2
   from north to south, 40 um apart.
 * East column, pin edges facing west (R270): the predistortion table in the
-  north, the power-sum SRAM below it.
+  north, beside the feed path and the feed output pins, the power-sum SRAM
+  below it.
+* Every register that an SRAM data output feeds is placed on the row of its
+  pin, just outside the pin-edge keep-out.
 * North edge: beam input pins in the west half from bit 0 at the west end,
-  feed output pins in the east half from bit 0 at the east end.
-* West edge: bus, clocks, resets and scan.
+  feed output pins in the east half from bit 0 at the east end, on Metal4.
+* West edge: bus, clocks, resets and scan, on Metal3.
+
+14.3 Power grid
+---------------
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, which are the block's supply pins. Metal5 straps are left out over the
+SRAMs, where Metal5 is the only free signal layer. Over each rotated SRAM the
+Metal4 supply pins run east-west, and every VDD! segment lies in one band along
+the pin edge, so the grid script finds each SRAM's bands by query and places a
+TopMetal1 strap of each net inside its band. Signals use Metal1 to Metal5.

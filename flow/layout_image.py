@@ -62,6 +62,6 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 box = layout.top_cell().dbbox()
 view.zoom_box(box)
-height = 1600
+height = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
 width = int(height * box.width() / box.height())
 view.save_image(image_file, width, height)

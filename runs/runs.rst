@@ -1,0 +1,28 @@
+.. ===========================================================================
+.. runs.rst: table of flow runs
+.. ===========================================================================
+
+===========
+Flow Runs
+===========
+
+Every flow run that decided something is listed below, at the slow corner
+(1.08 V, 125 C) with the ``func`` constraints, 5% OCV derates and the
+specification's uncertainty. Placement runs have ideal clocks, so their hold
+figures only show input paths that the clock tree will move. Area is the
+placed standard-cell area without the SRAMs. Overflow is the global placer's
+final overflow unless the stage is a route. A dash means not measured.
+
+===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
+Run  Commit    Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
+===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
+A    (a)       detailed placement  0.000     0.000     -0.380     --        --     819,209     placement_capture_registers.rst
+B    (a)       detailed placement  -0.408    -9.549    -0.431     --        --     817,886     placement_capture_registers.rst
+C    0c4f17e   detailed placement  0.000     0.000     -0.541     --        --     814,067     placement_capture_registers.rst
+D    0c4f17e   detailed placement  0.000     0.000     -0.541     0.0997    --     814,067     placement_capture_registers.rst
+===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
+
+Runs A and B were made on the first complete RTL, before commit 60841e2
+(a). Run D was repeated by CI's steps from a clean clone of commit f4233e1 (the
+same RTL and flow) with the same figures: worst setup slack +0.212 ns, 58,960
+placed cells. The choice of ``LANES`` is recorded in sizing.rst.
