@@ -178,6 +178,7 @@ read                                           wait states until every earlier p
                                                then OKAY with the data
 =============================================  ====================================================
 
+A transfer with HSEL low is ignored: HREADYOUT stays high and HRESP OKAY.
 ERROR is the usual two-cycle AHB-Lite response. Writes are posted into a
 four-entry queue and performed in the core in the order in which they were
 issued. A read is started only when the queue is empty and every earlier
@@ -345,7 +346,8 @@ is 100 ns, with both clocks running. While the core is in reset,
 ``s_axis_beam_tready`` and ``m_axis_feed_tvalid`` are low, every core register
 takes its reset value, the load side, the pipelines and the output buffer are
 emptied, and the contents of the weight lists, the table and the power sums
-are kept. Because the assertion is synchronous, no SRAM pin changes inside the
+are kept. After a core reset ``m_axis_feed_tdata`` and ``m_axis_feed_tlast``
+are 0 until the first beat is loaded. Because the assertion is synchronous, no SRAM pin changes inside the
 SRAM's setup and hold window when the reset asserts.
 
 8.2 Fabric reset

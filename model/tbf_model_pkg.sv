@@ -169,6 +169,17 @@ package tbf_model_pkg;
     int          gain [FEEDS];
     int          window;
     bit          monitored;
+
+    // Outcomes that the bench cannot tell apart by time: the page before a
+    // bus write, and the gain sets before each write of a burst
+    bit          has_alternate_drain;
+    int          alternate_gains;
+    longint      primary_i [FEEDS];
+    longint      primary_q [FEEDS];
+    longint      alternate_i [FEEDS];
+    longint      alternate_q [FEEDS];
+    int          primary_gain [FEEDS];
+    int          alternate_gain [2][FEEDS];
   endclass
 
   typedef struct {
@@ -522,9 +533,72 @@ package tbf_model_pkg;
       draining = instant;
     endfunction
 
+    // Entries that an instant would leave with another page, with flags and
+    // drains untouched
+    function void plan_entries(tbf_instant instant, int plan_page,
+                               output longint result_i [FEEDS], output longint result_q [FEEDS]);
+      result_i = entry_i;
+      result_q = entry_q;
+      for (int cycle = 0; cycle < PAGE_WEIGHTS; cycle++) begin
+        bit used [FEEDS];
+        for (int feed = 0; feed < FEEDS; feed++)
+          used[feed] = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          longint word;
+          longint product_i;
+          longint product_q;
+          int beam;
+          int feed;
+          word = longint'(weight[lane][PAGE_WEIGHTS * plan_page + cycle]);
+          beam = 4 * lane + int'((word >> 24) & 3);
+          feed = int'((word >> 26) & 15);
+          if (used[feed])
+            continue;
+          used[feed] = 1;
+          lane_product(signed_field(word, 0, 12), signed_field(word, 12, 12), instant.sample_i[beam],
+                       instant.sample_q[beam], product_i, product_q);
+          result_i[feed] = accumulate(result_i[feed], product_i, word[30]);
+          result_q[feed] = accumulate(result_q[feed], product_q, word[30]);
+        end
+      end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Feed path, power monitor and gains, in output order
     // ------------------------------------------------------------------------
+
+    // Feed path of every feed, from the drained entries and instant.gain
+    function void feed_outputs(tbf_instant instant);
+      for (int feed = 0; feed < FEEDS; feed++) begin
+        longint gained_i;
+        longint gained_q;
+        longint power;
+        longint table_i;
+        longint table_q;
+        int index;
+        int gain;
+        gain = instant.gain[feed];
+        gained_i = apply_gain(instant.drain_i[feed], gain);
+        gained_q = apply_gain(instant.drain_q[feed], gain);
+        if (gain == 0)
+          hit_gain_zero++;
+        if (gained_i != (instant.drain_i[feed] * gain + 512) >>> 10 ||
+            gained_q != (instant.drain_q[feed] * gain + 512) >>> 10)
+          hit_gain_saturation++;
+        power = power_of(gained_i, gained_q);
+        index = table_index(feed, power);
+        if (index % SEGMENTS == 16)
+          hit_top_segment++;
+        interpolate(table_word[index], power, table_i, table_q);
+        if (table_i == 32767 || table_i == -32768 || table_q == 32767 || table_q == -32768)
+          hit_table_saturation++;
+        output_multiply(gained_i, gained_q, table_i, table_q, instant.out_i[feed], instant.out_q[feed]);
+        if (instant.out_i[feed] == 8191 || instant.out_i[feed] == -8192 ||
+            instant.out_q[feed] == 8191 || instant.out_q[feed] == -8192)
+          hit_output_saturation++;
+        instant.power[feed] = power;
+      end
+    endfunction
 
     function void compute_outputs(tbf_instant instant);
       if (instant.computed)
@@ -549,45 +623,20 @@ package tbf_model_pkg;
         gain_applied = gain_register;
       instant.window = window;
       instant.monitored = mon_enable;
+      instant.gain = gain_applied;
+      feed_outputs(instant);
 
-      for (int feed = 0; feed < FEEDS; feed++) begin
-        longint gained_i;
-        longint gained_q;
-        longint power;
-        longint table_i;
-        longint table_q;
-        int index;
-        gained_i = apply_gain(instant.drain_i[feed], gain_applied[feed]);
-        gained_q = apply_gain(instant.drain_q[feed], gain_applied[feed]);
-        if (gain_applied[feed] == 0)
-          hit_gain_zero++;
-        if (gained_i != (instant.drain_i[feed] * gain_applied[feed] + 512) >>> 10 ||
-            gained_q != (instant.drain_q[feed] * gain_applied[feed] + 512) >>> 10)
-          hit_gain_saturation++;
-        power = power_of(gained_i, gained_q);
-        index = table_index(feed, power);
-        if (index % SEGMENTS == 16)
-          hit_top_segment++;
-        interpolate(table_word[index], power, table_i, table_q);
-        if (table_i == 32767 || table_i == -32768 || table_q == 32767 || table_q == -32768)
-          hit_table_saturation++;
-        output_multiply(gained_i, gained_q, table_i, table_q, instant.out_i[feed], instant.out_q[feed]);
-        if (instant.out_i[feed] == 8191 || instant.out_i[feed] == -8192 ||
-            instant.out_q[feed] == 8191 || instant.out_q[feed] == -8192)
-          hit_output_saturation++;
-        instant.power[feed] = power;
-        instant.gain[feed] = gain_applied[feed];
-        if (mon_enable) begin
+      if (mon_enable)
+        for (int feed = 0; feed < FEEDS; feed++) begin
           int address;
           power_record_t record;
           address = FEEDS * slot + feed;
-          power_word[address] = (window == 0 ? 0 : power_word[address]) + power;
+          power_word[address] = (window == 0 ? 0 : power_word[address]) + instant.power[feed];
           power_known[address] = 1;
           record.instant = instants;
           record.value = power_word[address];
           power_history[address].push_back(record);
         end
-      end
 
       // Window end
       if (mon_enable && window == WINDOW_INSTANTS - 1) begin

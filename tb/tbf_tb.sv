@@ -314,6 +314,10 @@ class tbf_bench;
         spacing = int'(start_cycle - last_start_cycle);
     end
     instant.start_cycle = start_cycle;
+    if (page_uncertain && page_before != model.page) begin
+      model.plan_entries(instant, page_before, instant.alternate_i, instant.alternate_q);
+      instant.has_alternate_drain = 1;
+    end
     model.start_instant(instant, spacing);
     flight.push_back(instant);
     last_start_cycle = start_cycle;
@@ -336,12 +340,17 @@ class tbf_bench;
       end
     end
     instant = flight[0];
+    received_beats[output_beat] = port.feed_tdata;
     if (output_beat == 0) begin
-      model.compute_outputs(instant);
+      compute_instant(instant);
       latency_min = core_cycle - instant.start_cycle < latency_min ? core_cycle - instant.start_cycle : latency_min;
       latency_max = core_cycle - instant.start_cycle > latency_max ? core_cycle - instant.start_cycle : latency_max;
     end
     expected = model.output_beat(instant, output_beat);
+    if (port.feed_tdata !== expected && (instant.has_alternate_drain || instant.alternate_gains > 0)) begin
+      choose_alternate(instant, output_beat);
+      expected = model.output_beat(instant, output_beat);
+    end
     checks++;
     if (port.feed_tdata !== expected || port.feed_tlast !== (output_beat == 3)) begin
       fail($sformatf("instant %0d beat %0d: expected %h last %0d, got %h last %0d",
@@ -363,6 +372,102 @@ class tbf_bench;
       instant_end_cycle.push_back(core_cycle);
       flight.pop_front();
     end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Bus writes whose performing cycle is not seen at the ports
+  // --------------------------------------------------------------------------
+
+  // A CTRL.PAGE write is pushed at one time and known performed once a later
+  // read completes. An instant started in between may use either page.
+  bit          page_uncertain = 0;
+  int          page_before = 0;
+
+  // GAIN writes likewise: drains that start before the first push use the
+  // old set, drains after the read's completion the new one, and drains in
+  // between the set after any number of the writes, taken in order
+  bit          gain_bracket = 0;
+  longint      gain_push_cycle = 0;
+  longint      gain_settle_cycle = -1;
+  int          gain_before [2][FEEDS];
+
+  bit [127:0]  received_beats [4];
+  int          page_alternates_offered = 0;
+  int          page_alternates_taken = 0;
+  int          gain_alternates_offered = 0;
+  int          gain_alternates_taken = 0;
+
+  function void compute_instant(tbf_instant instant);
+    longint drain_cycle;
+    int latest [FEEDS];
+    bit old_set;
+    drain_cycle = instant.start_cycle + 22;
+    old_set = gain_bracket && drain_cycle < gain_push_cycle;
+    if (old_set) begin
+      latest = model.gain_register;
+      model.gain_register = gain_before[0];
+      model.compute_outputs(instant);
+      model.gain_register = latest;
+    end else begin
+      model.compute_outputs(instant);
+    end
+    if (gain_bracket && !old_set && (gain_settle_cycle < 0 || drain_cycle <= gain_settle_cycle)) begin
+      instant.alternate_gains = 2;
+      instant.alternate_gain = gain_before;
+    end
+    instant.primary_i = instant.drain_i;
+    instant.primary_q = instant.drain_q;
+    instant.primary_gain = instant.gain;
+    if (instant.has_alternate_drain)
+      page_alternates_offered++;
+    if (instant.alternate_gains > 0)
+      gain_alternates_offered++;
+  endfunction
+
+  // Takes the first outcome that matches every beat received so far
+  function void choose_alternate(tbf_instant instant, int beat);
+    for (int drain = 0; drain < 2; drain++)
+      for (int gain = 0; gain <= instant.alternate_gains; gain++) begin
+        bit matched;
+        if ((drain == 0 && gain == 0) || (drain == 1 && !instant.has_alternate_drain))
+          continue;
+        set_outcome(instant, drain, gain);
+        matched = 1;
+        for (int earlier = 0; earlier <= beat; earlier++)
+          if (received_beats[earlier] !== model.output_beat(instant, earlier))
+            matched = 0;
+        if (matched) begin
+          if (drain == 1)
+            page_alternates_taken++;
+          if (gain > 0)
+            gain_alternates_taken++;
+          return;
+        end
+      end
+
+    // With no outcome left, the caller reports this beat and earlier beats
+    // that fitted another outcome are reported here
+    set_outcome(instant, 0, 0);
+    for (int earlier = 0; earlier < beat; earlier++)
+      check(received_beats[earlier] === model.output_beat(instant, earlier),
+            $sformatf("instant %0d beats 0 to %0d fit no single page and gain set", instant.number, beat));
+  endfunction
+
+  // Drain 1 is the earlier page. Gain 1 is the set before the burst and
+  // gain 2 the set after its first write.
+  function void set_outcome(tbf_instant instant, int drain, int gain);
+    if (drain == 1) begin
+      instant.drain_i = instant.alternate_i;
+      instant.drain_q = instant.alternate_q;
+    end else begin
+      instant.drain_i = instant.primary_i;
+      instant.drain_q = instant.primary_q;
+    end
+    if (gain > 0)
+      instant.gain = instant.alternate_gain[gain - 1];
+    else
+      instant.gain = instant.primary_gain;
+    model.feed_outputs(instant);
   endfunction
 
   // Core reset: load side, pipelines, output buffer and registers are cleared
@@ -394,6 +499,7 @@ class tbf_bench;
     bit [31:0] wdata;
     bit [2:0]  size;
     bit [1:0]  trans;
+    bit        select;
     int        state;
     bit        response;
     bit [31:0] rdata;
@@ -450,7 +556,8 @@ class tbf_bench;
         transfers[data_phase].done_starts = starts_since_reset;
         if (port.ahb_hresp)
           check(previous_error_cycle, "ERROR response without its first cycle (HREADYOUT low, HRESP high)");
-        if (!port.ahb_hresp && transfers[data_phase].write && transfers[data_phase].trans[1])
+        if (!port.ahb_hresp && transfers[data_phase].write && transfers[data_phase].trans[1] &&
+            transfers[data_phase].select)
           writes_done++;
       end
       data_phase = address_phase;
@@ -478,7 +585,7 @@ class tbf_bench;
 
   function void drive_address();
     if (address_phase >= 0) begin
-      drive_ahb_hsel = 1'b1;
+      drive_ahb_hsel = transfers[address_phase].select;
       drive_ahb_htrans = transfers[address_phase].trans;
       drive_ahb_haddr = transfers[address_phase].address;
       drive_ahb_hwrite = transfers[address_phase].write;
@@ -493,9 +600,10 @@ class tbf_bench;
   endfunction
 
   function int bus_push(bit write, bit [15:0] address, bit [31:0] data,
-                                  bit [2:0] size = 3'b010, bit [1:0] trans = HTRANS_NONSEQ);
+                        bit [2:0] size = 3'b010, bit [1:0] trans = HTRANS_NONSEQ, bit select = 1'b1);
     transfer_t transfer;
     transfer.write = write;
+    transfer.select = select;
     transfer.address = address;
     transfer.wdata = data;
     transfer.size = size;
@@ -1176,6 +1284,63 @@ class tbf_bench;
       restore_core(page_in_use, 0);
   endtask
 
+  // Eight writes to page 0, which no instant reads, and a read behind them,
+  // so that the queue is full and a write waits when the reset arrives. The
+  // delay keeps the reset pins half a nanosecond clear of the fabric edges.
+  int queue_trials = 0;
+  int queue_waiting_errors = 0;
+
+  task queue_reset_trial(int kind, real delay_ns);
+    bit [15:0] address [8];
+    bit [31:0] old_value [8];
+    bit [31:0] new_value [8];
+    bit [31:0] data;
+    bit known;
+    int ids [8];
+    int read_id;
+    int core_resets_before;
+
+    core_resets_before = core_resets;
+    @(posedge port.clk_fabric);
+    for (int index = 0; index < 8; index++) begin
+      address[index] = ADDR_WEIGHT + 16'(16'h400 * (index % LANES)) + 16'(4 * ((8 * queue_trials + index) % 16));
+      old_value[index] = model.bus_read(address[index], known);
+      new_value[index] = random32();
+      ids[index] = bus_push(1, address[index], new_value[index]);
+    end
+    read_id = bus_push(0, address[0], '0);
+    queue_trials++;
+    #(delay_ns);
+    pulse_resets(kind);
+    if (kind != 2)
+      wait_core_ready();
+    wait_fabric_ready();
+    foreach (ids[index])
+      bus_wait(ids[index]);
+    bus_wait(read_id);
+    if (core_resets != core_resets_before)
+      restore_core(page_in_use, 0);
+
+    // Outcomes
+    for (int index = 0; index < 8; index++) begin
+      bit refused;
+      refused = transfers[ids[index]].state == XFER_DONE && transfers[ids[index]].response;
+      if (refused && transfers[ids[index]].wait_states > 1)
+        queue_waiting_errors++;
+      bus_read(address[index], data);
+      if (refused)
+        check(data == old_value[index], $sformatf("write to %h answered ERROR was performed", address[index]));
+      else
+        check(data == old_value[index] || data == new_value[index],
+              $sformatf("queued write to %h across a reset left %h, expected %h or %h", address[index], data,
+                        old_value[index], new_value[index]));
+      model.bus_write(address[index], data);
+    end
+    if (transfers[read_id].state == XFER_DONE && !transfers[read_id].response)
+      check(transfers[read_id].rdata == old_value[0] || transfers[read_id].rdata == new_value[0],
+            $sformatf("read behind a full queue returned %h", transfers[read_id].rdata));
+  endtask
+
   task test_resets(int kind);
     load_table(1);
     load_gains(600, 1800);
@@ -1204,6 +1369,15 @@ class tbf_bench;
     for (int count = 1; count <= 7; count++)
       replay_check(kind, count);
 
+    // Full queue with a write waiting
+    for (int index = 0; index < 6; index++) begin
+      core_cycles(random_range(20, 200));
+      queue_reset_trial(kind, real'(random_range(40, 220)) + 0.5);
+    end
+    $display("resets: %0d writes waiting for the queue answered ERROR", queue_waiting_errors);
+    if (kind == 1)
+      check(queue_waiting_errors > 0, "no write waiting for a queue entry met a core reset");
+
     // Plans and tables kept: traffic continues without a reload
     core_cycles(300);
     stop_stream();
@@ -1211,7 +1385,7 @@ class tbf_bench;
              core_resets, trial_okay_first, trial_error_responses, output_instants);
     check(output_instants > 300, $sformatf("only %0d output instants", output_instants));
     if (kind != 2)
-      check(core_resets >= 6 + 24 + 40 + 7, $sformatf("%0d core resets", core_resets));
+      check(core_resets >= 6 + 24 + 40 + 7 + 6, $sformatf("%0d core resets", core_resets));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1401,6 +1575,28 @@ class tbf_bench;
     check(model.status == 0, $sformatf("%s: STATUS not cleared in the model", name));
   endtask
 
+  // Non-zero sums in every entry, then a core reset and instants on a page
+  task reset_entries_case(int page, int count);
+    bit [31:0] data;
+    set_run(0);
+    bus_sync();
+    queue_instants(3, 0, 2047);
+    wait_idle();
+    set_core_pin(1'b0);
+    #(RESET_LOW_NS);
+    set_core_pin(1'b1);
+    wait_core_ready();
+    wait_fabric_ready();
+    bus_check(ADDR_STATUS, "STATUS after a core reset ");
+    set_run(page);
+    bus_sync();
+    queue_instants(count, 0, 2047);
+    wait_idle();
+    bus_read(ADDR_STATUS, data);
+    check(data[2] == 1'b1, $sformatf("page %0d after a core reset: NO_FIRST not set", page));
+    bus_write(ADDR_STATUS, 32'hF);
+  endtask
+
   task test_plan_flags();
     bit [31:0] words [LANES][PAGE_WEIGHTS];
     int feed;
@@ -1495,6 +1691,16 @@ class tbf_bench;
     // Missing first flags over many instants wrap the 18-bit entry
     flags_case(3, 4'b0100, 60, 0, "NO_FIRST wrap");
     check(model.hit_accumulator_wrap > 0, "accumulator wrap not reached");
+
+    // Entries reset to 0. Page 13 has no first flag at all and page 4 no
+    // weight for feed 7, so after a core reset their sums start from 0.
+    for (int cycle = 0; cycle < PAGE_WEIGHTS; cycle++)
+      for (int lane = 0; lane < LANES; lane++)
+        words[lane][cycle] = weight_word(random_weight(1500), random_weight(1500), random_range(0, 3),
+                                         (3 * cycle + lane) % FEEDS, 0, random_range(0, 1));
+    load_page(13, words);
+    reset_entries_case(13, 2);
+    reset_entries_case(4, 1);
     check(model.overruns > 0 && model.collisions > 0 && model.no_firsts > 0, "a plan rule case was not reached");
     $display("plan_flags: %0d collisions, %0d overruns, %0d missing first, %0d wraps", model.collisions,
              model.overruns, model.no_firsts, model.hit_accumulator_wrap);
@@ -1766,6 +1972,50 @@ class tbf_bench;
   // --------------------------------------------------------------------------
   // ordering: bus rules and requests that meet
   // --------------------------------------------------------------------------
+  task switch_page(int page);
+    int id;
+    page_before = model.page;
+    page_uncertain = 1;
+    id = bus_push(1, ADDR_CTRL, {24'd0, 4'(page), 3'd0, 1'b1});
+    model.bus_write(ADDR_CTRL, {24'd0, 4'(page), 3'd0, 1'b1});
+    bus_wait(id);
+    check(transfers[id].state == XFER_DONE && !transfers[id].response, "CTRL write during traffic failed");
+    bus_sync();
+    page_uncertain = 0;
+    page_in_use = page;
+  endtask
+
+  // Two writes back to back, a low feed first, so that an instant that
+  // mixed sets by drain order would show the second without the first. The
+  // next burst waits until every drain before this one's completion has
+  // been output, so that the sets of one burst are enough.
+  task switch_gains(int first_feed, int second_feed);
+    int ids [2];
+    int feed [2];
+    feed[0] = first_feed;
+    feed[1] = second_feed;
+    gain_settle_cycle = -1;
+    gain_push_cycle = core_cycle;
+    gain_bracket = 1;
+    for (int index = 0; index < 2; index++) begin
+      int gain;
+      do
+        gain = random_range(200, 1300);
+      while (gain - model.gain_register[feed[index]] < 300 && model.gain_register[feed[index]] - gain < 300);
+      gain_before[index] = model.gain_register;
+      ids[index] = bus_push(1, ADDR_GAIN + 16'(4 * feed[index]), 32'(gain));
+      model.bus_write(ADDR_GAIN + 16'(4 * feed[index]), 32'(gain));
+    end
+    for (int index = 0; index < 2; index++) begin
+      bus_wait(ids[index]);
+      check(transfers[ids[index]].state == XFER_DONE && !transfers[ids[index]].response,
+            "GAIN write during traffic failed");
+    end
+    bus_sync();
+    gain_settle_cycle = core_cycle;
+    core_cycles(80);
+  endtask
+
   task test_ordering();
     bit [31:0] data;
     bit [31:0] value;
@@ -1805,6 +2055,27 @@ class tbf_bench;
                       transfers[id].wait_states));
     end
     bus_check(ADDR_GAIN, "GAIN after IDLE ");
+
+    // Transfers with HSEL low leave the subordinate idle, whatever they carry
+    ids.delete();
+    bus_write(ADDR_GAIN + 16'h8, 32'h155);
+    ids.push_back(bus_push(1, ADDR_GAIN + 16'h8, 32'h2AA, 3'b010, HTRANS_NONSEQ, 1'b0));
+    ids.push_back(bus_push(1, ADDR_CTRL, 32'h0000_00F0, 3'b010, HTRANS_NONSEQ, 1'b0));
+    ids.push_back(bus_push(0, ADDR_CONFIG, '0, 3'b010, HTRANS_NONSEQ, 1'b0));
+    ids.push_back(bus_push(1, ADDR_GAIN + 16'hA, 32'h3FF, 3'b010, HTRANS_NONSEQ, 1'b0));
+    ids.push_back(bus_push(0, ADDR_GAIN + 16'h8, '0, 3'b000, 2'b11, 1'b0));
+    ids.push_back(bus_push(1, ADDR_STATUS, 32'hF, 3'b010, 2'b11, 1'b0));
+    ids.push_back(bus_push(0, ADDR_POWER, '0, 3'b010, HTRANS_NONSEQ, 1'b0));
+    foreach (ids[index]) begin
+      bus_wait(ids[index]);
+      check(transfers[ids[index]].response == 1'b0 && transfers[ids[index]].wait_states == 0,
+            $sformatf("transfer with HSEL low to %h: response %0d after %0d wait states",
+                      transfers[ids[index]].address, transfers[ids[index]].response,
+                      transfers[ids[index]].wait_states));
+    end
+    ids.delete();
+    bus_check(ADDR_GAIN + 16'h8, "GAIN after a write with HSEL low ");
+    bus_check(ADDR_CTRL, "CTRL after a write with HSEL low ");
     load_gains(600, 1800);
     bus_write(16'h0800, 32'hDEADBEEF);
     bus_check(16'h0800, "unmapped ");
@@ -1859,6 +2130,28 @@ class tbf_bench;
       model.bus_write(second, second_value);
       core_cycles(random_range(0, 25));
     end
+
+    // CTRL.PAGE written while instants run: pages 8 and 14 in turn
+    load_valid_page(14, 2047);
+    for (int round = 0; round < 12; round++) begin
+      core_cycles(random_range(0, 45));
+      switch_page(round % 2 == 0 ? 14 : 8);
+    end
+    core_cycles(100);
+
+    // GAIN written with ENABLE at 0 while instants run
+    for (int round = 0; round < 16; round++) begin
+      core_cycles(random_range(20, 60));
+      switch_gains(random_range(0, 1), random_range(14, 15));
+    end
+    core_cycles(100);
+    check(page_alternates_offered >= 6 && gain_alternates_offered >= 8,
+          $sformatf("only %0d and %0d instants met a PAGE or GAIN write in flight", page_alternates_offered,
+                    gain_alternates_offered));
+    $display("ordering: PAGE write in flight at %0d instants, %0d used the earlier page", page_alternates_offered,
+             page_alternates_taken);
+    $display("ordering: GAIN writes in flight at %0d instants, %0d used an earlier set", gain_alternates_offered,
+             gain_alternates_taken);
 
     // Power-sum reads against the monitor's writes
     stop_stream();
