@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/tbf.toml
 JOBS    ?= 6
 
-.PHONY: all bench function early check-floorplan ci signoff clean
+.PHONY: all bench function early xcheck check-floorplan ci signoff signoff-build scan-sim test-scan-sim clean
 
 all: place
 
@@ -22,7 +22,14 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
+
+# ----------------------------------------------------------------------------
+# Four-state reset check of the synthesized netlist, and its bad-input case
+# ----------------------------------------------------------------------------
+xcheck: $(SYNTH_V)
+	tests/xcheck/run.sh
+	tests/xcheck/run.sh --selftest
 
 # ----------------------------------------------------------------------------
 # Placed design checks
@@ -36,8 +43,21 @@ early: $(PLACED_ODB)
 ci:
 	scripts/ci.sh
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+# Every stage from a clean checkout to GDS, then the checks
+signoff-build: gds route-image
+	$(MAKE) scan-sim clock-report
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8
+
+signoff: signoff-build
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+scan-sim: $(FINAL_ODB)
+	scripts/scan_shift_sim --netlist $(FLOW_DIR)/6_final.v --chains $(FLOW_DIR)/reports/scan_chains.txt
+
+test-scan-sim: $(FINAL_ODB)
+	tests/cases/scan_chain_cut.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.txt
 
 clean:
 	rm -rf build/flow build/signoff

@@ -3,7 +3,7 @@
 # ============================================================================
 
 FLOW_DIR     := build/flow
-FLOW_THREADS := 6
+FLOW_THREADS := 8
 OPENROAD     ?= openroad
 PYTHON       ?= python3
 PYTHON_EXE   ?= python3
@@ -16,11 +16,21 @@ FLOORPLAN   := $(FLOW_DIR)/2_5_grid.odb
 PLACED_ODB  := $(FLOW_DIR)/3_2_detail_place.odb
 TIMING_RPT  := $(FLOW_DIR)/reports/3_3_timing.rpt
 
-.PHONY: synth floorplan place place-image check-floorplan test-check-floorplan FORCE
+CTS_ODB     := $(FLOW_DIR)/4_1_cts.odb
+ROUTED_ODB  := $(FLOW_DIR)/5_2_detail_route.odb
+FINAL_ODB   := $(FLOW_DIR)/6_final.odb
+FINAL_GDS   := $(FLOW_DIR)/6_final.gds
+
+.PHONY: synth floorplan place cts route final gds place-image route-image clock-report \
+        check-floorplan test-check-floorplan FORCE
 
 synth: $(SYNTH_V)
 floorplan: $(FLOORPLAN)
 place: $(PLACED_ODB) $(TIMING_RPT)
+cts: $(CTS_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -75,6 +85,11 @@ $(eval $(call stage,2_5_grid,$(FLOW_DIR)/2_4_scan.odb,grid))
 $(eval $(call stage,3_1_global_place,$(FLOW_DIR)/2_5_grid.odb,global_place))
 $(eval $(call stage,3_2_detail_place,$(FLOW_DIR)/3_1_global_place.odb,detail_place))
 
+$(eval $(call stage,4_1_cts,$(PLACED_ODB),cts))
+$(eval $(call stage,5_1_global_route,$(FLOW_DIR)/4_1_cts.odb,global_route))
+$(eval $(call stage,5_2_detail_route,$(FLOW_DIR)/5_1_global_route.odb,detail_route))
+$(eval $(call stage,6_final,$(FLOW_DIR)/5_2_detail_route.odb,final))
+
 $(FLOW_DIR)/3_3_timing.md5: $(PLACED_ODB) FORCE
 	$(call stamp,$(PLACED_ODB) flow/timing.tcl $(STAGE_COMMON))
 
@@ -106,3 +121,43 @@ test-check-floorplan: $(PLACED_ODB)
 	grep -q "^FAIL  macro: .*orientation R270 (plan R90)" $(BAD_LOG)
 	grep -q "^FAIL  pins: beam-in: plan order" $(BAD_LOG)
 	@echo "check_floorplan rejects the bad floorplan"
+
+# ----------------------------------------------------------------------------
+# GDS (the flow's KLayout scripts)
+# ----------------------------------------------------------------------------
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES   := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+STREAM_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(foreach m,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(m).lef)
+STREAM_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(m).gds)
+KLAYOUT      ?= klayout
+
+# The technology file names its LEFs relative to the DEF's folder, so it is
+# written beside the DEF. The SRAM LEFs list bit-cell masters that their GDS
+# leaves empty.
+$(FINAL_GDS): $(FINAL_ODB)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(FLOW_DIR)/klayout.lyt \
+	  --lef-files $(STREAM_LEFS) --reference-dir $(FLOW_DIR) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	$(KLAYOUT) -zz -rd design_name=tbf -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1)
+	tail -5 $(FLOW_DIR)/logs/6_gds.log
+
+ROUTED_PNG := $(FLOW_DIR)/reports/6_final.png
+
+route-image: $(ROUTED_PNG)
+
+$(ROUTED_PNG): $(FINAL_ODB) flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_DIR)/6_final.def $@
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+clock-report: $(FINAL_ODB)
+	@mkdir -p $(FLOW_DIR)/reports
+	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) $(OPENROAD_ARGS) scripts/clock_report.tcl 2>&1 | grep -v "^\[INFO" | tee $(FLOW_DIR)/reports/clock_report.txt

@@ -13,6 +13,15 @@ set_dont_use $dont_use_cells
 buffer_ports
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# One tie cell per load. Synthesis left a single tie net on every tied SRAM
+# pin of a wrapper, which spans the pin edge and took thousands of antenna
+# diodes in routing.
+repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
+
+# ----------------------------------------------------------------------------
 # SRAM capture registers
 # ----------------------------------------------------------------------------
 # A table read leaves under a nanosecond after the clock-to-data time, so
@@ -102,6 +111,197 @@ foreach capture $captures {
   }
 }
 puts "Capture path gates moved to their registers: $moved"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Scan flip-flops behind each clock port, found through clock gates and
+# buffers. SRAM clock pins end the search.
+proc clock_registers {port} {
+  set registers {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match sg13g2_sdf* [$master getName]]} {
+        lappend registers $inst
+      } elseif {![$master isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# Ordered units of one clock's registers. The stages of a synchronizer form
+# one unit in shift order, so that a first stage feeds only its own second
+# stage. Units are ordered along rows of scan_row_height, alternately west to
+# east and east to west.
+proc scan_units {registers} {
+  set core_lly [[[ord::get_db_block] getCoreArea] yMin]
+  set row_dbu [ord::microns_to_dbu $::scan_row_height]
+  set groups {}
+  foreach inst $registers {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(.*_sync)/} $name -> group]} {
+      dict lappend groups $group $inst
+    } else {
+      dict set groups $name [list $inst]
+    }
+  }
+
+  set keyed {}
+  dict for {group members} $groups {
+    set ordered {}
+    if {[llength $members] > 1} {
+      set next {}
+      set has_previous {}
+      foreach inst $members {
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set other [$load getInst]
+          if {[[$load getMTerm] getName] eq "D" && [lsearch -exact $members $other] >= 0} {
+            dict set next $inst $other
+            dict set has_previous $other 1
+          }
+        }
+      }
+      foreach inst $members {
+        if {[dict exists $has_previous $inst]} {
+          continue
+        }
+        for {set stage $inst} {$stage ne ""} {set stage [expr {[dict exists $next $stage] ? [dict get $next $stage] : ""}]} {
+          lappend ordered $stage
+        }
+      }
+      if {[llength $ordered] != [llength $members]} {
+        error "$group: synchronizer stages do not form lines"
+      }
+    } else {
+      set ordered $members
+    }
+    lassign [[lindex $ordered 0] getLocation] x y
+    set row [expr {($y - $core_lly) / $row_dbu}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $ordered]
+  }
+  return [lmap unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $unit 2}]
+}
+
+set scan_row_height 20.0
+set core_chains     7
+set buffer_master   [[ord::get_db] findMaster sg13g2_buf_4]
+set core_box        [$block getCoreArea]
+
+# Scan enable gets a buffer at its pin, which the clock gates move behind
+set enable_bterm [$block findBTerm scan_en]
+set enable_y [expr {([[$enable_bterm getBBox] yMin] + [[$enable_bterm getBBox] yMax]) / 2}]
+set enable_buffer [odb::dbInst_create $block $buffer_master scan_en_buffer]
+$enable_buffer setLocation [$core_box xMin] $enable_y
+$enable_buffer setPlacementStatus PLACED
+set scan_enable_net [odb::dbNet_create $block scan_en_buffered]
+foreach iterm [[$enable_bterm getNet] getITerms] {
+  $iterm disconnect
+  $iterm connect $scan_enable_net
+}
+[$enable_buffer findITerm A] connect [$enable_bterm getNet]
+[$enable_buffer findITerm X] connect $scan_enable_net
+
+# Chains 0 to 6 share the core clock's registers in equal parts, chain 7
+# takes the fabric clock's
+set chains {}
+set core_units [scan_units [clock_registers clk_core]]
+set total 0
+foreach unit $core_units {
+  incr total [llength $unit]
+}
+set chain {}
+set done 0
+foreach unit $core_units {
+  lappend chain {*}$unit
+  incr done [llength $unit]
+  if {$done * $core_chains >= ([llength $chains] + 1) * $total && [llength $chains] < $core_chains - 1} {
+    lappend chains $chain
+    set chain {}
+  }
+}
+lappend chains $chain
+set chain {}
+foreach unit [scan_units [clock_registers clk_fabric]] {
+  lappend chain {*}$unit
+}
+lappend chains $chain
+
+set chain_report [open [file dirname $::env(STAGE_OUTPUT)]/reports/scan_chains.txt w]
+puts $chain_report [format "%-6s %-11s %7s  %s" chain clock length "first -> last"]
+set index 0
+foreach chain $chains {
+  # input buffer beside the scan_in pin
+  set in_bterm [$block findBTerm "scan_in\[$index\]"]
+  set in_y [expr {([[$in_bterm getBBox] yMin] + [[$in_bterm getBBox] yMax]) / 2}]
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+  $in_buffer setLocation [$core_box xMin] $in_y
+  $in_buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block scan_in_buffered_$index]
+  [$in_buffer findITerm A] connect [$in_bterm getNet]
+  [$in_buffer findITerm X] connect $net
+
+  foreach inst $chain {
+    [$inst findITerm SCE] connect $scan_enable_net
+    [$inst findITerm SCD] connect $net
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+      $q connect [odb::dbNet_create $block "scan_q_[$inst getId]"]
+    }
+    set net [$q getNet]
+  }
+
+  # output buffer beside the scan_out pin, in place of the tie cell
+  # Synthesis left every scan_out pin on one net with a tie cell
+  set out_bterm [$block findBTerm "scan_out\[$index\]"]
+  $out_bterm disconnect
+  set out_net [odb::dbNet_create $block scan_out_$index]
+  $out_bterm connect $out_net
+  set out_y [expr {([[$out_bterm getBBox] yMin] + [[$out_bterm getBBox] yMax]) / 2}]
+  set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+  $out_buffer setLocation [$core_box xMin] $out_y
+  $out_buffer setPlacementStatus PLACED
+  [$out_buffer findITerm A] connect $net
+  [$out_buffer findITerm X] connect $out_net
+
+  set clock [expr {$index < $core_chains ? "clk_core" : "clk_fabric"}]
+  puts $chain_report [format "%-6d %-11s %7d  %s -> %s" $index $clock [llength $chain] \
+    [string map {\\ {}} [[lindex $chain 0] getName]] [string map {\\ {}} [[lindex $chain end] getName]]]
+  incr index
+}
+close $chain_report
+
+# Tie cells that only held the scan outputs low
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_tielo"} {
+    continue
+  }
+  set net [[$inst findITerm L_LO] getNet]
+  if {$net eq "NULL"} {
+    odb::dbInst_destroy $inst
+  } elseif {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+puts [exec cat [file dirname $::env(STAGE_OUTPUT)]/reports/scan_chains.txt]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 # Run
 # ----------------------------------------------------------------------------
 # Fixed, so that placement repeats from run to run
-set threads 6
+set threads 8
 set_thread_count $threads
 
 # ----------------------------------------------------------------------------
@@ -23,8 +23,10 @@ set sram_masters {
 set tech_lef  $platform_dir/lef/sg13g2_tech.lef
 set cell_lef  $platform_dir/lef/sg13g2_stdcell.lef
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
   lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
 
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -127,3 +129,31 @@ set place_density 0.65
 # Metal1 carries the rails and cell pins, so routing starts on Metal2
 set signal_layers {Metal2 Metal5}
 set clock_layers  {Metal2 Metal5}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds clock nets too
+set clock_root_cell    sg13g2_buf_16
+set clock_buffer_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance  100
+set clock_root_tolerance   30.0
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# The hold margin covers the difference between the flow's nominal RC and
+# the extracted minimum RC at the fast corner
+set setup_margin 0.05
+set hold_margin  0.08
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_iterations  64
+set antenna_iterations 5
+set antenna_margin     30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

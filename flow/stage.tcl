@@ -2,9 +2,20 @@
 # stage.tcl: database load and save for each flow stage
 # ============================================================================
 
-proc open_stage {} {
-  foreach lib $::slow_libs {
-    read_liberty $lib
+# From the clock tree on, the slow and the fast corner are loaded together
+proc open_stage {{corners slow}} {
+  if {$corners eq "slow"} {
+    foreach lib $::slow_libs {
+      read_liberty $lib
+    }
+  } else {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+      read_liberty -corner fast $lib
+    }
   }
   read_db $::env(STAGE_INPUT)
   read_constraints

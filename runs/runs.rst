@@ -20,9 +20,18 @@ A    (a)       detailed placement  0.000     0.000     -0.380     --        --  
 B    (a)       detailed placement  -0.408    -9.549    -0.431     --        --     817,886     placement_capture_registers.rst
 C    0c4f17e   detailed placement  0.000     0.000     -0.541     --        --     814,067     placement_capture_registers.rst
 D    0c4f17e   detailed placement  0.000     0.000     -0.541     0.0997    --     814,067     placement_capture_registers.rst
+E1   (b)       detailed placement  -0.211    -0.710    -0.451     --        --     814,319     scan_stitching.rst
+E2   (b)       clock tree          -65.670   --        -0.631     --        --     --          scan_stitching.rst
+E3   (b)       clock tree          0.074     0.000     0.063      --        --     878,755     scan_stitching.rst
+F    (b)       sign-off            -0.591    -22.52    0.003      0         0      901,965     routing_first.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
 (a). Run D was repeated by CI's steps from a clean clone of commit f4233e1 (the
 same RTL and flow) with the same figures: worst setup slack +0.212 ns, 58,960
 placed cells. The choice of ``LANES`` is recorded in sizing.rst.
+
+Runs E1 to F were made on commit e2ea1ea with the back-end stages not yet
+committed (b). From run E2 on, hold is at the fast corner with propagated
+clocks. Run F's overflow is the global router's, its DRC count the detailed
+router's, and its slack is sign-off's on extracted parasitics.

@@ -221,6 +221,83 @@ foreach net [$block getNets] {
 report [expr {[llength $above] == 0}] layers "signal pins above Metal5: [llength $above] [lrange $above 0 5]"
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Each chain is traced from its scan_in pin through SCD pins and buffers to a
+# scan_out pin. A chain that reaches no output, or a flip-flop outside every
+# chain, fails.
+proc next_scan_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+      return [list $inst [[$inst findITerm Q] getNet]]
+    }
+    if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+      set found [next_scan_net [[$inst findITerm X] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+proc scan_output {net} {
+  foreach term [$net getBTerms] {
+    return [$term getName]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      set found [scan_output [[$inst findITerm X] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chained 0
+set core_lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set term [$block findBTerm "scan_in\[$chain\]"]
+  set net [$term getNet]
+  set length 0
+  set last ""
+  while {[set step [next_scan_net $net]] ne ""} {
+    lassign $step last net
+    incr length
+    if {$length > $scan_flops} {
+      break
+    }
+  }
+  set output [scan_output $net]
+  set last_name [expr {$last eq "" ? "none" : [string map {\\ {}} [$last getName]]}]
+  report [expr {$output eq "scan_out\[$chain\]"}] chains "chain $chain: $length flip-flops, ends at [expr {$output eq "" ? "no output" : $output}]"
+  report [expr {![regexp {_sync/stage\[0\]} $last_name]}] chains "chain $chain last flip-flop $last_name"
+  incr chained $length
+  if {$chain < 7} {
+    lappend core_lengths $length
+  }
+}
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set longest  [tcl::mathfunc::max {*}$core_lengths]
+report [expr {$longest - $shortest <= 1}] chains "core chains balanced, $shortest to $longest flip-flops"
+report [expr {$chained == $scan_flops}] chains "$chained of $scan_flops scan flip-flops on a chain"
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 if {$failures} {

@@ -41,6 +41,7 @@ function_job=$!
 
 step place make place
 step check-floorplan make check-floorplan
+step xcheck make xcheck
 step test-check-floorplan make test-check-floorplan
 step early make early JOBS=4
 wait "$function_job"

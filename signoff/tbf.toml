@@ -1,7 +1,7 @@
 # ============================================================================
 # tbf.toml: sign-off configuration of the tbf block
 # ============================================================================
-include = "signoff/tbf.limits.toml"
+include = ["signoff/tbf.limits.toml", "signoff/tbf.power.toml"]
 design  = "design.json"
 
 [files]
@@ -42,6 +42,14 @@ stage  = "layout"
 reason = "scan flip-flops replace plain ones before the power grid and chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are handled alike, so only HTRANS[1] decides whether a transfer starts"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
@@ -65,10 +73,13 @@ reason = "read data is held until the synchronized acknowledge loads it"
 scheme = "reset"
 from   = ["rst_fabric_n"]
 to     = ["u_fabric_reset_sync.stage", "u_regs.u_fabric_reset_sync.stage"]
+modes  = ["func"]
 reason = "fabric reset pin: asserted asynchronously, released through tbf_reset_sync, and seen by the core through tbf_sync"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
 to     = ["u_core_reset_sync.stage", "u_ahb.u_core_reset_sync.stage"]
+modes  = ["func"]
 reason = "core reset pin: sampled by tbf_reset_sync on both edges, and seen by the fabric through tbf_sync"
+
