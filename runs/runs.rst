@@ -31,7 +31,8 @@ Runs A and B were made on the first complete RTL, before commit 60841e2
 same RTL and flow) with the same figures: worst setup slack +0.212 ns, 58,960
 placed cells. The choice of ``LANES`` is recorded in sizing.rst.
 
-Runs E1 to F were made on commit e2ea1ea with the back-end stages not yet
-committed (b). From run E2 on, hold is at the fast corner with propagated
+Runs E1 to F were made on commit e2ea1ea with the back-end stages that
+commit 2a2a963 holds, less its split of the SRAM tie nets, which came after
+run F and has been run through placement only (b). From run E2 on, hold is at the fast corner with propagated
 clocks. Run F's overflow is the global router's, its DRC count the detailed
 router's, and its slack is sign-off's on extracted parasitics.
