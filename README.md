@@ -114,7 +114,7 @@ IHP SG13G2 PDK at `$PDK_ROOT`. Build outputs go to `build/`.
 - The placed cell count is far above the requirement's estimate of 33,000,
   while the specification's locked limits plan 66,000 cells. LANES stays at
   3 (runs/sizing.rst).
-- Three mutants survive the bench; none is visible at the ports as the
+- Five mutants survive the bench; none is visible at the ports as the
   interface description stands (the tlast reset value is now stated and not
   yet tested).
 - The hand-off views (LEF, Liberty at both corners, SPEF, scan netlist) are
