@@ -56,30 +56,30 @@ class tbf_bench;
   localparam bit [1:0] HTRANS_BUSY   = 2'b01;
   localparam bit [1:0] HTRANS_NONSEQ = 2'b10;
 
-  string       test_name = "workload";
-  int unsigned seed = 1;
-  real         core_period_ns = 8.333;
-  real         fabric_phase_ns = 3.0;
-  int          errors = 0;
-  longint      checks = 0;
+  string       test_name;
+  int unsigned seed;
+  real         core_period_ns;
+  real         fabric_phase_ns;
+  int          errors;
+  longint      checks;
   tbf_model    model;
   virtual tbf_tb_if port;
 
   // Input levels, applied by the top level at each clock edge
-  bit [95:0]   drive_beam_tdata = '0;
-  bit          drive_beam_tvalid = 0;
-  bit          drive_beam_tlast = 0;
-  bit          drive_feed_tready = 0;
-  bit          drive_ahb_hsel = 0;
-  bit [15:0]   drive_ahb_haddr = '0;
-  bit [1:0]    drive_ahb_htrans = '0;
-  bit          drive_ahb_hwrite = 0;
-  bit [2:0]    drive_ahb_hsize = 3'b010;
-  bit [31:0]   drive_ahb_hwdata = '0;
+  bit [95:0]   drive_beam_tdata;
+  bit          drive_beam_tvalid;
+  bit          drive_beam_tlast;
+  bit          drive_feed_tready;
+  bit          drive_ahb_hsel;
+  bit [15:0]   drive_ahb_haddr;
+  bit [1:0]    drive_ahb_htrans;
+  bit          drive_ahb_hwrite;
+  bit [2:0]    drive_ahb_hsize;
+  bit [31:0]   drive_ahb_hwdata;
 
   // Reset pin levels, applied by the top level at once
-  bit          rst_core_n_level = 0;
-  bit          rst_fabric_n_level = 0;
+  bit          rst_core_n_level;
+  bit          rst_fabric_n_level;
   event        pin_change;
 
   function void set_core_pin(bit value);
@@ -94,10 +94,11 @@ class tbf_bench;
 
   function new(virtual tbf_tb_if port);
     this.port = port;
+    clear_state();
   endfunction
 
-  bit [63:0]   main_random_state = 64'h243F6A8885A308D3;
-  bit [63:0]   core_random_state = 64'h13198A2E03707344;
+  bit [63:0]   main_random_state;
+  bit [63:0]   core_random_state;
 
   function bit [63:0] mix(bit [63:0] state);
     state ^= state << 13;
@@ -144,43 +145,45 @@ class tbf_bench;
   } source_beat_t;
 
   source_beat_t source_queue [$];
-  bit          source_active = 0;
-  int          source_wait = -1;
-  int          sink_ready_percent = 100;
-  int          sink_hold = 0;
+  bit          source_active;
+  int          source_wait;
+  int          sink_ready_percent;
+  int          sink_hold;
 
-  longint      core_cycle = 0;
+  longint      core_cycle;
   tbf_instant  loaded [$];
   tbf_instant  flight [$];
-  int          output_beat = 0;
-  longint      output_instants = 0;
-  longint      output_beats = 0;
-  longint      latency_min = 1000000;
-  longint      latency_max = 0;
-  longint      unexpected_beats = 0;
-  longint      starts = 0;
-  longint      starts_since_reset = 0;
-  longint      last_start_cycle = 0;
-  longint      completion_cycle = -10;
-  bit          beam_ready_seen = 0;
+  int          output_beat;
+  longint      output_instants;
+  longint      output_beats;
+  longint      latency_min;
+  longint      latency_max;
+  longint      unexpected_beats;
+  longint      starts;
+  longint      starts_since_reset;
+  longint      last_start_cycle;
+  longint      completion_cycle;
+  bit          beam_ready_seen;
   longint      instant_end_cycle [$];
 
-  bit          feed_stalled = 0;
-  bit [127:0]  feed_stalled_data = '0;
-  bit          feed_stalled_last = 0;
+  bit          feed_stalled;
+  bit [127:0]  feed_stalled_data;
+  bit          feed_stalled_last;
 
-  int          core_low_edges = 0;
-  int          core_release_edges = 0;
-  bit          core_resetting = 1;
-  int          core_resets = 0;
-  bit          ready_after_reset_pending = 0;
-  int          ready_after_reset_wait = 0;
-  int          presented_index = -1;
-  int          accepted_index = -1;
-  longint      accepted_cycle = -1;
-  int          resets_at_accept = 0;
-  int          resumed_index = -1;
-  int          resumed_at [4] = '{0, 0, 0, 0};
+  int          core_low_edges;
+  int          core_release_edges;
+  bit          core_resetting;
+  bit          core_reset_acted;
+  bit          feed_data_cleared;
+  int          core_resets;
+  bit          ready_after_reset_pending;
+  int          ready_after_reset_wait;
+  int          presented_index;
+  int          accepted_index;
+  longint      accepted_cycle;
+  int          resets_at_accept;
+  int          resumed_index;
+  int          resumed_at [4];
 
   function void core_edge();
     bit          accepted;
@@ -196,7 +199,13 @@ class tbf_bench;
       end
       core_low_edges++;
       core_release_edges = 0;
+
+      // The core enters reset at the second edge after the pin falls. One
+      // more edge is allowed because a pin change in the same time step as
+      // an edge may be sampled on either side of it.
       if (core_low_edges >= 4) begin
+        core_reset_acted = 1;
+        feed_data_cleared = 1;
         check(port.beam_tready == 1'b0, "s_axis_beam_tready high while the core is in reset");
         check(port.feed_tvalid == 1'b0, "m_axis_feed_tvalid high while the core is in reset");
       end
@@ -227,7 +236,7 @@ class tbf_bench;
     end
 
     // Beam handshake
-    accepted = port.beam_tvalid && port.beam_tready;
+    accepted = core_reset_acted && port.beam_tvalid && port.beam_tready;
     if (port.rst_core_n && !core_resetting) begin
       if (core_cycle == completion_cycle + 1)
         check(port.beam_tready == 1'b0, "s_axis_beam_tready not low in the cycle after the load side completes");
@@ -253,14 +262,26 @@ class tbf_bench;
       end
     end
 
-    // Feed output
-    sent = port.feed_tvalid && port.feed_tready;
+    // Feed output after a core reset: tdata and tlast are 0 until the
+    // first beat is loaded
+    if (feed_data_cleared) begin
+      if (port.feed_tvalid)
+        feed_data_cleared = 0;
+      else
+        check(port.feed_tdata == '0 && port.feed_tlast == 1'b0,
+              $sformatf("m_axis_feed_tdata %h tlast %0d after a core reset, expected 0", port.feed_tdata,
+                        port.feed_tlast));
+    end
+
+    // Feed output, ignored until the first core reset has acted because the
+    // output register starts undefined
+    sent = core_reset_acted && port.feed_tvalid && port.feed_tready;
     if (feed_stalled && port.rst_core_n && !core_resetting) begin
       check(port.feed_tvalid == 1'b1, "m_axis_feed_tvalid dropped while stalled");
       check(port.feed_tdata == feed_stalled_data && port.feed_tlast == feed_stalled_last,
             $sformatf("m_axis_feed_tdata changed while stalled: %h to %h", feed_stalled_data, port.feed_tdata));
     end
-    feed_stalled = port.feed_tvalid && !port.feed_tready;
+    feed_stalled = core_reset_acted && port.feed_tvalid && !port.feed_tready;
     feed_stalled_data = port.feed_tdata;
     feed_stalled_last = port.feed_tlast;
     if (sent)
@@ -314,10 +335,9 @@ class tbf_bench;
         spacing = int'(start_cycle - last_start_cycle);
     end
     instant.start_cycle = start_cycle;
-    if (page_uncertain && page_before != model.page) begin
+    instant.has_alternate_drain = page_uncertain && page_before != model.page;
+    if (instant.has_alternate_drain)
       model.plan_entries(instant, page_before, instant.alternate_i, instant.alternate_q);
-      instant.has_alternate_drain = 1;
-    end
     model.start_instant(instant, spacing);
     flight.push_back(instant);
     last_start_cycle = start_cycle;
@@ -380,22 +400,22 @@ class tbf_bench;
 
   // A CTRL.PAGE write is pushed at one time and known performed once a later
   // read completes. An instant started in between may use either page.
-  bit          page_uncertain = 0;
-  int          page_before = 0;
+  bit          page_uncertain;
+  int          page_before;
 
   // GAIN writes likewise: drains that start before the first push use the
   // old set, drains after the read's completion the new one, and drains in
   // between the set after any number of the writes, taken in order
-  bit          gain_bracket = 0;
-  longint      gain_push_cycle = 0;
-  longint      gain_settle_cycle = -1;
+  bit          gain_bracket;
+  longint      gain_push_cycle;
+  longint      gain_settle_cycle;
   int          gain_before [2][FEEDS];
 
   bit [127:0]  received_beats [4];
-  int          page_alternates_offered = 0;
-  int          page_alternates_taken = 0;
-  int          gain_alternates_offered = 0;
-  int          gain_alternates_taken = 0;
+  int          page_alternates_offered;
+  int          page_alternates_taken;
+  int          gain_alternates_offered;
+  int          gain_alternates_taken;
 
   function void compute_instant(tbf_instant instant);
     longint drain_cycle;
@@ -411,6 +431,7 @@ class tbf_bench;
     end else begin
       model.compute_outputs(instant);
     end
+    instant.alternate_gains = 0;
     if (gain_bracket && !old_set && (gain_settle_cycle < 0 || drain_cycle <= gain_settle_cycle)) begin
       instant.alternate_gains = 2;
       instant.alternate_gain = gain_before;
@@ -510,14 +531,14 @@ class tbf_bench;
 
   transfer_t   transfers [$];
   int          bus_pending [$];
-  int          address_phase = -1;
-  int          data_phase = -1;
-  longint      fabric_cycle = 0;
-  int          fabric_release_edges = 0;
-  bit          fabric_ready = 0;
-  bit          previous_error_cycle = 0;
-  longint      writes_done = 0;
-  int          fabric_reset_edges = 0;
+  int          address_phase;
+  int          data_phase;
+  longint      fabric_cycle;
+  int          fabric_release_edges;
+  bit          fabric_ready;
+  bit          previous_error_cycle;
+  longint      writes_done;
+  int          fabric_reset_edges;
 
   function void fabric_edge();
     fabric_cycle++;
@@ -687,11 +708,11 @@ class tbf_bench;
   // Stimulus helpers
   // ==========================================================================
 
-  bit streaming = 0;
-  int stream_gap_max = 0;
-  int stream_beat_gap = 0;
-  int stream_scale = 2047;
-  int fixed_beam0 = 0;
+  bit streaming;
+  int stream_gap_max;
+  int stream_beat_gap;
+  int stream_scale;
+  int fixed_beam0;
 
   function longint random_sample(int scale);
     longint value;
@@ -1008,7 +1029,7 @@ class tbf_bench;
   // Tests
   // ==========================================================================
 
-  int page_in_use = 0;
+  int page_in_use;
 
   // --------------------------------------------------------------------------
   // workload: both streams at full rate
@@ -1072,10 +1093,10 @@ class tbf_bench;
     return ADDR_TABLE + 16'(8 * (SEGMENTS * feed + segment) + 4 * ((number / 192) % 2));
   endfunction
 
-  int trial_number = 0;
-  bit pulse_done = 0;
-  int trial_error_responses = 0;
-  int trial_okay_first = 0;
+  int trial_number;
+  bit pulse_done;
+  int trial_error_responses;
+  int trial_okay_first;
 
   task pulse_resets(int kind);
     if (kind == 3) begin
@@ -1287,8 +1308,8 @@ class tbf_bench;
   // Eight writes to page 0, which no instant reads, and a read behind them,
   // so that the queue is full and a write waits when the reset arrives. The
   // delay keeps the reset pins half a nanosecond clear of the fabric edges.
-  int queue_trials = 0;
-  int queue_waiting_errors = 0;
+  int queue_trials;
+  int queue_waiting_errors;
 
   task queue_reset_trial(int kind, real delay_ns);
     bit [15:0] address [8];
@@ -1433,6 +1454,10 @@ class tbf_bench;
     bus_sync();
     stream_scale = 0;
 
+    // Page 7 of every lane is written once, because the SRAMs start
+    // undefined and the final check reads the lanes that the burst misses
+    load_valid_page(7, 2047);
+
     // Four warm-up instants with the monitor off, then the monitor on
     queue_instants(4, 0, 0);
     wait_idle();
@@ -1519,8 +1544,8 @@ class tbf_bench;
   endtask
 
   // Power-sum reads during traffic: each must be a sum that its word held
-  int power_reads_checked = 0;
-  int power_reads_unknown = 0;
+  int power_reads_checked;
+  int power_reads_unknown;
 
   task check_power_reads(bit [15:0] address [$], int ids [$], longint first [$], int slack);
     foreach (ids[index]) begin
@@ -2224,6 +2249,108 @@ class tbf_bench;
   // Run
   // ==========================================================================
 
+  // Every run variable is set here at time 0, because a gate-level start
+  // fills variables that have no explicit value with random bits
+  function void clear_state();
+    // Run control
+    test_name       = "workload";
+    seed            = 1;
+    core_period_ns  = 8.333;
+    fabric_phase_ns = 3.0;
+    errors          = 0;
+    checks          = 0;
+
+    // Input levels and reset pins
+    drive_beam_tdata   = '0;
+    drive_beam_tvalid  = 0;
+    drive_beam_tlast   = 0;
+    drive_feed_tready  = 0;
+    drive_ahb_hsel     = 0;
+    drive_ahb_haddr    = '0;
+    drive_ahb_htrans   = '0;
+    drive_ahb_hwrite   = 0;
+    drive_ahb_hsize    = 3'b010;
+    drive_ahb_hwdata   = '0;
+    rst_core_n_level   = 0;
+    rst_fabric_n_level = 0;
+
+    // Beam source and feed sink
+    source_active      = 0;
+    source_wait        = -1;
+    sink_ready_percent = 100;
+    sink_hold          = 0;
+    streaming          = 0;
+    stream_gap_max     = 0;
+    stream_beat_gap    = 0;
+    stream_scale       = 2047;
+    fixed_beam0        = 0;
+
+    // Core monitors
+    core_cycle         = 0;
+    output_beat        = 0;
+    output_instants    = 0;
+    output_beats       = 0;
+    latency_min        = 1000000;
+    latency_max        = 0;
+    unexpected_beats   = 0;
+    starts             = 0;
+    starts_since_reset = 0;
+    last_start_cycle   = 0;
+    completion_cycle   = -10;
+    beam_ready_seen    = 0;
+    feed_stalled       = 0;
+    feed_stalled_data  = '0;
+    feed_stalled_last  = 0;
+
+    // Core reset tracking
+    core_low_edges            = 0;
+    core_release_edges        = 0;
+    core_resetting            = 1;
+    core_reset_acted          = 0;
+    feed_data_cleared         = 0;
+    core_resets               = 0;
+    ready_after_reset_pending = 0;
+    ready_after_reset_wait    = 0;
+    presented_index           = -1;
+    accepted_index            = -1;
+    accepted_cycle            = -1;
+    resets_at_accept          = 0;
+    resumed_index             = -1;
+    resumed_at                = '{0, 0, 0, 0};
+
+    // Bus writes in flight
+    page_uncertain          = 0;
+    page_before             = 0;
+    gain_bracket            = 0;
+    gain_push_cycle         = 0;
+    gain_settle_cycle       = -1;
+    page_alternates_offered = 0;
+    page_alternates_taken   = 0;
+    gain_alternates_offered = 0;
+    gain_alternates_taken   = 0;
+
+    // Bus manager
+    address_phase        = -1;
+    data_phase           = -1;
+    fabric_cycle         = 0;
+    fabric_release_edges = 0;
+    fabric_ready         = 0;
+    previous_error_cycle = 0;
+    writes_done          = 0;
+    fabric_reset_edges   = 0;
+
+    // Test counters
+    page_in_use           = 0;
+    trial_number          = 0;
+    pulse_done            = 0;
+    trial_error_responses = 0;
+    trial_okay_first      = 0;
+    queue_trials          = 0;
+    queue_waiting_errors  = 0;
+    power_reads_checked   = 0;
+    power_reads_unknown   = 0;
+  endfunction
+
   function void start();
     main_random_state = mix(64'h243F6A8885A308D3 ^ {32'd0, seed});
     core_random_state = mix(64'h13198A2E03707344 ^ {seed, 32'd0});
@@ -2275,23 +2402,23 @@ module tbf_tb;
 
   tbf_tb_if  port ();
   tbf_bench  bench;
-  real       core_period_ns = 8.333;
-  real       fabric_phase_ns = 3.0;
+  real       core_period_ns;
+  real       fabric_phase_ns;
 
-  logic         clk_core = 1'b0;
-  logic         clk_fabric = 1'b0;
-  logic         rst_core_n = 1'b0;
-  logic         rst_fabric_n = 1'b0;
-  logic [95:0]  beam_tdata = '0;
-  logic         beam_tvalid = 1'b0;
-  logic         beam_tlast = 1'b0;
-  logic         feed_tready = 1'b0;
-  logic         ahb_hsel = 1'b0;
-  logic [15:0]  ahb_haddr = '0;
-  logic [1:0]   ahb_htrans = 2'b00;
-  logic         ahb_hwrite = 1'b0;
-  logic [2:0]   ahb_hsize = 3'b010;
-  logic [31:0]  ahb_hwdata = '0;
+  logic         clk_core;
+  logic         clk_fabric;
+  logic         rst_core_n;
+  logic         rst_fabric_n;
+  logic [95:0]  beam_tdata;
+  logic         beam_tvalid;
+  logic         beam_tlast;
+  logic         feed_tready;
+  logic         ahb_hsel;
+  logic [15:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
   wire  [7:0]   scan_out;
 
   tbf dut (
@@ -2382,10 +2509,27 @@ module tbf_tb;
   end
 
   initial begin
+    // Port levels at time 0, with both resets asserted
+    clk_core     = 1'b0;
+    clk_fabric   = 1'b0;
+    rst_core_n   = 1'b0;
+    rst_fabric_n = 1'b0;
+    beam_tdata   = '0;
+    beam_tvalid  = 1'b0;
+    beam_tlast   = 1'b0;
+    feed_tready  = 1'b0;
+    ahb_hsel     = 1'b0;
+    ahb_haddr    = '0;
+    ahb_htrans   = 2'b00;
+    ahb_hwrite   = 1'b0;
+    ahb_hsize    = 3'b010;
+    ahb_hwdata   = '0;
+
     $timeformat(-9, 1, "", 1);
     bench = new(port);
     void'($value$plusargs("test=%s", bench.test_name));
     void'($value$plusargs("seed=%d", bench.seed));
+    core_period_ns = bench.core_period_ns;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     bench.core_period_ns = core_period_ns;
     bench.start();
