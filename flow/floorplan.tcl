@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl: outline, rows and tracks from the synthesized area
+# floorplan.tcl: frozen outline, rows and tracks
 # ============================================================================
 
 source flow/settings.tcl
@@ -42,9 +42,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width  [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($aspect_ratio * $core_width / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 
@@ -57,7 +54,7 @@ initialize_floorplan -site CoreSite \
 odb::dbDoubleProperty_create $block synth_cell_area_um2 $cell_area
 
 puts [format "Cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
-puts [format "Core %.2f x %.2f um, utilization %.1f%%, height over width %.3f" \
+puts [format "Core %.2f x %.2f um, starting utilization %.1f%%, height over width %.3f" \
   $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
   [expr {$core_height / $core_width}]]

@@ -18,10 +18,11 @@ TIMING_RPT  := $(FLOW_DIR)/reports/3_3_timing.rpt
 
 CTS_ODB     := $(FLOW_DIR)/4_1_cts.odb
 ROUTED_ODB  := $(FLOW_DIR)/5_2_detail_route.odb
+ECO_ODB     := $(FLOW_DIR)/5_3_eco.odb
 FINAL_ODB   := $(FLOW_DIR)/6_final.odb
 FINAL_GDS   := $(FLOW_DIR)/6_final.gds
 
-.PHONY: synth floorplan place cts route final gds place-image route-image clock-report \
+.PHONY: synth floorplan place cts route eco final gds place-image route-image clock-report routed-timing \
         check-floorplan test-check-floorplan FORCE
 
 synth: $(SYNTH_V)
@@ -29,6 +30,7 @@ floorplan: $(FLOORPLAN)
 place: $(PLACED_ODB) $(TIMING_RPT)
 cts: $(CTS_ODB)
 route: $(ROUTED_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -88,7 +90,8 @@ $(eval $(call stage,3_2_detail_place,$(FLOW_DIR)/3_1_global_place.odb,detail_pla
 $(eval $(call stage,4_1_cts,$(PLACED_ODB),cts))
 $(eval $(call stage,5_1_global_route,$(FLOW_DIR)/4_1_cts.odb,global_route))
 $(eval $(call stage,5_2_detail_route,$(FLOW_DIR)/5_1_global_route.odb,detail_route))
-$(eval $(call stage,6_final,$(FLOW_DIR)/5_2_detail_route.odb,final))
+$(eval $(call stage,5_3_eco,$(FLOW_DIR)/5_2_detail_route.odb,eco))
+$(eval $(call stage,6_final,$(FLOW_DIR)/5_3_eco.odb,final))
 
 $(FLOW_DIR)/3_3_timing.md5: $(PLACED_ODB) FORCE
 	$(call stamp,$(PLACED_ODB) flow/timing.tcl $(STAGE_COMMON))
@@ -96,6 +99,14 @@ $(FLOW_DIR)/3_3_timing.md5: $(PLACED_ODB) FORCE
 $(TIMING_RPT): $(FLOW_DIR)/3_3_timing.md5
 	STAGE_INPUT=$(PLACED_ODB) STAGE_OUTPUT=$@ \
 	  $(OPENROAD) $(OPENROAD_ARGS) -log $(FLOW_DIR)/logs/3_3_timing.log flow/timing.tcl
+
+ROUTED_TIMING := $(FLOW_DIR)/reports/6_timing.rpt
+
+routed-timing: $(ROUTED_TIMING)
+
+$(ROUTED_TIMING): $(FINAL_ODB) flow/timing.tcl
+	STAGE_INPUT=$(FINAL_ODB) STAGE_OUTPUT=$@ TIMING_SPEF=$(FLOW_DIR)/6_final.slow.spef \
+	  $(OPENROAD) $(OPENROAD_ARGS) -log $(FLOW_DIR)/logs/6_timing.log flow/timing.tcl
 
 PLACED_PNG := $(FLOW_DIR)/reports/3_2_detail_place.png
 

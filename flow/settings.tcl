@@ -36,6 +36,11 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # ----------------------------------------------------------------------------
 set start_utilization 0.53
 set aspect_ratio      1.6
+
+# Outline frozen at RTL freeze (commit 503daf6): the core that the first
+# synthesis of the frozen RTL gave at 53% starting utilization and 1.6:1
+set core_width  1135.20
+set core_height 1818.18
 set site_width        0.48
 set row_height        3.78
 set core_margin_x     [expr {21 * $site_width}]
@@ -146,8 +151,12 @@ set clock_root_tolerance   30.0
 # ----------------------------------------------------------------------------
 # The hold margin covers the difference between the flow's nominal RC and
 # the extracted minimum RC at the fast corner
-set setup_margin 0.05
+set setup_margin 0.15
 set hold_margin  0.08
+
+# Sign-off's extraction corners lie about 11% from nominal RC
+set wire_rc_scale(slow) 1.11
+set wire_rc_scale(fast) 0.89
 
 # ----------------------------------------------------------------------------
 # Routing

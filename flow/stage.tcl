@@ -20,7 +20,35 @@ proc open_stage {{corners slow}} {
   read_db $::env(STAGE_INPUT)
   read_constraints
   source $::platform_dir/setRC.tcl
+  if {$corners ne "slow"} {
+    scale_wire_rc slow $::wire_rc_scale(slow)
+    scale_wire_rc fast $::wire_rc_scale(fast)
+  } else {
+    scale_wire_rc "" $::wire_rc_scale(slow)
+  }
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+}
+
+# The platform's wire RC is nominal, while sign-off extracts the slow corner
+# with maximum and the fast corner with minimum RC. Each corner's estimate
+# is scaled to match, so that repair sees the sign-off wire delays.
+proc scale_wire_rc {corner scale} {
+  set corner_args [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set file [open $::platform_dir/setRC.tcl]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(set_layer_rc|set_wire_rc)\s} $line -> command]} {
+      continue
+    }
+    set words [lrange $line 1 end]
+    foreach key {-resistance -capacitance} {
+      set index [lsearch -exact $words $key]
+      if {$index >= 0} {
+        lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $scale}]
+      }
+    }
+    $command {*}$corner_args {*}$words
+  }
+  close $file
 }
 
 # A constraint that matches nothing stops the flow

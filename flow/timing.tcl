@@ -1,11 +1,26 @@
 # ============================================================================
-# timing.tcl: slow-corner timing report of the placed design
+# timing.tcl: slow-corner timing report by unit and loop
 # ============================================================================
 
 source flow/settings.tcl
 source flow/stage.tcl
-open_stage
-estimate_parasitics -placement
+
+# The routed design is timed on its extracted parasitics, read ahead of the
+# constraints so that the port budgets see the final clock arrivals
+if {[info exists ::env(TIMING_SPEF)]} {
+  set ::clock_tree_built 1
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+  read_db $::env(STAGE_INPUT)
+  read_spef $::env(TIMING_SPEF)
+  read_constraints
+  set title "Routed timing, slow corner (1.08 V, 125 C), func constraints, extracted parasitics"
+} else {
+  open_stage
+  estimate_parasitics -placement
+  set title "Placed timing, slow corner (1.08 V, 125 C), func constraints, ideal clocks"
+}
 
 set block  [ord::get_db_block]
 set report $::env(STAGE_OUTPUT)
@@ -42,7 +57,7 @@ set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-puts $file "Placed timing, slow corner (1.08 V, 125 C), func constraints, ideal clocks"
+puts $file $title
 puts $file ""
 puts $file [format "%-28s %12d" "cells" $cells]
 puts $file [format "%-28s %12.0f" "cell area (um2)" $cell_area]

@@ -32,6 +32,8 @@ set core_llx [um [$core xMin]]
 set core_lly [um [$core yMin]]
 set core_urx [um [$core xMax]]
 set core_ury [um [$core yMax]]
+set frozen_width  $core_width
+set frozen_height $core_height
 set core_width  [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
 set die_urx [um [$die xMax]]
@@ -43,6 +45,9 @@ set die_ury [um [$die yMax]]
 set ratio [expr {$core_height / $core_width}]
 report [near $ratio $aspect_ratio [expr {0.02 * $aspect_ratio}]] outline \
   [format "core %.2f x %.2f um, height over width %.3f (plan %.2f within 2%%)" $core_width $core_height $ratio $aspect_ratio]
+
+report [expr {[near $core_width $frozen_width 0.005] && [near $core_height $frozen_height 0.005]}] outline \
+  [format "core %.2f x %.2f um, frozen outline %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
 
 set die_ratio [expr {[um [$die dy]] / double([um [$die dx]])}]
 report [near $die_ratio $aspect_ratio [expr {0.02 * $aspect_ratio}]] outline \
