@@ -14,6 +14,7 @@ all: place
 # Physical flow stages
 # ----------------------------------------------------------------------------
 include flow/flow.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Function checks
@@ -43,10 +44,13 @@ early: $(PLACED_ODB)
 ci:
 	scripts/ci.sh
 
-# Every stage from a clean checkout to GDS, then the checks
-signoff-build: gds route-image
-	$(MAKE) scan-sim clock-report
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8
+# Every stage from a clean checkout to GDS and the views, then the sign-off
+# run and the own checks. Both always run, and either fails the target.
+OWN_CHECKS := check-floorplan scan-sim test-scan-sim clock-report routed-timing xcheck test-views
+
+signoff-build: gds route-image views
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8; status=$$?; \
+	  $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
 signoff: signoff-build
 
@@ -60,4 +64,4 @@ test-scan-sim: $(FINAL_ODB)
 	tests/cases/scan_chain_cut.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.txt
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/views

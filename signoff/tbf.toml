@@ -4,10 +4,14 @@
 include = ["signoff/tbf.limits.toml", "signoff/tbf.power.toml"]
 design  = "design.json"
 
+# The flow's output folder, which a run on a saved copy can replace
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
