@@ -35,7 +35,7 @@ foreach corner {slow fast} {
 report_tns -digits 3
 
 # ----------------------------------------------------------------------------
-# Net and instance state before repair
+# Nets and instances before repair
 # ----------------------------------------------------------------------------
 proc net_signature {net} {
   set pins {}
@@ -50,12 +50,20 @@ proc net_signature {net} {
 proc signal_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] [net_signature $net]
     }
-    dict set nets [$net getName] [net_signature $net]
   }
   return $nets
+}
+
+proc destroy_wires {names} {
+  foreach name $names {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 }
 
 set nets_before [signal_nets]
@@ -76,7 +84,10 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_design
+
+# No slew or fanout repair here: the antenna diodes count as loads against
+# the kit's fanout limit of 8, and the repair has no estimate for the nets
+# that it creates (EST-0027), so it split long routed nets with weak buffers
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
@@ -101,24 +112,49 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
 
-# A net whose pins changed or moved loses its detailed wiring and is routed
-# again
-set changed 0
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters_before [$inst getName]]} {
+    incr added
+  }
+}
+set changed {}
 dict for {name signature} [signal_nets] {
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $signature} {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $signature} {
+    lappend changed $name
+  }
+}
+puts "ECO: $added instances added, [llength $changed] nets to route again"
+
+# The router rejects some of its own wires at macro and block pins when it
+# reads them back (DRT-1010), so those nets are routed again with the changed
+# ones. Should it stop all the same, every signal net is routed again from
+# its guides.
+set pin_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set at_pin [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set at_pin 1
+    }
   }
-  incr changed
+  if {$at_pin} {
+    lappend pin_nets [$net getName]
+  }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] instances added, $changed nets to route again"
+puts "ECO: [llength $pin_nets] nets at macro and block pins routed again"
 
 set_thread_count $threads
 set route_args [list -droute_end_iter $route_iterations -save_guide_updates -verbose 1]
-detailed_route {*}$route_args -output_drc $report_dir/5_3_route_drc.rpt
+destroy_wires [lsort -unique [concat $changed $pin_nets]]
+if {[catch {detailed_route {*}$route_args -output_drc $report_dir/5_3_route_drc.rpt} message]} {
+  puts "ECO: incremental routing stopped ($message), routing every signal net again"
+  destroy_wires [dict keys [signal_nets]]
+  detailed_route {*}$route_args -output_drc $report_dir/5_3_route_drc.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Antennas

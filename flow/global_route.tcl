@@ -31,7 +31,11 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -format end -group_path_count 1 -digits 3
 }
 
+# Slew and capacitance keep a margin for the antenna diodes and the
+# extracted wires to come. Routed run H missed the slew limit on long SRAM
+# data and clock-gate enable nets, which no stage repaired after placement.
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

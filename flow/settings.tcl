@@ -149,8 +149,8 @@ set clock_root_tolerance   30.0
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# The hold margin covers the difference between the flow's nominal RC and
-# the extracted minimum RC at the fast corner
+# The margins cover the gap between the flow's wire estimate and the
+# extracted parasitics of each corner
 set setup_margin 0.15
 set hold_margin  0.08
 
@@ -163,6 +163,8 @@ set wire_rc_scale(fast) 0.89
 # ----------------------------------------------------------------------------
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_iterations  64
+set slew_margin       20
+set cap_margin        20
 set antenna_iterations 5
 set antenna_margin     30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
