@@ -9,29 +9,40 @@ tbf Integration Notes
 1. Block
 ========
 
-``tbf`` is a flat hard block of 1,155.36 x 1,840.86 um (run D of the
-placement record) with five IHP SG13G2 SRAM macros inside. Eight instances
+``tbf`` is a flat hard block of 1,155.36 x 1,840.86 um (the outline fixed at
+RTL freeze) with five IHP SG13G2 SRAM macros inside. Eight instances
 serve the chip's 128 feeds. The ports and registers are given in the tbf
 Interface Description, and the function in the tbf Specification.
 
 2. Views
 ========
 
-The hand-off views are listed below. Only the RTL, the constraints and the
-placed database exist at this revision; the others follow from the routed
-database.
+``make views`` writes the hand-off views from the final routed database into
+``build/views``, and ``make test-views`` checks that the LEF and both Liberty
+files list exactly the netlist's ports. The views are listed below.
 
-=================  ==============================  =========================
-View               Source                          Status
-=================  ==============================  =========================
-RTL                ``rtl/``                        complete
-SDC                ``constraints/tbf_func.sdc``,   complete
-                   ``constraints/tbf_shift.sdc``
-scan netlist       routed database                 not built
-GDS, LEF           routed database                 not built
-Liberty            routed database, slow and fast  not built
-SPEF               routed database                 not built
-=================  ==============================  =========================
+=====================  ==========================================================
+File                   Content
+=====================  ==========================================================
+``tbf.gds``            the routed layout with fill, streamed from the final DEF
+``tbf.lef``            abstract with the pins, the TopMetal1 supply straps as
+                       ``VDD`` and ``VSS`` pins, and the whole outline obstructed
+                       on Metal1 to TopMetal1
+``tbf_slow.lib``       timing model at 1.08 V, 125 C, functional mode
+``tbf_fast.lib``       timing model at 1.32 V, -40 C, functional mode
+``tbf.v``              scan-inserted netlist without fill cells
+``tbf_slow.spef``      extracted parasitics at maximum RC
+``tbf_fast.spef``      extracted parasitics at minimum RC
+``tbf_func.sdc``       functional constraints
+``tbf_shift.sdc``      scan shift constraints
+=====================  ==========================================================
+
+Each timing model is written in its own session with only its corner
+loaded, and without the SDC's input driving cell, which would otherwise be
+counted into every arc. The models cover the functional mode only. Both SDCs
+source the sign-off command's port-budget helper (``/opt/signoff/sdc.tcl``),
+so the chip's flow must provide it or a resolved copy. The chip routes over
+the block on TopMetal2 only.
 
 3. Pins and Neighbours
 ======================

@@ -448,7 +448,8 @@ die width x height              1,155.36 x 1,840.86 um
 ==============================  ================
 
 The core width is a whole number of placement sites and the height a whole
-number of rows, so the utilization is 52.9%.
+number of rows, so the utilization is 52.9%. This outline was fixed at RTL
+freeze (commit 503daf6) and the floorplan stage now takes it as numbers.
 
 14.2 Placement plan
 -------------------
@@ -476,3 +477,26 @@ SRAMs, where Metal5 is the only free signal layer. Over each rotated SRAM the
 Metal4 supply pins run east-west, and every VDD! segment lies in one band along
 the pin edge, so the grid script finds each SRAM's bands by query and places a
 TopMetal1 strap of each net inside its band. Signals use Metal1 to Metal5.
+
+14.4 Repair margins
+-------------------
+
+Sign-off extracts the slow corner at maximum and the fast corner at minimum
+wire RC, about 11% either side of the nominal RC that the platform gives the
+flow's estimates. Every stage therefore scales its wire RC by corner, and
+repairs to the margins below. The ECO stage works on the extracted routed
+design, so it needs only a small setup margin.
+
+==================================  ===========  ==========================
+Margin                              Value        Stages
+==================================  ===========  ==========================
+wire RC, slow corner                x 1.11       every stage
+wire RC, fast corner                x 0.89       every stage
+setup margin                        0.15 ns      clock tree, global route
+hold margin                         0.08 ns      clock tree, global route, ECO
+slew and capacitance margin         20%          global route
+setup margin on extracted RC        0.05 ns      ECO
+==================================  ===========  ==========================
+
+The slew margin leaves room for the antenna diodes that routing adds and for
+the longer extracted wires of SRAM data nets.

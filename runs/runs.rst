@@ -24,6 +24,8 @@ E1   (b)       detailed placement  -0.211    -0.710    -0.451     --        --  
 E2   (b)       clock tree          -65.670   --        -0.631     --        --     --          scan_stitching.rst
 E3   (b)       clock tree          0.074     0.000     0.063      --        --     878,755     scan_stitching.rst
 F    (b)       sign-off            -0.591    -22.52    0.003      0         0      901,965     routing_first.rst
+G    (c)       detailed placement  -0.483    -16.33    -0.461     --        --     828,192     routing_second.rst
+H    (d)       sign-off            0.109     0.000     0.076      0         0      895,916     routing_second.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -36,3 +38,10 @@ commit 2a2a963 holds, less its split of the SRAM tie nets, which came after
 run F and has been run through placement only (b). From run E2 on, hold is at the fast corner with propagated
 clocks. Run F's overflow is the global router's, its DRC count the detailed
 router's, and its slack is sign-off's on extracted parasitics.
+
+Run G was a placement trial on commit 7187f2b's flow with a region for the
+accumulator file, which was not kept (c). Run H was made with the flow of
+commit 9c3402a, whose ECO stage was then changed twice in the working tree
+before its third attempt, the one recorded here (d). Its slack figures
+are sign-off's on the third attempt's layout and its DRC count the router's. The release run from a clean
+checkout of the later flow is recorded in the README.
