@@ -11,50 +11,58 @@ power target every 2,048 instants. Plans, tables and gains are loaded over
 AHB-Lite on a 50 MHz fabric clock. The block is hardened flat on IHP SG13G2
 with five SRAM macros.
 
-![Routed tbf, run F](runs/routed_small.png)
+![Routed tbf, run H](runs/routed_small.png)
 
-The picture shows the routed block of run F (1,155.36 x 1,840.86 um die): the
+The picture shows the routed block of run H (1,155.36 x 1,840.86 um die): the
 three weight lists in the west column, the predistortion table and the
 power-sum SRAM in the east column, keep-outs in orange and the TopMetal1
 supply straps in blue.
 
 ## Status
 
-The block is **not signed off**. The full `signoff run` on the routed design
-(run F) ended in SIGNOFF FAIL. DRC, LVS, equivalence, RTL match, crossings of
-the functional mode, IR drop, power, routing, clocks, coverage, mutants and
-the bench pass. The failures are listed in `signoff/pending` and below.
+The block is **not signed off**. Run H, the routed design of this revision's
+flow, meets setup and hold at sign-off in both modes at every corner
+(setup +0.109 ns, hold +0.076 ns), and passes DRC, LVS, equivalence,
+gatesim, crossings, antennas, IR drop and the rest, but misses the slew limit
+on eight SRAM data pins and the capacitance limit on one capture register.
+The global-route stage now repairs both with a margin, which the release run
+from a clean checkout (`make signoff`) is the first to exercise. The open
+items are listed in `signoff/pending` and below.
 
 RTL freeze is declared at commit 503daf6: the RTL has not changed since, and
 later changes need a reason from a report, a review finding or a failing
 test. The outline fixed at RTL freeze, from the 53% starting utilization, is
 a die of 1,155.36 x 1,840.86 um (2,126,856 um2) with a core of
-1,135.20 x 1,818.18 um (2,063,998 um2).
+1,135.20 x 1,818.18 um (2,063,998 um2). `flow/settings.tcl` holds these
+numbers and the floorplan check holds the database to them.
 
-The targets and the measured results are given below. Run F is the full
-sign-off run on the RTL of commit 503daf6 with the flow of commit 2a2a963,
-less its last fix (the SRAM tie nets are split after global placement since
-run F, which has not been rerun). Run D is the placement run of commit
-0c4f17e, repeated by CI's steps.
+The targets and the measured results are given below. Run H is the routed
+run of commit 9c3402a's flow with the ECO stage of commit 58e6f2b less its
+reroute of pin nets (runs/routing_second.rst). Its timing and electrical
+figures are from `signoff run --only` on the final layout (H2), and its DRC,
+LVS, IR, power and function figures from the full sign-off run on the
+layout of the ECO's previous attempt (H1), which differs from H2 only in the
+ECO's cells and wires.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner, OCV, extracted | 8.333 ns, slack >= 0 | -0.591 ns, 121 endpoints (accumulate loop) | run F |
-| Hold, fast corner, both modes | slack >= 0 | +0.003 ns | run F |
-| Fabric clock and scan shift setup | 20 ns and 40 ns | met (shift +19.98 ns) | run F |
-| Throughput | <= 20 core cycles per instant | 20.0 | bench `workload`, run F |
-| Bus writes to one SRAM at full stream rate | 4 per instant | 4.0 | bench `bus_load`, run F |
-| Accumulate loop | one cycle | slack 1.144, 1.204, 1.194 ns placed; fails by 0.59 ns routed | run D, run F |
+| Core clock, setup, slow corner, OCV, extracted | 8.333 ns, slack >= 0 | +0.109 ns | run H2 |
+| Hold, every corner, both modes | slack >= 0 | +0.076 ns (fast) | run H2 |
+| Fabric clock and scan shift setup | 20 ns and 40 ns | met (shift +20.47 ns) | run H2 |
+| Throughput | <= 20 core cycles per instant | 20.0 | bench `workload`, run H1 |
+| Bus writes to one SRAM at full stream rate | 4 per instant | 4.0 | bench `bus_load`, run H1 |
+| Accumulate loop | one cycle | met; lanes 0, 1, 2 at +0.139, +0.339, +0.528 ns (flow extraction, slow) | run H2 routed timing report |
 | Feed path, accumulator read to output register | <= 14 cycles | 12 cycles | RTL assertion, bench |
-| Outline height over width | about 1.6 | 1.602 | run D |
-| Starting utilization | 53% | 52.9% (62.8% routed) | run D, run F |
-| Placed cells | about 33,000 (estimate) | 65,433 routed, 53,267 logic cells | run F, runs/sizing.rst |
-| Accumulator file cell area | reported | 115,125 um2 placed | run D |
-| Static IR drop | <= 2% per rail | 0.11% (1.33 mV) | run F |
-| Power, `workload` activity | reported | 67.2 mW | run F |
-| Clock skew, insertion delay (`clk_core`) | reported | 0.30 ns, 1.93 ns | run F |
-| DRC, LVS | clean | 0 markers, pass | run F |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | run F |
+| Outline height over width | about 1.6 | 1.602 | frozen outline |
+| Starting utilization | 53% | 52.9% (63% routed) | frozen outline, run H |
+| Placed cells | about 33,000 (estimate) | 63,374 routed, 53,267 logic cells | run H, runs/sizing.rst |
+| Accumulator file cell area | reported | 117,223 um2 routed | run H2 routed timing report |
+| Static IR drop | <= 2% per rail | 0.13% (1.55 mV) | run H1 |
+| Power, `workload` activity | reported | 67.4 mW | run H1 |
+| Clock skew, insertion delay (`clk_core`) | reported | 0.22 ns, 1.94 ns | run H2 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 8 slew and 1 capacitance misses | run H2 |
+| DRC, LVS | clean | 0 markers, pass | run H1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (run H1) | run H |
 
 ## Building and testing
 
@@ -75,7 +83,10 @@ and failed steps. It takes about 10 to 15 minutes.
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make gds` | clock trees, routing, final database and GDS |
-| `make signoff` | every stage to GDS, scan shift simulation, clock report, full `signoff run` |
+| `make eco` | timing repair on the extracted routed design, rerouting the changed nets |
+| `make views` | hand-off views in `build/views` (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC) |
+| `make routed-timing` | slack by unit, accumulator file area and loop slack of each lane, routed |
+| `make signoff` | every stage to GDS and the views, full `signoff run`, then every own check |
 
 The project needs the tools of the machine image: the `signoff` command
 (the project's sign-off, never modified), Yosys with `read_slang`,
@@ -98,24 +109,21 @@ IHP SG13G2 PDK at `$PDK_ROOT`. Build outputs go to `build/`.
 
 ## Open items
 
-- Setup at the slow corner misses by 0.591 ns in the accumulate loop after
-  extraction, because the flip-flops of one accumulator entry spread over
-  about 190 x 737 um. The file needs a placement region and repair on
-  extracted parasitics.
-- All tied pins of the power-sum SRAM shared one tie net, which broke the
-  electrical, parasitics and antenna checks. The flow now splits tie nets
-  after global placement; the routed run has not been repeated.
-- gatesim fails from random start states because the bench judges the feed
-  output before reset has acted.
-- The structure and crossings failures of run F have configuration fixes
-  that have not been rerun.
-- `make signoff` rebuilds every stage to GDS and runs `signoff run`, but has
-  not yet been run end to end from a clean checkout with the current flow.
+- Slew and capacitance: eight predistortion-table data pins (worst 1.032 ns
+  against 0.595 ns) and one weight-list capture register (338 fF against
+  300 fF) in run H. The global-route stage now repairs them with a 20%
+  margin; the release run is the first to route with it.
+- `make signoff` has been started from a clean checkout of commit 58e6f2b;
+  its result is not recorded in this revision.
+- Sign-off record: `runs/signoff.csv` is written with `--record` from the
+  first run without failures.
 - The placed cell count is far above the requirement's estimate of 33,000,
   while the specification's locked limits plan 66,000 cells. LANES stays at
   3 (runs/sizing.rst).
-- Five mutants survive the bench; none is visible at the ports as the
-  interface description stands (the tlast reset value is now stated and not
-  yet tested).
-- The hand-off views (LEF, Liberty at both corners, SPEF, scan netlist) are
-  not written yet.
+- Four mutants survive the bench, none visible at the ports: the drain feed
+  index is never reset (it is loaded before it is read), bit 4 of the output
+  buffer count stuck at 0 (the count never exceeds 10), and two that add
+  idle reads of the power-sum SRAM.
+- The RTL assertions are not disabled during reset, so an RTL simulation
+  from a random start state stops on them at the first clock edges. The
+  netlist runs of gatesim carry no assertions and pass.
