@@ -11,9 +11,13 @@ tbf Design Review Results
 
 The architecture plan was reviewed against the requirements by reading, with
 each finding worked through as a concrete failing case. A second reading
-added the cases R13 to R17. Every finding below has been fixed in the
-specification, and the last column names the bench run (``+test=NAME`` of
-``tb/tbf_tb.sv``), assertion or flow run that covers it.
+added the cases R13 to R17. A third reading, of the changes made after the
+first (the ten-beat output buffer, the synchronized core reset and the
+power-sum bus grant), added R18 to R21 from timing runs on the routed netlist
+with clear-to-Q arcs enabled and from short simulations of the sequencer and
+the output buffer. R18 and R19 are open. Every other finding has been fixed
+in the specification, and the last column names the bench run
+(``+test=NAME`` of ``tb/tbf_tb.sv``), assertion or flow run that covers it.
 
 2. Findings
 ===========
@@ -69,8 +73,28 @@ R15    A read overtakes an earlier posted write to   serious   Reads start only 
                                                                only after a write is performed
 R16    A signed gain lets the power loop lock at     serious   Gain unsigned (0 to 4095), update         bench ``window``
        full inverted gain                                      clamped at 0
-R17    A bus read of a power sum meets the           minor     Port B read held a cycle when port A      bench ``ordering``
-       monitor's write of the same word and reads              writes the same address
+R17    A bus read of a power sum meets the           minor     Port B read held while port A writes      bench ``ordering``
+       monitor's write of the same word and reads              the same address
        an unstable value
+R18    The synchronized core reset clears the        serious   Open. Proposed: a third synchronizer      not covered
+       control flip-flops through their                        stage drives the clears, and the second
+       asynchronous clears, so the power-sum                   gates every SRAM enable low one timed
+       SRAM's B_MEN, B_REN and B_ADDR change                   cycle earlier inside the wrappers
+       2.3 ns after the next edge at the slow
+       corner and before it at the fast corner,
+       on paths that static timing does not
+       search (clear to Q), and cross the macro's
+       sampling window at some corner between
+R19    One cycle of low ``m_axis_feed_tready`` per   minor     Stated in the integration notes; an       not covered
+       instant delays every later instant start                11-beat buffer would absorb it
+       by a cycle (20.5 cycles an instant),
+       because ten beats leave no slack
+R20    The specification allowed port B of the       minor     Specification and interface corrected     bench ``ordering``
+       power sums to the bus whenever the monitor              (refused in every power cycle, wait at
+       did not use it, and a held read one cycle,              most 17 cycles)
+       but the grant waits for every power cycle
+R21    The 14-cycle feed-path bound was stated at    minor     Bound stated at the beat register, and    RTL assertion
+       the output register, where a beat waits                 at the output register with the buffer
+       longer under backpressure                               empty
 =====  ============================================  ========  ========================================  ============================
 

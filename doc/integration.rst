@@ -54,6 +54,13 @@ half with ``m_axis_feed_tdata[0]`` at the east end, both on Metal4. The bus,
 clocks, resets and scan pins are on the west edge on Metal3. Signals use
 Metal1 to Metal5. TopMetal2 is left to the chip.
 
+The feed output keeps 6 Msps only while the feed framer holds
+``m_axis_feed_tready`` high. The output buffer holds exactly the ten beats
+that the start rule needs at that rate, so every cycle in which tready is low
+while a beat waits can delay the next instant start by a cycle, which is
+never recovered. With one low cycle per instant the rate falls to one
+instant in 20.5 cycles.
+
 4. Clocks and Resets
 ====================
 

@@ -191,7 +191,8 @@ decodes reads as 0 and ignores writes, with OKAY.
 
 Each SRAM accepts bus accesses in the cycles in which its own users leave it
 idle: four cycles in every instant at full rate, and every cycle while no
-instant is in flight. At full stream rate the sustained write rate to one
+instant is in flight. Port B of the power sums is also refused in every cycle
+that brings a feed's power, even while the monitor is disabled. At full stream rate the sustained write rate to one
 SRAM is therefore four writes per instant. Writes to registers are performed
 in the cycle after they reach the core.
 
@@ -347,8 +348,13 @@ is 100 ns, with both clocks running. While the core is in reset,
 takes its reset value, the load side, the pipelines and the output buffer are
 emptied, and the contents of the weight lists, the table and the power sums
 are kept. After a core reset ``m_axis_feed_tdata`` and ``m_axis_feed_tlast``
-are 0 until the first beat is loaded. Because the assertion is synchronous, no SRAM pin changes inside the
-SRAM's setup and hold window when the reset asserts.
+are 0 until the first beat is loaded. The assertion is synchronous, but the
+registers take their reset values through asynchronous clears, so the SRAM
+pins that they drive change within the cycle after the reset asserts, on
+paths that static timing does not check. The write enables of every SRAM
+settle before the next edge with at least 0.5 ns to spare at the slow corner,
+while the port B read controls of the power sums may change during that edge
+(item R18 of the tbf Design Review Results, open).
 
 8.2 Fabric reset
 ----------------
@@ -403,8 +409,8 @@ bus write to GAIN[f] while ENABLE is 0              used from the next output in
 monitor update at a window end                      new gains used from the second output instant
                                                     of the next window (section 10 of the
                                                     tbf Specification)
-bus read of POWER[a] in the cycle that the monitor  the read is held one cycle and returns the
-writes word a                                       new sum
+bus read of POWER[a] in the cycle that the monitor  the read is held until port B is free
+writes word a                                       (at most 17 cycles) and returns the new sum
 write then read of one address                      the read returns the written value
 STATUS clear and flag event in one cycle            the flag stays set
 CTRL.PAGE written during an instant                 the next instant uses the new page

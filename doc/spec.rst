@@ -186,8 +186,11 @@ power sums         RM_IHPSG13_2P_256x32_c2_bm_bist     702.83 x 136.97  A: monit
 =================  ==================================  ===============  ==============================
 
 Every SRAM port serves its datapath user first. A bus access is granted to a
-port in a cycle in which the user does not use it, and for port B of the power
-sums also not in a cycle in which port A writes the same address. The user's
+port in a cycle in which the user does not use it. Port B of the power sums
+is refused to the bus in every cycle that brings a feed's power from the feed
+path, whether or not the monitor reads in it, and in a cycle in which port A
+writes the same address. A bus read of a power sum therefore waits at most
+17 cycles, and a read held by a write to its word returns the new sum. The user's
 accesses of one instant are in consecutive cycles, so a bus write never lands
 between two reads of one instant. An RTL assertion holds that no port is given
 two accesses in one cycle.
@@ -246,8 +249,11 @@ the cycle in which the drain reads f is not an overrun. The entries reset to 0.
 
 The feed path processes one feed per cycle in the order of the drain, with the
 stages below. Its latency from the drain read to the output buffer is a
-localparam, and an RTL assertion holds that every feed reaches the output
-register at most 14 cycles after its drain read.
+localparam, and an RTL assertion holds that every feed reaches the beat
+register in time for the output register to load it at most 14 cycles after
+its drain read. The bound holds at the output register while the output
+buffer is empty, that is with ``m_axis_feed_tready`` held high. Under
+backpressure a beat waits in the buffer for longer.
 
 =====  ======================================================================
 Cycle  Stage

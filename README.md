@@ -120,10 +120,11 @@ IHP SG13G2 PDK at `$PDK_ROOT`. Build outputs go to `build/`.
 - The placed cell count is far above the requirement's estimate of 33,000,
   while the specification's locked limits plan 66,000 cells. LANES stays at
   3 (runs/sizing.rst).
-- Four mutants survive the bench, none visible at the ports: the drain feed
-  index is never reset (it is loaded before it is read), bit 4 of the output
-  buffer count stuck at 0 (the count never exceeds 10), and two that add
-  idle reads of the power-sum SRAM.
+- Four mutants survive the bench, none visible at the ports by the reasoning
+  given here: the drain feed index is never reset (it is loaded in the cycle
+  before the drain becomes valid), bit 4 of the output queue count stuck at 0
+  (the count never exceeds 9), and two that add idle reads of the power-sum
+  SRAM. No test can reach them, and none was written.
 - The RTL assertions are not disabled during reset, so an RTL simulation
   from a random start state stops on them at the first clock edges. The
   netlist runs of gatesim carry no assertions and pass.
