@@ -57,15 +57,6 @@ proc signal_nets {} {
   return $nets
 }
 
-proc destroy_wires {names} {
-  foreach name $names {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
 set nets_before [signal_nets]
 set masters_before {}
 foreach inst [$block getInsts] {
@@ -126,35 +117,20 @@ dict for {name signature} [signal_nets] {
 }
 puts "ECO: $added instances added, [llength $changed] nets to route again"
 
-# The router rejects some of its own wires at macro and block pins when it
-# reads them back (DRT-1010), so those nets are routed again with the changed
-# ones. Should it stop all the same, every signal net is routed again from
-# its guides.
-set pin_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set at_pin [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set at_pin 1
-    }
-  }
-  if {$at_pin} {
-    lappend pin_nets [$net getName]
+# Every signal net is routed again from its guides, which only the changed
+# nets' have moved. Read back, the router rejects some of its own wires at
+# macro and block pins (DRT-1010), and with the rest kept in place its first
+# pass started from 475,000 violations.
+foreach name [dict keys [signal_nets]] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [llength $pin_nets] nets at macro and block pins routed again"
 
 set_thread_count $threads
 set route_args [list -droute_end_iter $route_iterations -save_guide_updates -verbose 1]
-destroy_wires [lsort -unique [concat $changed $pin_nets]]
-if {[catch {detailed_route {*}$route_args -output_drc $report_dir/5_3_route_drc.rpt} message]} {
-  puts "ECO: incremental routing stopped ($message), routing every signal net again"
-  destroy_wires [dict keys [signal_nets]]
-  detailed_route {*}$route_args -output_drc $report_dir/5_3_route_drc.rpt
-}
+detailed_route {*}$route_args -output_drc $report_dir/5_3_route_drc.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas
