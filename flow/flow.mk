@@ -121,7 +121,7 @@ $(PLACED_PNG): $(PLACED_ODB) flow/layout_image.py
 check-floorplan: $(PLACED_ODB)
 	CHECK_ODB=$(PLACED_ODB) $(OPENROAD) $(OPENROAD_ARGS) scripts/check_floorplan.tcl
 
-# A turned SRAM and two swapped pins must both be caught
+# A turned SRAM, two swapped pins and a narrowed core must all be caught
 BAD_ODB := $(FLOW_DIR)/tests/floorplan_bad.odb
 BAD_LOG := $(FLOW_DIR)/tests/floorplan_bad.log
 
@@ -131,6 +131,7 @@ test-check-floorplan: $(PLACED_ODB)
 	CHECK_ODB=$(BAD_ODB) $(OPENROAD) $(OPENROAD_ARGS) scripts/check_floorplan.tcl > $(BAD_LOG) 2>&1; test $$? -eq 1
 	grep -q "^FAIL  macro: .*orientation R270 (plan R90)" $(BAD_LOG)
 	grep -q "^FAIL  pins: beam-in: plan order" $(BAD_LOG)
+	grep -q "^FAIL  outline: core 1130.40 x 1818.18 um, frozen outline" $(BAD_LOG)
 	@echo "check_floorplan rejects the bad floorplan"
 
 # ----------------------------------------------------------------------------

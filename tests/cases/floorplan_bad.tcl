@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan_bad.tcl: placed database with a turned SRAM and swapped pins
+# floorplan_bad.tcl: placed database with floorplan faults
 # ============================================================================
 
 source flow/settings.tcl
@@ -31,5 +31,11 @@ foreach name [lrange $beam_pins 0 1] place [lreverse $places] {
   place_pin -pin_name $name -layer $north_pin_layer -location [list $x $y] \
     -pin_size [list $width $height] -force_to_die_boundary
 }
+
+# Core narrowed by ten sites from the frozen outline
+set core [$block getCoreArea]
+set narrowed [odb::Rect]
+$narrowed init [$core xMin] [$core yMin] [expr {[$core xMax] - 10 * [ord::microns_to_dbu $site_width]}] [$core yMax]
+$block setCoreArea $narrowed
 
 write_db $::env(BAD_ODB)
