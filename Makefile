@@ -46,7 +46,8 @@ ci:
 
 # Every stage from a clean checkout to GDS and the views, then the sign-off
 # run and the own checks. Both always run, and either fails the target.
-OWN_CHECKS := check-floorplan scan-sim test-scan-sim clock-report routed-timing xcheck test-views
+OWN_CHECKS := check-floorplan test-check-floorplan scan-sim test-scan-sim clock-report routed-timing \
+              test-routed-timing xcheck test-views
 
 signoff-build: gds route-image views
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8; status=$$?; \

@@ -22,7 +22,7 @@ ECO_ODB     := $(FLOW_DIR)/5_3_eco.odb
 FINAL_ODB   := $(FLOW_DIR)/6_final.odb
 FINAL_GDS   := $(FLOW_DIR)/6_final.gds
 
-.PHONY: synth floorplan place cts route eco final gds place-image route-image clock-report routed-timing \
+.PHONY: synth floorplan place cts route eco final gds place-image route-image clock-report routed-timing test-routed-timing \
         check-floorplan test-check-floorplan FORCE
 
 synth: $(SYNTH_V)
@@ -107,6 +107,10 @@ routed-timing: $(ROUTED_TIMING)
 $(ROUTED_TIMING): $(FINAL_ODB) flow/timing.tcl
 	STAGE_INPUT=$(FINAL_ODB) STAGE_OUTPUT=$@ TIMING_SPEF=$(FLOW_DIR)/6_final.slow.spef \
 	  $(OPENROAD) $(OPENROAD_ARGS) -log $(FLOW_DIR)/logs/6_timing.log flow/timing.tcl
+
+# The loop check must fail on parasitics five times too large
+test-routed-timing: $(FINAL_ODB)
+	tests/cases/loop_bad_spef.sh $(FINAL_ODB) $(FLOW_DIR)/6_final.slow.spef
 
 PLACED_PNG := $(FLOW_DIR)/reports/3_2_detail_place.png
 

@@ -125,6 +125,7 @@ dict for {lane pins} $lane_products {
   dict set cones $lane [lmap cell [get_fanout -from $pins -flat -only_cells] {get_full_name $cell}]
 }
 
+set loop_faults {}
 puts $file ""
 puts $file [format "%-24s %9s  %s" "accumulate loop" "slack" "startpoint -> endpoint"]
 foreach lane [lsort -integer [dict keys $cones]] {
@@ -147,10 +148,18 @@ foreach lane [lsort -integer [dict keys $cones]] {
   set path_end [lindex [find_timing_paths -path_delay max -through $through -to $entry_pins] 0]
   if {$path_end eq ""} {
     puts $file [format "%-24s %9s" "lane $lane" "no path"]
+    lappend loop_faults "lane $lane has no accumulate-loop path"
     continue
   }
-  puts $file [format "%-24s %9.3f  %s -> %s" "lane $lane" [get_property $path_end slack] \
+  set slack [get_property $path_end slack]
+  puts $file [format "%-24s %9.3f  %s -> %s" "lane $lane" $slack \
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  if {$slack < 0} {
+    lappend loop_faults [format "lane %d accumulate-loop slack %.3f ns" $lane $slack]
+  }
+}
+if {[dict size $cones] != 3} {
+  lappend loop_faults "[dict size $cones] lanes found, 3 expected"
 }
 
 # ----------------------------------------------------------------------------
@@ -174,3 +183,15 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew 
 report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 3 >> $report
 
 puts [exec head -50 $report]
+
+# The routed design must close every lane's loop
+if {[info exists ::env(TIMING_SPEF)]} {
+  foreach fault $loop_faults {
+    puts "FAIL  $fault"
+  }
+  if {[llength $loop_faults]} {
+    file rename -force $report $report.failed
+    exit 1
+  }
+  puts "pass  accumulate loop closes in every lane"
+}
