@@ -64,10 +64,69 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+# Pins over the slew or capacitance limit on the extracted parasitics get a
+# stronger driver of the same family, which moves no wire. The flow's own
+# repair would also buffer, blind to the new nets' wires (EST-0027).
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc upsize_drivers {pins} {
+  set sized 0
+  foreach name $pins {
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_(\d+)$} $master -> family strength]} {
+      continue
+    }
+    set best ""
+    foreach lib_cell [get_lib_cells */${family}_*] {
+      set candidate [get_name $lib_cell]
+      if {[regexp "^${family}_(\\d+)\$" $candidate -> size] && $size > $strength
+          && [lsearch -exact $::dont_use_cells $candidate] < 0
+          && ($best eq "" || $size < [lindex $best 1])} {
+        set best [list $candidate $size]
+      }
+    }
+    if {$best ne ""} {
+      puts "ECO: [get_full_name $cell] $master -> [lindex $best 0] for $name"
+      replace_cell $cell [lindex $best 0]
+      incr sized
+    }
+  }
+  return $sized
+}
+
+report_check_types -max_slew -max_capacitance -violators -digits 4
+for {set round 0} {$round < 3} {incr round} {
+  set violators [electrical_violators]
+  if {[llength $violators] == 0 || [upsize_drivers $violators] == 0} {
+    break
+  }
+}
+report_check_types -max_slew -max_capacitance -violators -digits 4
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Extracted parasitics leave only a small margin to cover
-set eco_setup_margin 0.05
+# The margin covers the change in wires when every net is routed again
+set eco_setup_margin 0.15
 set antenna_rounds   3
 
 remove_fillers
