@@ -26,6 +26,8 @@ E3   (b)       clock tree          0.074     0.000     0.063      --        --  
 F    (b)       sign-off            -0.591    -22.52    0.003      0         0      901,965     routing_first.rst
 G    (c)       detailed placement  -0.483    -16.33    -0.461     --        --     828,192     routing_second.rst
 H    (d)       sign-off            0.109     0.000     0.076      0         0      895,916     routing_second.rst
+I    1680820   sign-off            -0.004    -0.004    0.070      0         0      896,588     release_runs.rst
+J    7781079   sign-off            0.108     0.000     0.070      0         0      896,589     release_runs.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -44,4 +46,5 @@ accumulator file, which was not kept (c). Run H was made with the flow of
 commit 9c3402a, whose ECO stage was then changed twice in the working tree
 before its third attempt, the one recorded here (d). Its slack figures
 are sign-off's on the third attempt's layout and its DRC count the router's. The release run from a clean
-checkout of the later flow is recorded in the README.
+checkout of the later flow is run I, and run J reran its ECO and later
+stages at commit 7781079. Their DRC counts are sign-off's.

@@ -11,23 +11,22 @@ power target every 2,048 instants. Plans, tables and gains are loaded over
 AHB-Lite on a 50 MHz fabric clock. The block is hardened flat on IHP SG13G2
 with five SRAM macros.
 
-![Routed tbf, run H](runs/routed_small.png)
+![Routed tbf, run J](runs/routed_small.png)
 
-The picture shows the routed block of run H (1,155.36 x 1,840.86 um die): the
+The picture shows the routed block of run J (1,155.36 x 1,840.86 um die): the
 three weight lists in the west column, the predistortion table and the
 power-sum SRAM in the east column, keep-outs in orange and the TopMetal1
 supply straps in blue.
 
 ## Status
 
-The block is **not signed off**. Run H, the routed design of this revision's
-flow, meets setup and hold at sign-off in both modes at every corner
-(setup +0.109 ns, hold +0.076 ns), and passes DRC, LVS, equivalence,
-gatesim, crossings, antennas, IR drop and the rest, but misses the slew limit
-on eight SRAM data pins and the capacitance limit on one capture register.
-The global-route stage now repairs both with a margin, which the release run
-from a clean checkout (`make signoff`) is the first to exercise. The open
-items are listed in `signoff/pending` and below.
+The block is **not signed off**: the last full sign-off run (run J) ended in
+SIGNOFF OPEN. Setup and hold are met in both modes at every corner (setup
++0.108 ns at the slow corner, hold +0.070 ns at the fast corner), and DRC,
+LVS, equivalence, gatesim on both netlists, crossings, antennas, IR drop,
+clocks, power, coverage and mutants pass. Two predistortion-table data pins
+miss the slew limit by up to 27 ps, and the sign-off record is not written
+until a run passes. Both are listed in `signoff/pending`.
 
 RTL freeze is declared at commit 503daf6: the RTL has not changed since, and
 later changes need a reason from a report, a review finding or a failing
@@ -36,33 +35,33 @@ a die of 1,155.36 x 1,840.86 um (2,126,856 um2) with a core of
 1,135.20 x 1,818.18 um (2,063,998 um2). `flow/settings.tcl` holds these
 numbers and the floorplan check holds the database to them.
 
-The targets and the measured results are given below. Run H is the routed
-run of commit 9c3402a's flow with the ECO stage of commit 58e6f2b less its
-reroute of pin nets (runs/routing_second.rst). Its timing and electrical
-figures are from `signoff run --only` on the final layout (H2), and its DRC,
-LVS, IR, power and function figures from the full sign-off run on the
-layout of the ECO's previous attempt (H1), which differs from H2 only in the
-ECO's cells and wires.
+`make signoff` was run from a clean clone of commit 1680820 with an empty
+build folder (run I, 75 minutes on 8 threads). Run J is `make signoff` at
+commit 7781079 in a clone holding run I's build folder: the content stamps
+of every stage through detailed routing matched, so only the ECO and the
+later stages ran again (46 minutes). Later commits change documents and
+tests only. The targets and run J's results are given below
+(runs/release_runs.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner, OCV, extracted | 8.333 ns, slack >= 0 | +0.109 ns | run H2 |
-| Hold, every corner, both modes | slack >= 0 | +0.076 ns (fast) | run H2 |
-| Fabric clock and scan shift setup | 20 ns and 40 ns | met (shift +20.47 ns) | run H2 |
-| Throughput | <= 20 core cycles per instant | 20.0 | bench `workload`, run H1 |
-| Bus writes to one SRAM at full stream rate | 4 per instant | 4.0 | bench `bus_load`, run H1 |
-| Accumulate loop | one cycle | met; lanes 0, 1, 2 at +0.139, +0.339, +0.528 ns (flow extraction, slow) | run H2 routed timing report |
-| Feed path, accumulator read to output register | <= 14 cycles | 12 cycles | RTL assertion, bench |
+| Core clock, setup, slow corner, OCV, extracted | 8.333 ns, slack >= 0 | +0.108 ns | run J sign-off |
+| Hold, every corner, both modes | slack >= 0 | +0.070 ns (fast) | run J sign-off |
+| Fabric clock and scan shift setup | 20 ns and 40 ns | met (shift +20.35 ns) | run J sign-off |
+| Throughput | <= 20 core cycles per instant | 20.0 | bench `workload`, run J |
+| Bus writes to one SRAM at full stream rate | 4 per instant | 4.0 | bench `bus_load`, run J |
+| Accumulate loop | one cycle | met; lanes 0, 1, 2 at +0.187, +0.134, +0.370 ns | run J routed timing report |
+| Feed path, accumulator read to output register | <= 14 cycles | 11 cycles with the output buffer empty | RTL assertion, bench |
 | Outline height over width | about 1.6 | 1.602 | frozen outline |
-| Starting utilization | 53% | 52.9% (63% routed) | frozen outline, run H |
-| Placed cells | about 33,000 (estimate) | 63,374 routed, 53,267 logic cells | run H, runs/sizing.rst |
-| Accumulator file cell area | reported | 117,223 um2 routed | run H2 routed timing report |
-| Static IR drop | <= 2% per rail | 0.13% (1.55 mV) | run H1 |
-| Power, `workload` activity | reported | 67.4 mW | run H1 |
-| Clock skew, insertion delay (`clk_core`) | reported | 0.22 ns, 1.94 ns | run H2 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 8 slew and 1 capacitance misses | run H2 |
-| DRC, LVS | clean | 0 markers, pass | run H1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (run H1) | run H |
+| Starting utilization | 53% | 52.9% (63% routed) | frozen outline, run J |
+| Placed cells | about 33,000 (estimate) | 63,411 routed, 53,267 logic cells | run J, runs/sizing.rst |
+| Accumulator file cell area | reported | 117,236 um2 routed | run J routed timing report |
+| Static IR drop | <= 2% per rail | 0.13% (1.57 mV) | run J sign-off |
+| Power, `workload` activity | reported | 67.4 mW | run J sign-off |
+| Clock skew, insertion delay (`clk_core`) | reported | 0.29 ns, 1.97 ns | run J sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | 2 slew misses, worst 0.623 ns against 0.595 ns | run J sign-off |
+| DRC, LVS | clean | 0 markers, pass | run J sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | run J |
 
 ## Building and testing
 
@@ -109,14 +108,21 @@ IHP SG13G2 PDK at `$PDK_ROOT`. Build outputs go to `build/`.
 
 ## Open items
 
-- Slew and capacitance: eight predistortion-table data pins (worst 1.032 ns
-  against 0.595 ns) and one weight-list capture register (338 fF against
-  300 fF) in run H. The global-route stage now repairs them with a 20%
-  margin; the release run is the first to route with it.
-- `make signoff` has been started from a clean checkout of commit 58e6f2b;
-  its result is not recorded in this revision.
+- Slew: two predistortion-table data pins (worst 0.623 ns against 0.595 ns)
+  in run J. They were within the limit before the ECO routed every net
+  again. The ECO's driver sizing needs a slew margin, or a last ECO round
+  that routes no net again; neither has been run.
 - Sign-off record: `runs/signoff.csv` is written with `--record` from the
   first run without failures.
+- Review item R18 (serious, open): the core reset clears control
+  flip-flops through asynchronous clears, so the power-sum SRAM's port B
+  read controls can change while the next clock edge samples them, on
+  clear-to-Q paths that no timing check searches. The proposed fix (a third
+  synchronizer stage, and the SRAM enables gated by the second) is an RTL
+  change that has not been made.
+- Review item R19 (open): one low `m_axis_feed_tready` cycle per instant
+  costs a cycle per instant for good, because the output buffer's ten beats
+  leave no slack. It is stated in the integration notes.
 - The placed cell count is far above the requirement's estimate of 33,000,
   while the specification's locked limits plan 66,000 cells. LANES stays at
   3 (runs/sizing.rst).
@@ -128,3 +134,5 @@ IHP SG13G2 PDK at `$PDK_ROOT`. Build outputs go to `build/`.
 - The RTL assertions are not disabled during reset, so an RTL simulation
   from a random start state stops on them at the first clock edges. The
   netlist runs of gatesim carry no assertions and pass.
+- The timing models cover the functional mode only, and the hand-off SDCs
+  source the sign-off command's port-budget helper.
