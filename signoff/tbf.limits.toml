@@ -68,3 +68,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_instant_cycles"
 max = 20.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 2126860
