@@ -118,7 +118,7 @@ module tbf_beam_in #(
   // ==========================================================================
 
   swap_with_full_load : assert property (
-    @(posedge clk) !swap || load_full
+    @(posedge clk) disable iff (!rst_n) !swap || load_full
   ) else $error("bank swap without a complete load side");
 
 endmodule

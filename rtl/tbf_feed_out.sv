@@ -15,8 +15,8 @@ module tbf_feed_out (
   output logic         beat_sent
 );
 
-  // Ten beats in all: the output register and nine queued behind it
-  localparam int QUEUE_BEATS = 9;
+  // Twelve beats in all: the output register and eleven queued behind it
+  localparam int QUEUE_BEATS = 11;
   localparam int INDEX_BITS  = $clog2(QUEUE_BEATS);
 
   // ==========================================================================
@@ -120,7 +120,7 @@ module tbf_feed_out (
   // ==========================================================================
 
   no_overflow : assert property (
-    @(posedge clk) !push || pop || queued < (INDEX_BITS+1)'(QUEUE_BEATS)
+    @(posedge clk) disable iff (!rst_n) !push || pop || queued < (INDEX_BITS+1)'(QUEUE_BEATS)
   ) else $error("feed output buffer overflow");
 
 endmodule

@@ -152,7 +152,9 @@ module tbf_feed_path (
   assign low_square_i = $signed(scaled_i[15:0]) * $signed(scaled_i[15:0]);
   assign low_square_q = $signed(scaled_q[15:0]) * $signed(scaled_q[15:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Synchronous reset on the stages that address the table and the power
+  // sums, so that a core reset changes no SRAM pin through a clear-to-Q arc
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       gained_valid <= 1'b0;
       gained_feed  <= '0;
@@ -243,7 +245,7 @@ module tbf_feed_path (
   assign power_feed  = fetch_feed;
   assign power       = fetch_power;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid    <= 1'b0;
       fetch_feed     <= '0;
@@ -391,20 +393,20 @@ module tbf_feed_path (
   // ==========================================================================
 
   table_port_single_access : assert property (
-    @(posedge clk) !(table_read && table_bus_grant)
+    @(posedge clk) disable iff (!rst_n) !(table_read && table_bus_grant)
   ) else $error("table port given two accesses in one cycle");
 
   one_gain_set_per_instant : assert property (
-    @(posedge clk) !apply || (drain_valid && drain_feed == 4'd0)
+    @(posedge clk) disable iff (!rst_n) !apply || (drain_valid && drain_feed == 4'd0)
   ) else $error("applied gain set loaded outside the drain read of feed 0");
 
   // Feed 4k+3 is drained three cycles after feed 4k
   drain_one_feed_per_cycle : assert property (
-    @(posedge clk) !drain_valid || drain_feed == 4'd0 || ($past(drain_valid) && drain_feed == $past(drain_feed) + 4'd1)
+    @(posedge clk) disable iff (!rst_n) !drain_valid || drain_feed == 4'd0 || ($past(drain_valid) && drain_feed == $past(drain_feed) + 4'd1)
   ) else $error("drain reads are not in consecutive cycles");
 
   output_latency_bound : assert property (
-    @(posedge clk) !beat_valid || ($past(drain_valid && drain_feed[1:0] == 2'd3, OUTPUT_CYCLE - 3) && OUTPUT_CYCLE <= OUTPUT_LIMIT)
+    @(posedge clk) disable iff (!rst_n) !beat_valid || ($past(drain_valid && drain_feed[1:0] == 2'd3, OUTPUT_CYCLE - 3) && OUTPUT_CYCLE <= OUTPUT_LIMIT)
   ) else $error("beat not ready for the output register %0d cycles after its first drain read", OUTPUT_CYCLE);
 
 endmodule

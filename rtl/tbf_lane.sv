@@ -183,7 +183,7 @@ module tbf_lane #(
   // ==========================================================================
 
   weight_port_single_access : assert property (
-    @(posedge clk) !(weight_read && bus_grant)
+    @(posedge clk) disable iff (!rst_n) !(weight_read && bus_grant)
   ) else $error("lane %0d: weight list port given two accesses in one cycle", LANE);
 
 endmodule

@@ -42,7 +42,9 @@ module tbf_power_monitor (
   assign drain_start = drain_valid && drain_feed == 4'd0;
   assign window_next = window_restart ? 11'd0 : window + 11'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Registers that reach the power-sum SRAM pins take the core reset
+  // synchronously, since a clear-to-Q arc is not timed
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       instants       <= '0;
       window         <= '0;
@@ -86,7 +88,7 @@ module tbf_power_monitor (
   assign tag_first   = tag_window == 11'd0;
   assign tag_last    = tag_window == LAST_WINDOW;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_enabled <= 1'b0;
       sum_window  <= '0;
@@ -165,7 +167,7 @@ module tbf_power_monitor (
 
   assign previous_sum = align_first ? 31'd0 : sram_rdata[30:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_enable  <= 1'b0;
       write_last    <= 1'b0;
@@ -309,11 +311,11 @@ module tbf_power_monitor (
   // ==========================================================================
 
   port_b_single_access : assert property (
-    @(posedge clk) !(monitor_read && power_bus_grant)
+    @(posedge clk) disable iff (!rst_n) !(monitor_read && power_bus_grant)
   );
 
   apply_at_feed_zero : assert property (
-    @(posedge clk) !apply || (drain_valid && drain_feed == 4'd0)
+    @(posedge clk) disable iff (!rst_n) !apply || (drain_valid && drain_feed == 4'd0)
   );
 
 endmodule

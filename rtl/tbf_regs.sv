@@ -80,13 +80,15 @@ module tbf_regs #(
   logic       read_request_sync;
 
   // The reset indication has one stage fewer than the write pointer, so a
-  // fabric reset is seen before the cleared pointer.
+  // fabric reset is seen before the cleared pointer. It takes no core reset,
+  // because it gates the SRAM requests and a clear would reach their pins on
+  // an untimed arc. Both stages settle within the core reset's minimum length.
   tbf_sync #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_fabric_reset_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (fabric_reset_pin_n),
     .q     (fabric_running)
   );
@@ -228,7 +230,8 @@ module tbf_regs #(
   assign load_read   = !fabric_down && engine_free && !queue_ready
                     && read_state == READ_IDLE && read_request_sync;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Synchronous reset, because the access registers drive SRAM pins
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_valid   <= 1'b0;
       access_write   <= 1'b0;

@@ -21,7 +21,7 @@ module tbf_sequencer #(
 );
 
   localparam int INSTANT_CYCLES    = 20;
-  localparam int BUFFER_BEATS      = 10;
+  localparam int BUFFER_BEATS      = 12;
   localparam int INSTANT_BEATS     = 4;
   localparam int ACCUMULATE_OFFSET = 6;
 
@@ -81,7 +81,9 @@ module tbf_sequencer #(
 
   assign last_weight = (weight_addr[3:0] == 4'd15);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Synchronous reset, because these registers drive the weight list pins
+  // and a clear would change them on an untimed clear-to-Q arc
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       weight_read <= 1'b0;
       weight_addr <= '0;
@@ -136,15 +138,15 @@ module tbf_sequencer #(
   // ==========================================================================
 
   credit_range : assert property (
-    @(posedge clk) credits <= 4'(BUFFER_BEATS)
+    @(posedge clk) disable iff (!rst_n) credits <= 4'(BUFFER_BEATS)
   ) else $error("output buffer credits above %0d", BUFFER_BEATS);
 
   drain_not_restarted : assert property (
-    @(posedge clk) !(acc_last_cycle && drain_valid)
+    @(posedge clk) disable iff (!rst_n) !(acc_last_cycle && drain_valid)
   ) else $error("drain restarted while the previous drain was active");
 
   lanes_in_range : assert property (
-    @(posedge clk) LANES >= 2 && LANES <= 4
+    @(posedge clk) disable iff (!rst_n) LANES >= 2 && LANES <= 4
   ) else $error("LANES is %0d, the design supports 2 to 4", LANES);
 
 endmodule
