@@ -119,6 +119,14 @@ place-image: $(PLACED_PNG)
 $(PLACED_PNG): $(PLACED_ODB) flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $(PLACED_ODB:.odb=.def) $@
 
+PLACED_UNITS_PNG := $(FLOW_DIR)/reports/3_2_detail_place_units.png
+
+.PHONY: place-units-image
+place-units-image: $(PLACED_UNITS_PNG)
+
+$(PLACED_UNITS_PNG): $(PLACED_ODB) flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py --units $(PLACED_ODB:.odb=.def) $@ 1000
+
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------

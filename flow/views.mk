@@ -2,16 +2,19 @@
 # views.mk: hand-off views of the routed block
 # ============================================================================
 
-VIEWS_DIR     ?= build/views
-VIEWS_ODB     ?= $(FINAL_ODB)
-VIEWS_GDS     ?= $(FINAL_GDS)
-VIEWS_SPEF    ?= $(FLOW_DIR)/6_final
-VIEWS_THREADS := 4
-VIEWS_WORK    := $(VIEWS_DIR)/work
-VIEWS_RUN      = $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+VIEWS_DIR      ?= build/views
+VIEWS_ODB      ?= $(FINAL_ODB)
+VIEWS_GDS      ?= $(FINAL_GDS)
+VIEWS_SPEF     ?= $(FLOW_DIR)/6_final
+VIEWS_RUN_NAME ?= local
+VIEWS_COMMIT   ?= $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- flow constraints 2>/dev/null || echo -modified)
+VIEWS_THREADS  := 4
+VIEWS_WORK     := $(VIEWS_DIR)/work
+VIEWS_OPENROAD  = $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,tbf.gds tbf.lef tbf.v tbf_slow.lib tbf_fast.lib \
-              tbf_slow.spef tbf_fast.spef tbf_func.sdc tbf_shift.sdc)
+VIEW_MODELS := tbf_func_slow.lib tbf_func_fast.lib tbf_shift_slow.lib tbf_shift_fast.lib
+VIEW_FILES  := $(addprefix $(VIEWS_DIR)/,tbf.gds tbf.lef tbf.v $(VIEW_MODELS) \
+               tbf_slow.spef tbf_fast.spef tbf_func.sdc tbf_shift.sdc)
 
 .PHONY: views test-views
 
@@ -21,23 +24,39 @@ views: $(VIEW_FILES)
 # ----------------------------------------------------------------------------
 # Views written by OpenROAD
 # ----------------------------------------------------------------------------
-VIEW_SCRIPT := flow/views.tcl flow/settings.tcl flow/stage.tcl
+VIEW_SCRIPT := flow/views.tcl flow/settings.tcl
+VIEW_INPUTS := VIEW_INPUT=$(VIEWS_ODB) VIEW_SPEF=$(VIEWS_SPEF)
 
 $(VIEWS_DIR)/tbf.lef: $(VIEWS_ODB) $(VIEW_SCRIPT)
 	@mkdir -p $(VIEWS_WORK)
-	VIEW=lef VIEW_INPUT=$(VIEWS_ODB) VIEW_OUTPUT=$@ \
-	  $(VIEWS_RUN) -log $(VIEWS_WORK)/lef.log flow/views.tcl
+	VIEW=lef $(VIEW_INPUTS) VIEW_OUTPUT=$@ \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/lef.log flow/views.tcl
 
 $(VIEWS_DIR)/tbf.v: $(VIEWS_ODB) $(VIEW_SCRIPT)
 	@mkdir -p $(VIEWS_WORK)
-	VIEW=netlist VIEW_INPUT=$(VIEWS_ODB) VIEW_OUTPUT=$@ \
-	  $(VIEWS_RUN) -log $(VIEWS_WORK)/netlist.log flow/views.tcl
+	VIEW=netlist $(VIEW_INPUTS) VIEW_OUTPUT=$@ \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/netlist.log flow/views.tcl
 
-# One session for each corner, with that corner's SPEF
-$(VIEWS_DIR)/tbf_%.lib: $(VIEWS_ODB) $(VIEW_SCRIPT) constraints/tbf_func.sdc
+# Port budgets resolved on the final database, with both corners' SPEF
+$(VIEWS_DIR)/tbf_%.sdc: $(VIEWS_ODB) constraints/tbf_%.sdc $(VIEW_SCRIPT)
 	@mkdir -p $(VIEWS_WORK)
-	VIEW=$* VIEW_INPUT=$(VIEWS_ODB) VIEW_SPEF=$(if $(VIEWS_SPEF),$(VIEWS_SPEF).$*.spef) VIEW_OUTPUT=$@ \
-	  $(VIEWS_RUN) -log $(VIEWS_WORK)/$*.log flow/views.tcl
+	VIEW=sdc VIEW_MODE=$* $(VIEW_INPUTS) VIEW_OUTPUT=$@ \
+	  VIEW_RUN_NAME='$(VIEWS_RUN_NAME)' VIEW_COMMIT='$(VIEWS_COMMIT)' \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/sdc_$*.log flow/views.tcl
+
+# One session for each mode and corner, from the hand-off SDC of the mode
+define timing_model
+	@mkdir -p $(VIEWS_WORK)
+	VIEW=liberty VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/tbf_$(1).sdc \
+	  $(VIEW_INPUTS) VIEW_OUTPUT=$@ \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/liberty_$(1)_$(2).log flow/views.tcl
+endef
+
+$(VIEWS_DIR)/tbf_func_%.lib: $(VIEWS_DIR)/tbf_func.sdc $(VIEWS_ODB) $(VIEW_SCRIPT)
+	$(call timing_model,func,$*)
+
+$(VIEWS_DIR)/tbf_shift_%.lib: $(VIEWS_DIR)/tbf_shift.sdc $(VIEWS_ODB) $(VIEW_SCRIPT)
+	$(call timing_model,shift,$*)
 
 # ----------------------------------------------------------------------------
 # Copied views
@@ -51,19 +70,21 @@ $(VIEWS_DIR)/tbf.gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/tbf_%.sdc: constraints/tbf_%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
 # ----------------------------------------------------------------------------
-# Check of the views, and its bad-input case
+# Check of the views, and its bad-input cases
 # ----------------------------------------------------------------------------
-VIEWS_BAD := $(VIEWS_DIR)/test/lef_pin_removed
+# Each case builds a folder of views with one fault, which the check must
+# report as its only failure, in exactly the line given
+define views_case
+	tclsh tests/cases/views_$(1).tcl $(VIEWS_DIR) $(VIEWS_DIR)/test/$(1)
+	tclsh scripts/check_views.tcl $(VIEWS_DIR)/test/$(1) > $(VIEWS_DIR)/test/$(1).log; test $$? -eq 1
+	grep -qxF '$(2)' $(VIEWS_DIR)/test/$(1).log
+	test $$(grep -c '^FAIL' $(VIEWS_DIR)/test/$(1).log) -eq 1
+	@echo "check_views rejects $(1)"
+endef
 
 test-views: $(VIEW_FILES)
 	tclsh scripts/check_views.tcl $(VIEWS_DIR)
-	tclsh tests/cases/views_lef_pin_removed.tcl $(VIEWS_DIR) $(VIEWS_BAD)
-	tclsh scripts/check_views.tcl $(VIEWS_BAD) > $(VIEWS_BAD).log; test $$? -eq 1
-	grep -q '^FAIL  lef: 1 ports missing s_axis_beam_tdata\[0\]$$' $(VIEWS_BAD).log
-	test $$(grep -c '^FAIL' $(VIEWS_BAD).log) -eq 1
-	@echo "check_views rejects the LEF without s_axis_beam_tdata[0]"
+	$(call views_case,lef_pin_removed,FAIL  lef: 1 ports missing s_axis_beam_tdata[0])
+	$(call views_case,lef_antenna_removed,FAIL  lef: 1 signal pins without antenna data m_axis_feed_tvalid)
+	$(call views_case,sdc_source,FAIL  sdc shift: 1 files sourced /opt/signoff/sdc.tcl)

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_views.tcl: hand-off views present, pins against the netlist
+# check_views.tcl: hand-off views complete, pins against the netlist
 # ============================================================================
 
 set folder   [lindex $argv 0]
@@ -55,9 +55,13 @@ proc compare {item pins} {
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
-set names {
-  tbf.gds tbf.lef tbf.v tbf_slow.lib tbf_fast.lib
-  tbf_slow.spef tbf_fast.spef tbf_func.sdc tbf_shift.sdc
+set modes   {func shift}
+set corners {slow fast}
+set names {tbf.gds tbf.lef tbf.v tbf_func.sdc tbf_shift.sdc tbf_slow.spef tbf_fast.spef}
+foreach mode $modes {
+  foreach corner $corners {
+    lappend names tbf_${mode}_$corner.lib
+  }
 }
 foreach name $names {
   set path [file join $folder $name]
@@ -91,29 +95,48 @@ report [expr {[dict size $ports] > 0}] netlist "[dict size $ports] ports"
 # ----------------------------------------------------------------------------
 # Abstract pins
 # ----------------------------------------------------------------------------
-# Supply pins are counted apart, since the netlist has no supply ports
+# Supply pins are counted apart, since the netlist has no supply ports. An
+# input needs its gate area and an output its diffusion area.
 set lef [file join $folder tbf.lef]
+set lef_pins {}
 set lef_supplies {}
 if {[file isfile $lef]} {
-  set pins {}
   set supplies {}
+  set antennas {}
   set name ""
   foreach line [read_lines $lef] {
     set words [string trim $line " \t;"]
     if {[regexp {^PIN\s+(\S+)$} $words -> name]} {
-      dict set pins $name ""
+      dict set lef_pins $name ""
+      dict set antennas $name {}
     } elseif {$name eq ""} {
       continue
     } elseif {[regexp {^DIRECTION\s+(\S+)$} $words -> direction]} {
-      dict set pins $name [string tolower $direction]
+      dict set lef_pins $name [string tolower $direction]
     } elseif {[regexp {^USE\s+(POWER|GROUND)$} $words -> use]} {
-      dict unset pins $name
+      dict unset lef_pins $name
       dict set supplies $name $use
+    } elseif {[regexp {^ANTENNA(GATE|DIFF)AREA\s+[0-9.]+$} $words -> kind]} {
+      dict lappend antennas $name $kind
     } elseif {$words eq "END $name"} {
       set name ""
     }
   }
-  compare lef $pins
+  compare lef $lef_pins
+
+  set needs {input GATE output DIFF}
+  set bare {}
+  dict for {name direction} $lef_pins {
+    set kinds [expr {[dict exists $needs $direction] ? [dict get $needs $direction] : {GATE DIFF}}]
+    foreach kind $kinds {
+      if {$kind ni [dict get $antennas $name]} {
+        lappend bare $name
+        break
+      }
+    }
+  }
+  report [expr {[llength $bare] == 0}] lef "[llength $bare] signal pins without antenna data[sample $bare]"
+
   set uses [lsort -unique [dict values $supplies]]
   report [expr {$uses eq {GROUND POWER}}] lef "supply pins [lsort [dict keys $supplies]]"
   set lef_supplies $supplies
@@ -122,28 +145,69 @@ if {[file isfile $lef]} {
 # ----------------------------------------------------------------------------
 # Liberty pins
 # ----------------------------------------------------------------------------
-foreach corner {slow fast} {
-  set liberty [file join $folder tbf_$corner.lib]
-  if {![file isfile $liberty]} {
+foreach mode $modes {
+  foreach corner $corners {
+    set item "liberty $mode $corner"
+    set liberty [file join $folder tbf_${mode}_$corner.lib]
+    if {![file isfile $liberty]} {
+      continue
+    }
+    set pins {}
+    set supplies {}
+    set name ""
+    foreach line [read_lines $liberty] {
+      if {[regexp {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} $line -> library]} {
+        report [string match tbf_${mode}_${corner}_* $library] $item "library $library"
+      } elseif {[regexp {^\s*pg_pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> supply]} {
+        lappend supplies $supply
+      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+        dict set pins $name ""
+      } elseif {$name ne "" && [regexp {^\s*direction\s*:\s*(\w+)} $line -> direction]} {
+        dict set pins $name $direction
+        set name ""
+      }
+    }
+    compare $item $pins
+    set absent {}
+    foreach name [dict keys $lef_pins] {
+      if {![dict exists $pins $name]} {
+        lappend absent $name
+      }
+    }
+    report [expr {[llength $absent] == 0}] $item "[llength $absent] signal pins of the LEF missing[sample $absent]"
+    report [expr {[lsort $supplies] eq [lsort [dict keys $lef_supplies]]}] $item "supply pins [lsort $supplies]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The hand-off SDC must read alone, so it may source no file. Its header
+# names the run and the commit that wrote it.
+foreach mode $modes {
+  set item "sdc $mode"
+  set sdc [file join $folder tbf_$mode.sdc]
+  if {![file isfile $sdc]} {
     continue
   }
-  set pins {}
-  set supplies {}
-  set name ""
-  foreach line [read_lines $liberty] {
-    if {[regexp {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} $line -> library]} {
-      report [string match *$corner* $library] "liberty $corner" "library $library"
-    } elseif {[regexp {^\s*pg_pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> supply]} {
-      lappend supplies $supply
-    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
-      dict set pins $name ""
-    } elseif {$name ne "" && [regexp {^\s*direction\s*:\s*(\w+)} $line -> direction]} {
-      dict set pins $name $direction
-      set name ""
+  set sourced {}
+  set run    missing
+  set commit missing
+  set clocks {}
+  foreach line [read_lines $sdc] {
+    if {[regexp {(?:^|[;\[])\s*source\s+(\S+)} $line -> path]} {
+      lappend sourced $path
+    } elseif {[regexp {^#\s+Run\s+(\S.*)$} $line -> run]} {
+      continue
+    } elseif {[regexp {^#\s+Commit\s+(\S+)} $line -> commit]} {
+      continue
+    } elseif {[regexp {^\s*create_clock\s.*-name\s+(\S+)} $line -> clock]} {
+      lappend clocks $clock
     }
   }
-  compare "liberty $corner" $pins
-  report [expr {[lsort $supplies] eq [lsort [dict keys $lef_supplies]]}] "liberty $corner" "supply pins [lsort $supplies]"
+  report [expr {[llength $sourced] == 0}] $item "[llength $sourced] files sourced[sample $sourced]"
+  report [expr {$run ne "missing" && $commit ne "missing"}] $item "header run $run commit $commit"
+  report [expr {[llength $clocks] > 0}] $item "clocks [lsort $clocks]"
 }
 
 # ----------------------------------------------------------------------------
@@ -153,4 +217,4 @@ if {$failures} {
   puts "check_views: $failures failures in $folder"
   exit 1
 }
-puts "check_views: every view of $folder is present and its pins match the netlist"
+puts "check_views: every view of $folder is present and standalone, and its pins match the netlist"
