@@ -150,6 +150,31 @@ class tbf_bench;
   int          sink_ready_percent;
   int          sink_hold;
 
+  // Feed sink patterns. The budget is the specification's limit on low
+  // m_axis_feed_tready cycles in any window of consecutive core cycles.
+  localparam int SINK_PERCENT  = 0;
+  localparam int SINK_BUDGET   = 1;
+  localparam int SINK_PERIODIC = 2;
+  localparam int BUDGET_LOW    = 8;
+  localparam int BUDGET_WINDOW = 20;
+
+  int          sink_mode;
+  bit          sink_limited;
+  int          sink_low_cycles;
+  int          sink_period;
+  int          sink_phase;
+  int          sink_run_left;
+  int          sink_run_pending;
+  bit [BUDGET_WINDOW-1:0] sink_history;
+  bit [BUDGET_WINDOW-1:0] port_low_history;
+  bit          budget_watch;
+  int          budget_lows_max;
+  int          budget_run;
+  int          budget_full_runs;
+  longint      budget_low_cycles;
+  longint      budget_cycles;
+  longint      waited_starts;
+
   longint      core_cycle;
   tbf_instant  loaded [$];
   tbf_instant  flight [$];
@@ -304,20 +329,81 @@ class tbf_bench;
     end
     drive_beam_tvalid = source_active;
 
-    // Drive the feed sink
-    if (sink_hold > 0) begin
-      sink_hold--;
-    end else if (sink_ready_percent >= 100) begin
-      drive_feed_tready = 1'b1;
-    end else begin
-      drive_feed_tready = core_random_percent() < sink_ready_percent;
-      if (core_random_percent() < 3)
-        sink_hold = core_random_percent() % 12;
+    // Low tready cycles in the last window, as the block sampled them
+    port_low_history = {port_low_history[BUDGET_WINDOW-2:0], !port.feed_tready};
+    if (budget_watch) begin
+      int lows;
+      lows = $countones(port_low_history);
+      budget_cycles++;
+      if (lows > budget_lows_max)
+        budget_lows_max = lows;
+      if (lows > BUDGET_LOW)
+        fail($sformatf("sink broke its own budget: %0d low cycles in %0d", lows, BUDGET_WINDOW));
+      if (!port.feed_tready) begin
+        budget_low_cycles++;
+        budget_run++;
+      end else begin
+        if (budget_run == BUDGET_LOW)
+          budget_full_runs++;
+        budget_run = 0;
+      end
     end
+
+    // Drive the feed sink
+    drive_feed_tready = next_sink_ready();
 
     // Keep the source busy while streaming
     if (streaming && source_queue.size() < 6)
       queue_instant(stream_gap_max > 0 ? random_range(0, stream_gap_max) : 0, stream_scale);
+  endfunction
+
+  function bit next_sink_ready();
+    bit low;
+    low = !drive_feed_tready;
+    if (sink_mode == SINK_PERCENT) begin
+      if (sink_hold > 0) begin
+        sink_hold--;
+      end else if (sink_ready_percent >= 100) begin
+        low = 0;
+      end else begin
+        low = core_random_percent() >= sink_ready_percent;
+        if (core_random_percent() < 3)
+          sink_hold = core_random_percent() % 12;
+      end
+    end else if (sink_mode == SINK_BUDGET) begin
+      // Runs of 1 to 8 low cycles, a run waiting until it fits whole
+      if (sink_run_left == 0 && sink_run_pending == 0 && core_random_percent() < 9)
+        sink_run_pending = core_random_percent() < 40 ? BUDGET_LOW : 1 + core_random_percent() % (BUDGET_LOW - 1);
+      if (sink_run_pending > 0 && run_fits(sink_run_pending)) begin
+        sink_run_left = sink_run_pending;
+        sink_run_pending = 0;
+      end
+      low = sink_run_left > 0;
+      if (sink_run_left > 0)
+        sink_run_left--;
+    end else begin
+      low = sink_phase < sink_low_cycles;
+      sink_phase = (sink_phase + 1) % sink_period;
+    end
+
+    // Budget limiter
+    if (low && sink_limited && $countones(sink_history[BUDGET_WINDOW-2:0]) >= BUDGET_LOW) begin
+      low = 0;
+      sink_run_left = 0;
+    end
+    sink_history = {sink_history[BUDGET_WINDOW-2:0], low};
+    return !low;
+  endfunction
+
+  // A run of length low cycles starting now stays within the budget
+  function bit run_fits(int length);
+    for (int step = 0; step < length; step++) begin
+      bit [BUDGET_WINDOW-1:0] older;
+      older = sink_history << step;
+      if ($countones(older[BUDGET_WINDOW-2:0]) + step + 1 > BUDGET_LOW)
+        return 0;
+    end
+    return 1;
   endfunction
 
   // Instant start seen on s_axis_beam_tready
@@ -331,6 +417,8 @@ class tbf_bench;
     if (starts_since_reset > 0) begin
       check(start_cycle - last_start_cycle >= 20,
             $sformatf("instants started %0d cycles apart", start_cycle - last_start_cycle));
+      if (start_cycle - last_start_cycle > 20)
+        waited_starts++;
       if (model.draining != null)
         spacing = int'(start_cycle - last_start_cycle);
     end
@@ -1308,6 +1396,7 @@ class tbf_bench;
   // Eight writes to page 0, which no instant reads, and a read behind them,
   // so that the queue is full and a write waits when the reset arrives. The
   // delay keeps the reset pins half a nanosecond clear of the fabric edges.
+  // Entry 0 is left out, because the memory sample of the run holds it.
   int queue_trials;
   int queue_waiting_errors;
 
@@ -1324,7 +1413,7 @@ class tbf_bench;
     core_resets_before = core_resets;
     @(posedge port.clk_fabric);
     for (int index = 0; index < 8; index++) begin
-      address[index] = ADDR_WEIGHT + 16'(16'h400 * (index % LANES)) + 16'(4 * ((8 * queue_trials + index) % 16));
+      address[index] = ADDR_WEIGHT + 16'(16'h400 * (index % LANES)) + 16'(4 * (1 + (8 * queue_trials + index) % 15));
       old_value[index] = model.bus_read(address[index], known);
       new_value[index] = random32();
       ids[index] = bus_push(1, address[index], new_value[index]);
@@ -1362,6 +1451,49 @@ class tbf_bench;
             $sformatf("read behind a full queue returned %h", transfers[read_id].rdata));
   endtask
 
+  // Words loaded before the resets that no trial writes again: the page in
+  // use and word 0 in every lane, table word 0 and two segments of every
+  // feed that powers reach. Word 0 is where the bus address rests in reset.
+  bit [15:0] kept_address [$];
+  bit [31:0] kept_value [$];
+
+  task keep_memory_sample(int page);
+    bit known;
+    kept_address.delete();
+    kept_value.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      kept_address.push_back(ADDR_WEIGHT + 16'(lane * 16'h400));
+      for (int entry = 0; entry < PAGE_WEIGHTS; entry++)
+        kept_address.push_back(ADDR_WEIGHT + 16'(lane * 16'h400) + 16'(4 * (PAGE_WEIGHTS * page + entry)));
+    end
+    kept_address.push_back(ADDR_TABLE);
+    kept_address.push_back(ADDR_TABLE + 16'h4);
+    for (int feed = 0; feed < FEEDS; feed++)
+      for (int pick = 0; pick < 2; pick++) begin
+        int segment;
+        segment = pick == 0 ? random_range(0, 9) : random_range(10, 19);
+        kept_address.push_back(ADDR_TABLE + 16'(8 * (SEGMENTS * feed + segment)));
+        kept_address.push_back(ADDR_TABLE + 16'(8 * (SEGMENTS * feed + segment) + 4));
+      end
+    foreach (kept_address[index]) begin
+      kept_value.push_back(model.bus_read(kept_address[index], known));
+      check(known, $sformatf("word %h not loaded", kept_address[index]));
+    end
+  endtask
+
+  task check_memory_sample();
+    bit [31:0] data;
+    int errors_before;
+    errors_before = errors;
+    foreach (kept_address[index]) begin
+      bus_read(kept_address[index], data);
+      check(data === kept_value[index], $sformatf("word %h loaded as %h reads %h after the resets", kept_address[index],
+                                                  kept_value[index], data));
+    end
+    $display("resets: %0d weight and table words loaded before the resets read back, %0d changed", kept_address.size(),
+             errors - errors_before);
+  endtask
+
   task test_resets(int kind);
     load_table(1);
     load_gains(600, 1800);
@@ -1370,6 +1502,7 @@ class tbf_bench;
     page_in_use = 5;
     set_run(page_in_use);
     bus_sync();
+    keep_memory_sample(page_in_use);
     stream_scale = 0;
     streaming = 1;
     core_cycles(200);
@@ -1399,9 +1532,11 @@ class tbf_bench;
     if (kind == 1)
       check(queue_waiting_errors > 0, "no write waiting for a queue entry met a core reset");
 
-    // Plans and tables kept: traffic continues without a reload
+    // Plans and tables kept: traffic continues without a reload, and the
+    // words read back as loaded
     core_cycles(300);
     stop_stream();
+    check_memory_sample();
     $display("resets: %0d core resets, first-cycle accesses %0d OKAY %0d ERROR, %0d output instants",
              core_resets, trial_okay_first, trial_error_responses, output_instants);
     check(output_instants > 300, $sformatf("only %0d output instants", output_instants));
@@ -1410,9 +1545,52 @@ class tbf_bench;
   endtask
 
   // --------------------------------------------------------------------------
-  // backpressure: m_axis_feed_tready at random
+  // backpressure: m_axis_feed_tready at random, within the budget and beyond
   // --------------------------------------------------------------------------
+  task wait_outputs(int count);
+    int cycles;
+    int seen;
+    cycles = 0;
+    seen = instant_end_cycle.size();
+    while (instant_end_cycle.size() < count) begin
+      @(posedge port.clk_core);
+      if (instant_end_cycle.size() != seen) begin
+        seen = instant_end_cycle.size();
+        cycles = 0;
+      end
+      if (++cycles > 2000) begin
+        fail($sformatf("output stopped at %0d instants, waiting for %0d", seen, count));
+        return;
+      end
+    end
+  endtask
+
+  task set_periodic(int low_cycles, int period);
+    sink_low_cycles = low_cycles;
+    sink_period = period;
+    sink_phase = random_range(0, period - 1);
+    sink_mode = SINK_PERIODIC;
+  endtask
+
+  // Mean core cycles between the last beats of output instants, leaving out
+  // the first and the last 20 of the instants output since first
+  function real mean_instant_cycles(int first);
+    int count;
+    count = instant_end_cycle.size() - first;
+    if (count < 60) begin
+      fail($sformatf("only %0d output instants to measure", count));
+      return 0.0;
+    end
+    return real'(instant_end_cycle[first + count - 21] - instant_end_cycle[first + 20]) / real'(count - 41);
+  endfunction
+
   task test_backpressure();
+    int first;
+    longint instants_before;
+    longint beats_before;
+    longint waited_before;
+    real mean;
+
     load_table(1);
     load_gains(600, 1800);
     load_valid_page(3, 2047);
@@ -1420,6 +1598,8 @@ class tbf_bench;
     set_run(page_in_use);
     bus_sync();
     stream_scale = 0;
+
+    // Random ready levels and holds
     sink_ready_percent = 60;
     queue_instants(120, 0, 0);
     wait_idle();
@@ -1431,6 +1611,73 @@ class tbf_bench;
     wait_idle();
     sink_ready_percent = 100;
     check(output_instants == 280, $sformatf("%0d output instants, expected 280", output_instants));
+
+    // Sustained stream within the budget, with 25 instants of tready high
+    // on either side so that the measured span starts and ends unstalled
+    first = instant_end_cycle.size();
+    queue_instants(25 + 210 + 40, 0, 0);
+    wait_outputs(first + 25);
+    waited_before = waited_starts;
+    budget_watch = 1;
+    sink_limited = 1;
+
+    // Random runs of 1 to 8 low cycles
+    sink_mode = SINK_BUDGET;
+    wait_outputs(first + 25 + 60);
+
+    // 8 low and 13 high, which drifts one cycle per period against the instant
+    set_periodic(BUDGET_LOW, BUDGET_WINDOW + 1);
+    wait_outputs(first + 25 + 120);
+
+    // 8 low and 12 high, locked to the instant at a random phase
+    set_periodic(BUDGET_LOW, BUDGET_WINDOW);
+    wait_outputs(first + 25 + 145);
+
+    // 2 low and 3 high
+    set_periodic(2, 5);
+    wait_outputs(first + 25 + 170);
+
+    sink_mode = SINK_BUDGET;
+    wait_outputs(first + 25 + 210);
+    budget_watch = 0;
+    sink_limited = 0;
+    sink_mode = SINK_PERCENT;
+    wait_idle();
+    mean = mean_instant_cycles(first);
+    $display("FIGURE backpressure_instant_cycles %0.3f", mean);
+    $display("backpressure: within the budget, %0d of %0d cycles low, at most %0d in %0d, %0d runs of exactly %0d, %0d starts waited",
+             budget_low_cycles, budget_cycles, budget_lows_max, BUDGET_WINDOW, budget_full_runs, BUDGET_LOW,
+             waited_starts - waited_before);
+    check(instant_end_cycle.size() - first == 275,
+          $sformatf("%0d output instants within the budget, expected 275", instant_end_cycle.size() - first));
+    check(mean <= 20.0, $sformatf("%0.3f cycles per output instant within the tready budget, goal 20", mean));
+    check(budget_lows_max == BUDGET_LOW, $sformatf("the sink reached %0d low cycles in %0d, not %0d",
+                                                   budget_lows_max, BUDGET_WINDOW, BUDGET_LOW));
+    check(budget_full_runs >= 20, $sformatf("only %0d runs of exactly %0d low cycles", budget_full_runs, BUDGET_LOW));
+
+    // Beyond the budget: 15 low and 6 high, repeating. Patterns of 11 to 16
+    // low cycles in every 20 keep the rate, because the starts lock to a
+    // phase of the pattern that leaves room, so this one drifts against the
+    // instant. Most starts then wait for buffer room.
+    first = instant_end_cycle.size();
+    instants_before = output_instants;
+    beats_before = output_beats;
+    set_periodic(15, BUDGET_WINDOW + 1);
+    queue_instants(120, 0, 0);
+    wait_outputs(first + 1);
+    waited_before = waited_starts;
+    wait_idle();
+    sink_mode = SINK_PERCENT;
+    mean = mean_instant_cycles(first);
+    $display("backpressure: beyond the budget, 15 low cycles in every 21, %0.3f cycles per output instant, %0d of 119 starts waited",
+             mean, waited_starts - waited_before);
+    check(mean > 20.0, $sformatf("%0.3f cycles per output instant beyond the tready budget, expected more than 20", mean));
+    check(waited_starts - waited_before >= 60,
+          $sformatf("only %0d starts waited for buffer room beyond the budget", waited_starts - waited_before));
+    check(output_instants - instants_before == 120 && output_beats - beats_before == 480,
+          $sformatf("beyond the budget: %0d output instants and %0d beats, expected 120 and 480",
+                    output_instants - instants_before, output_beats - beats_before));
+    check(output_instants == 675, $sformatf("%0d output instants, expected 675", output_instants));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2279,6 +2526,22 @@ class tbf_bench;
     source_wait        = -1;
     sink_ready_percent = 100;
     sink_hold          = 0;
+    sink_mode          = SINK_PERCENT;
+    sink_limited       = 0;
+    sink_low_cycles    = 0;
+    sink_period        = 1;
+    sink_phase         = 0;
+    sink_run_left      = 0;
+    sink_run_pending   = 0;
+    sink_history       = '0;
+    port_low_history   = '0;
+    budget_watch       = 0;
+    budget_lows_max    = 0;
+    budget_run         = 0;
+    budget_full_runs   = 0;
+    budget_low_cycles  = 0;
+    budget_cycles      = 0;
+    waited_starts      = 0;
     streaming          = 0;
     stream_gap_max     = 0;
     stream_beat_gap    = 0;
