@@ -6,7 +6,8 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/tbf.toml
 JOBS    ?= 6
 
-.PHONY: all bench function early xcheck check-floorplan ci signoff signoff-build scan-sim test-scan-sim clean
+.PHONY: all bench function early xcheck check-floorplan ci signoff signoff-build scan-sim test-scan-sim clean \
+        reset-sram-timing test-reset-sram-timing xcheck-final
 
 all: place
 
@@ -29,8 +30,12 @@ function:
 # Four-state reset check of the synthesized netlist, and its bad-input case
 # ----------------------------------------------------------------------------
 xcheck: $(SYNTH_V)
-	tests/xcheck/run.sh
-	tests/xcheck/run.sh --selftest
+	tests/xcheck/run.sh $(SYNTH_V)
+	tests/xcheck/run.sh --selftest $(SYNTH_V)
+
+xcheck-final: $(FINAL_ODB)
+	tests/xcheck/run.sh $(FLOW_DIR)/6_final.v
+	tests/xcheck/run.sh --selftest $(FLOW_DIR)/6_final.v
 
 # ----------------------------------------------------------------------------
 # Placed design checks
@@ -47,9 +52,9 @@ ci:
 # Every stage from a clean checkout to GDS and the views, then the sign-off
 # run and the own checks. Both always run, and either fails the target.
 OWN_CHECKS := check-floorplan test-check-floorplan scan-sim test-scan-sim clock-report routed-timing \
-              test-routed-timing xcheck test-views
+              test-routed-timing reset-sram-timing test-reset-sram-timing xcheck xcheck-final test-views
 
-signoff-build: gds route-image views
+signoff-build: gds route-image place-units-image views
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8; status=$$?; \
 	  $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
@@ -63,6 +68,30 @@ scan-sim: $(FINAL_ODB)
 
 test-scan-sim: $(FINAL_ODB)
 	tests/cases/scan_chain_cut.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# SRAM pins after a core reset, with clear-to-Q arcs timed, at both corners
+# ----------------------------------------------------------------------------
+RESET_CHECK = CHECK_ODB=$(1) CHECK_SPEF=$(FLOW_DIR)/6_final.$(2).spef CHECK_CORNER=$(2) \
+              $(OPENROAD) $(OPENROAD_ARGS) scripts/reset_sram_timing.tcl
+
+reset-sram-timing: $(FINAL_ODB)
+	@mkdir -p $(FLOW_DIR)/reports
+	$(call RESET_CHECK,$(FINAL_ODB),slow) > $(FLOW_DIR)/reports/reset_sram_slow.rpt 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(FLOW_DIR)/reports/reset_sram_slow.rpt; test $$status -eq 0
+	$(call RESET_CHECK,$(FINAL_ODB),fast) > $(FLOW_DIR)/reports/reset_sram_fast.rpt 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(FLOW_DIR)/reports/reset_sram_fast.rpt; test $$status -eq 0
+
+# A register that addresses the power sums, cleared by the core reset again,
+# must fail the check
+RESET_BAD_ODB := $(FLOW_DIR)/tests/reset_sram_clear.odb
+
+test-reset-sram-timing: $(FINAL_ODB)
+	@mkdir -p $(dir $(RESET_BAD_ODB))
+	CHECK_ODB=$(FINAL_ODB) BAD_ODB=$(RESET_BAD_ODB) $(OPENROAD) $(OPENROAD_ARGS) tests/cases/reset_sram_clear.tcl
+	$(call RESET_CHECK,$(RESET_BAD_ODB),slow) > $(RESET_BAD_ODB:.odb=.log) 2>&1; test $$? -eq 1
+	grep -q "^FAIL  setup slack .* from u_core_reset_sync/stage" $(RESET_BAD_ODB:.odb=.log)
+	@echo "reset_sram_timing rejects the address register with a clear"
 
 clean:
 	rm -rf build/flow build/signoff build/views

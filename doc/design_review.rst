@@ -15,7 +15,7 @@ added the cases R13 to R17. A third reading, of the changes made after the
 first (the ten-beat output buffer, the synchronized core reset and the
 power-sum bus grant), added R18 to R21 from timing runs on the routed netlist
 with clear-to-Q arcs enabled and from short simulations of the sequencer and
-the output buffer. R18 and R19 are open. Every other finding has been fixed
+the output buffer. Every finding has been fixed
 in the specification, and the last column names the bench run
 (``+test=NAME`` of ``tb/tbf_tb.sv``), assertion or flow run that covers it.
 
@@ -76,18 +76,18 @@ R16    A signed gain lets the power loop lock at     serious   Gain unsigned (0 
 R17    A bus read of a power sum meets the           minor     Port B read held while port A writes      bench ``ordering``
        monitor's write of the same word and reads              the same address
        an unstable value
-R18    The synchronized core reset clears the        serious   Open. Proposed: a third synchronizer      not covered
-       control flip-flops through their                        stage drives the clears, and the second
-       asynchronous clears, so the power-sum                   gates every SRAM enable low one timed
-       SRAM's B_MEN, B_REN and B_ADDR change                   cycle earlier inside the wrappers
-       2.3 ns after the next edge at the slow
-       corner and before it at the fast corner,
-       on paths that static timing does not
-       search (clear to Q), and cross the macro's
+R18    The synchronized core reset clears the        serious   Every register that reaches an SRAM pin   routed timing with
+       control flip-flops through their                        takes the core reset synchronously, one   clear-to-Q arcs enabled,
+       asynchronous clears, so the power-sum                   edge after the rest, and the fabric       both corners (make
+       SRAM's B_MEN, B_REN and B_ADDR change                   reset indication in the core has no core  reset-sram-timing, fails
+       2.3 ns after the next edge at the slow                  reset (194 registers, none left with a    at -3.200 ns on run J's
+       corner and before it at the fast corner,                clear in an SRAM pin's fan-in)            database); bench
+       on paths that static timing does not                                                              ``reset_core`` and
+       search (clear to Q), and cross the macro's                                                        ``reset_both``
        sampling window at some corner between
-R19    One cycle of low ``m_axis_feed_tready`` per   minor     Stated in the integration notes; an       not covered
-       instant delays every later instant start                11-beat buffer would absorb it
-       by a cycle (20.5 cycles an instant),
+R19    One cycle of low ``m_axis_feed_tready`` per   minor     Output buffer of 12 beats, derived from   bench ``backpressure``
+       instant delays every later instant start                the schedule and a budget of at most 8    (FIGURE
+       by a cycle (20.5 cycles an instant),                    low cycles in any 20 consecutive cycles   backpressure_instant_cycles)
        because ten beats leave no slack
 R20    The specification allowed port B of the       minor     Specification and interface corrected     bench ``ordering``
        power sums to the bus whenever the monitor              (refused in every power cycle, wait at

@@ -137,9 +137,13 @@ Bits         Field
 A beat is sent when tvalid and tready are both high at a rising edge of
 ``clk_core``. Output instants leave in the order in which their beam instants
 were accepted, and no beat is lost or repeated while ``m_axis_feed_tready`` is
-low. tvalid and tdata are held stable while tready is low. With tready held
-high and the input at full rate, an output instant leaves every 20 cycles of
-``clk_core``.
+low. tvalid and tdata are held stable while tready is low. With the input at
+full rate, an output instant leaves every 20 cycles of ``clk_core`` as long as
+``m_axis_feed_tready`` is low for at most 8 cycles in any 20 consecutive
+cycles, in any pattern (the backpressure budget). The budget is sufficient,
+not a threshold. Beyond it the next instant can wait for room in the output
+buffer, so the output rate can fall and the input stream is held off through
+``s_axis_beam_tready``. Every beat still leaves once and in order.
 
 5. Instant Start
 ================
@@ -147,7 +151,7 @@ high and the input at full rate, an output instant leaves every 20 cycles of
 An instant starts in a cycle in which all of the following hold: CTRL.RUN is
 1, the load side holds a complete instant, at least 20 cycles have passed
 since the previous instant started, and the feed output buffer has room for
-four beats beyond every beat already committed to it (the buffer holds ten
+four beats beyond every beat already committed to it (the buffer holds 12
 beats). Instant starts are separated by at least 20 cycles. CTRL.PAGE is
 sampled when an instant starts and selects the plan page for the whole
 instant.
@@ -348,13 +352,11 @@ is 100 ns, with both clocks running. While the core is in reset,
 takes its reset value, the load side, the pipelines and the output buffer are
 emptied, and the contents of the weight lists, the table and the power sums
 are kept. After a core reset ``m_axis_feed_tdata`` and ``m_axis_feed_tlast``
-are 0 until the first beat is loaded. The assertion is synchronous, but the
-registers take their reset values through asynchronous clears, so the SRAM
-pins that they drive change within the cycle after the reset asserts, on
-paths that static timing does not check. The write enables of every SRAM
-settle before the next edge with at least 0.5 ns to spare at the slow corner,
-while the port B read controls of the power sums may change during that edge
-(item R18 of the tbf Design Review Results, open).
+are 0 until the first beat is loaded. The registers that drive SRAM pins
+enter reset one edge later, on the third rising edge after the pin falls, so
+an SRAM access that the core has begun in the cycle before completes. In
+particular the posted write at the head of the core's access engine can be
+performed in that cycle, once, if its SRAM port is free.
 
 8.2 Fabric reset
 ----------------
@@ -374,7 +376,9 @@ sides. The outcome of each case is given below.
 ==============================================  ================================================
 Case                                            Outcome
 ==============================================  ================================================
-posted write not yet performed, either reset    discarded, never performed
+posted write not yet performed, either reset    discarded, never performed (a core reset may
+                                                still perform the write at the head of the
+                                                access engine, see 8.1)
 posted write already performed                  kept (a core reset then resets core registers)
 read in flight, core reset                      ERROR, or OKAY with the data when the core
                                                 had performed the read before its reset

@@ -278,17 +278,31 @@ assertion holds this.
 9. Feed Output
 ==============
 
-The output buffer holds 10 beats of 112 bits (the 14-bit fields only), and
+The output buffer holds 12 beats of 112 bits (the 14-bit fields only), and
 its head is the output register that drives ``m_axis_feed_tdata``. A beat is
-loaded directly into the output register when the buffer is empty.
+loaded directly into the output register when the buffer is empty. The
+sequencer holds a count of free beats (credits), takes four at each start
+and returns one for each beat that leaves.
 
-The size follows from the schedule. With ``m_axis_feed_tready`` high, the beats
-of an instant started in cycle s leave in cycles s + 34, s + 38, s + 42 and
-s + 46. When instant k starts, cycle 20k at full rate, the four beats of
-instant k - 1 and the last two of instant k - 2 are still committed, and
-instant k commits four more, so ten beats keep the rate at one instant per 20
-cycles. The sequencer holds a count of free beats (credits), takes four at
-each start and returns one for each beat that leaves.
+The size follows from the schedule and the backpressure budget. With
+``m_axis_feed_tready`` high, the beats of an instant started in cycle s leave
+in cycles s + 34, s + 38, s + 42 and s + 46. When instant k starts, cycle 20k
+at full rate, the four beats of instant k - 1 and the last two of instant
+k - 2 are still committed, and instant k commits four more, so ten beats are
+needed with no backpressure. The budget allows ``m_axis_feed_tready`` to be
+low for at most 8 cycles in any 20 consecutive cycles. A low run of 8 cycles
+holds back the beats that arrive during it, and since beats arrive every 4
+cycles, at most two more beats are committed at the next start. The 12 high
+cycles that the budget leaves in the same 20-cycle window then empty the
+backlog before the next run, so 12 beats keep one instant per 20 cycles for
+any pattern within the budget. With ten beats, one low cycle in each instant
+at an unlucky phase delays every later start by a cycle (item R19 of the tbf
+Design Review Results).
+
+Beyond the budget the start rule can wait for credits, so instants can start
+later and the rate can fall below 6 Msps (15 low cycles in every 21 give 21
+cycles per instant in the bench's ``backpressure`` run). No beat is lost,
+duplicated or reordered.
 
 10. Power Monitor and Gains
 ===========================
@@ -380,7 +394,19 @@ Signal                Functional mode (``func``)   Scan shift (``shift``)
 
 ``rst_core_n`` is synchronized on both edges, because a reset that asserts
 asynchronously would change the SRAM address and enable pins inside the
-macros' setup and hold window and could disturb stored words.
+macros' setup and hold window and could disturb stored words. For the same
+reason no asynchronous clear reaches an SRAM pin. Every register whose output
+reaches an enable, write, read, address, mask or data pin of an SRAM, through
+logic alone, takes the synchronized core reset as data, so after a core reset
+asserts every change at those pins is launched by a clock edge on a path that
+static timing checks. These registers are the weight-read address and strobe
+of the sequencer, the feed-path stages that form the table address and the
+power tag, the power monitor's tags and write stage, and the access engine
+of ``tbf_regs``. They enter reset one edge after the other core registers.
+The fabric reset indication in the core, which gates the SRAM requests, has
+no core reset and settles within two cycles. The rule is checked on the
+routed design with clear-to-Q arcs enabled in the timer (make
+reset-sram-timing).
 ``rst_fabric_n`` asserts asynchronously and is released through two
 flip-flops. While ``test_mode`` is 1, both internal resets are held inactive.
 Every flip-flop is a scan flip-flop, and chains 0 to 6 are on ``clk_core`` and
