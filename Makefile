@@ -90,7 +90,7 @@ test-reset-sram-timing: $(FINAL_ODB)
 	@mkdir -p $(dir $(RESET_BAD_ODB))
 	CHECK_ODB=$(FINAL_ODB) BAD_ODB=$(RESET_BAD_ODB) $(OPENROAD) $(OPENROAD_ARGS) tests/cases/reset_sram_clear.tcl
 	$(call RESET_CHECK,$(RESET_BAD_ODB),slow) > $(RESET_BAD_ODB:.odb=.log) 2>&1; test $$? -eq 1
-	grep -q "^FAIL  setup slack .* from u_core_reset_sync/stage" $(RESET_BAD_ODB:.odb=.log)
+	grep -q "^FAIL  setup: the core reset reaches u_power_monitor/u_power_ram/u_macro/B_.* through a clear" $(RESET_BAD_ODB:.odb=.log)
 	@echo "reset_sram_timing rejects the address register with a clear"
 
 clean:

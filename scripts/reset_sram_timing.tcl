@@ -52,6 +52,8 @@ if {[llength $reset_flops] != 2} {
 # ----------------------------------------------------------------------------
 # Worst paths
 # ----------------------------------------------------------------------------
+# Registers that drive SRAM pins take the reset as data, so no path may lead
+# from the synchronizer to an SRAM pin at all, whatever its slack
 puts "SRAM input pins: [llength $sram_pins], corner $corner, clear-to-Q arcs enabled"
 set failed 0
 foreach {delay check} {max setup min hold} {
@@ -60,7 +62,12 @@ foreach {delay check} {max setup min hold} {
   if {[llength $from_reset] == 0} {
     puts "  none"
   } else {
+    set path [lindex $from_reset 0]
+    set line [format "FAIL  %s: the core reset reaches %s through a clear, slack %.3f ns" $check \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     report_checks -path_delay $delay -from $reset_flops -to $sram_pins -format full -digits 3
+    puts $line
+    set failed 1
   }
 
   set worst [find_timing_paths -path_delay $delay -to $sram_pins -group_path_count 1 -sort_by_slack]

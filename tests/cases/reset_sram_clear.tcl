@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set victim ""
 set reset_net ""
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  set name [string map {\\ {}} [$inst getName]]
   set pin [$inst findITerm RESET_B]
   if {$pin eq "NULL"} {
     continue
