@@ -22,11 +22,8 @@ repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
 
 # ----------------------------------------------------------------------------
-# SRAM capture registers
+# Cells at SRAM pins
 # ----------------------------------------------------------------------------
-# A table read leaves under a nanosecond after the clock-to-data time, so
-# every register that a data output feeds is put on the row of its pin,
-# just outside the keep-out, and held there through global placement.
 set block [ord::get_db_block]
 set site_dbu [ord::microns_to_dbu $site_width]
 set rows {}
@@ -34,56 +31,66 @@ foreach row [$block getRows] {
   dict set rows [lindex [$row getOrigin] 1] $row
 }
 set occupied {}
+
+# Nearest row to the pin, then the first free sites outside the keep-out,
+# moving away from the SRAM. The cell is held there through global placement.
+proc place_beside_pin {macro iterm cell} {
+  global rows occupied site_dbu pin_keepout
+  set box [$macro getBBox]
+  set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+  set width [[$cell getMaster] getWidth]
+  set best ""
+  dict for {y row} $rows {
+    if {$best eq "" || abs($y - $pin_y) < abs($best - $pin_y)} {
+      set best $y
+    }
+  }
+  set row [dict get $rows $best]
+  if {[$macro getOrient] eq "R90"} {
+    set x [expr {[$box xMax] + [ord::microns_to_dbu $pin_keepout]}]
+    set step $site_dbu
+  } else {
+    set x [expr {[$box xMin] - [ord::microns_to_dbu $pin_keepout] - $width}]
+    set step [expr {-$site_dbu}]
+  }
+  set origin [lindex [$row getOrigin] 0]
+  set x [expr {$origin + (($x - $origin) / $site_dbu) * $site_dbu}]
+  for {set site $x} {$site < $x + $width} {incr site $site_dbu} {
+    if {[dict exists $occupied $best,$site]} {
+      set x [expr {$x + $step}]
+      set site [expr {$x - $site_dbu}]
+    }
+  }
+  for {set site $x} {$site < $x + $width} {incr site $site_dbu} {
+    dict set occupied $best,$site 1
+  }
+  $cell setOrient [$row getOrient]
+  $cell setLocation $x $best
+  $cell setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# SRAM capture registers
+# ----------------------------------------------------------------------------
+# A table read leaves under a nanosecond after the clock-to-data time, so
+# every register that a data output feeds is put on the row of its pin,
+# just outside the keep-out
 set captures {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set box [$inst getBBox]
-  set east_facing [expr {[$inst getOrient] eq "R90"}]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
     set sta_pin [get_pins [list [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]]
     foreach end [get_fanout -from $sta_pin -endpoints_only -flat] {
       set register [sta::sta_to_db_inst [$end instance]]
       if {[$register getPlacementStatus] eq "FIRM"} {
         continue
       }
-      set width [[$register getMaster] getWidth]
-
-      # nearest row, then the first free site moving away from the SRAM
-      set best ""
-      dict for {y row} $rows {
-        if {$best eq "" || abs($y - $pin_y) < abs($best - $pin_y)} {
-          set best $y
-        }
-      }
-      set row [dict get $rows $best]
-      if {$east_facing} {
-        set x [expr {[$box xMax] + [ord::microns_to_dbu $pin_keepout]}]
-        set step $site_dbu
-      } else {
-        set x [expr {[$box xMin] - [ord::microns_to_dbu $pin_keepout] - $width}]
-        set step [expr {-$site_dbu}]
-      }
-      set origin [lindex [$row getOrigin] 0]
-      set x [expr {$origin + (($x - $origin) / $site_dbu) * $site_dbu}]
-      for {set site $x} {$site < $x + $width} {incr site $site_dbu} {
-        if {[dict exists $occupied $best,$site]} {
-          set x [expr {$x + $step}]
-          set site [expr {$x - $site_dbu}]
-        }
-      }
-      for {set site $x} {$site < $x + $width} {incr site $site_dbu} {
-        dict set occupied $best,$site 1
-      }
-      $register setOrient [$row getOrient]
-      $register setLocation $x $best
-      $register setPlacementStatus FIRM
+      place_beside_pin $inst $iterm $register
       lappend captures [list $register $sta_pin]
     }
   }
@@ -91,9 +98,65 @@ foreach inst [$block getInsts] {
 puts "SRAM capture registers placed: [llength $captures]"
 
 # ----------------------------------------------------------------------------
+# SRAM input buffers
+# ----------------------------------------------------------------------------
+# Every SRAM input on a net shared with another SRAM pin (write data, byte
+# masks) gets its own buffer beside the pin, so that its slew no longer
+# depends on how a wire of up to 1.4 mm is routed. In run J one buffer drove
+# 1,090 um to two table data pins, whose slew went from 0.486 ns placed to
+# 0.633 ns extracted after the last routing, over the limit of 0.595 ns.
+set shared_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    # clock pins stay with the tree
+    if {[sta::is_clock [get_pins [list [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]]]} {
+      continue
+    }
+    set macro_pins 0
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock] && [$load isInputSignal]} {
+        incr macro_pins
+      }
+    }
+    if {$macro_pins > 1} {
+      lappend shared_pins [list $inst $iterm]
+    }
+  }
+}
+
+set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set pin_buffers {}
+foreach shared $shared_pins {
+  lassign $shared inst iterm
+  set index [llength $pin_buffers]
+  set buffer [odb::dbInst_create $block $pin_buffer_master sram_input_buffer_$index]
+  set buffered [odb::dbNet_create $block sram_input_$index]
+  set net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  place_beside_pin $inst $iterm $buffer
+  lappend pin_buffers $buffer
+}
+puts "SRAM input buffers placed: [llength $pin_buffers]"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -density $place_density -timing_driven -routability_driven
+
+# Pin buffers free for legalization
+foreach buffer $pin_buffers {
+  $buffer setPlacementStatus PLACED
+}
 
 # The gates between a data output and its capture register (load enable)
 # join the register, so that the whole read path stays at the pin edge
