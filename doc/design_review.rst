@@ -15,8 +15,13 @@ added the cases R13 to R17. A third reading, of the changes made after the
 first (the ten-beat output buffer, the synchronized core reset and the
 power-sum bus grant), added R18 to R21 from timing runs on the routed netlist
 with clear-to-Q arcs enabled and from short simulations of the sequencer and
-the output buffer. Every finding has been fixed
-in the specification, and the last column names the bench run
+the output buffer. A fourth reading covered every change made after the
+first review (the output buffer of ten and then twelve beats with its
+backpressure budget, the synchronized core reset, the power-sum bus grant
+and the fixes of R18 and R19). It was made with only the requirements, the
+specification and the changes in hand, by reading and by short simulations
+of the RTL with simple SRAM models, and added R22 to R26. Every finding has
+been fixed in the specification or the RTL, and the last column names the bench run
 (``+test=NAME`` of ``tb/tbf_tb.sv``), assertion or flow run that covers it.
 
 2. Findings
@@ -96,5 +101,22 @@ R20    The specification allowed port B of the       minor     Specification and
 R21    The 14-cycle feed-path bound was stated at    minor     Bound stated at the beat register, and    RTL assertion
        the output register, where a beat waits                 at the output register with the buffer
        longer under backpressure                               empty
+R22    The budget derivation took a run of 8 low     minor     Derivation rewritten around the start     bench ``backpressure``
+       cycles as the worst case, but 5 low cycles              decision in slot 19: two beats may wait
+       in slots 14 to 18 already use the last                  there, a third needs 13 low cycles, so
+       credit, and the rate does not fall for 9 to             12 beats hold up to 12 low cycles in 20
+       12 low cycles in 20 as stated                           and the budget of 8 keeps 4 in margin
+R23    After ``rst_fabric_n`` falls, up to three     minor     Fabric reset given its own row in the     bench ``reset_fabric``
+       posted writes can still be performed, while             outcome table: writes performed until
+       the outcome table said never                            the core sees the reset are kept
+R24    Exact edge numbers were given for a reset     minor     Edges stated as ranges (second or third   bench ``reset_core``,
+       pin sampled by a synchronizer, which a                  edge), with the first edge of normal      ``reset_both``
+       timed netlist or a random pin phase breaks              operation
+R25    From power-up the SRAM pins are unknown for   minor     Ports defined from the second edge, SRAM  four-state check on the
+       three core edges, where they were cleared at            pins from the third, SRAM contents        synthesized and the routed
+       time 0 before the R18 fix                               loaded after the reset                    netlists
+R26    The lint waiver in ``tbf.sv`` gave a false    minor     Comment corrected                         reading
+       reason once ``core_rst_n`` also became a
+       synchronous reset
 =====  ============================================  ========  ========================================  ============================
 

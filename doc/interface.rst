@@ -344,19 +344,28 @@ are undefined until a window has been summed into a slot.
 8.1 Core reset
 --------------
 
-``rst_core_n`` is synchronized to ``clk_core`` on both edges: the core logic
-enters reset on the second rising edge of ``clk_core`` after the pin falls and
-leaves it on the second rising edge after the pin rises. The minimum low time
-is 100 ns, with both clocks running. While the core is in reset,
+``rst_core_n`` is synchronized to ``clk_core`` on both edges through two
+flip-flops, so the core logic enters reset on the second or third rising edge
+of ``clk_core`` after the pin falls (the third when the pin changes within the
+first flip-flop's setup and hold window) and leaves it on the second or third
+rising edge after the pin rises. The core runs normally from the edge after
+that, and a bus access or a beat may be accepted from then on. The minimum
+low time is 100 ns, with both clocks running. While the core is in reset,
 ``s_axis_beam_tready`` and ``m_axis_feed_tvalid`` are low, every core register
 takes its reset value, the load side, the pipelines and the output buffer are
 emptied, and the contents of the weight lists, the table and the power sums
 are kept. After a core reset ``m_axis_feed_tdata`` and ``m_axis_feed_tlast``
 are 0 until the first beat is loaded. The registers that drive SRAM pins
-enter reset one edge later, on the third rising edge after the pin falls, so
-an SRAM access that the core has begun in the cycle before completes. In
-particular the posted write at the head of the core's access engine can be
-performed in that cycle, once, if its SRAM port is free.
+enter reset one edge after the other core registers, so an SRAM access that
+the core has begun in the cycle before completes. In particular the posted
+write at the head of the core's access engine can be performed in that
+cycle, once, if its SRAM port is free. A register or GAIN write at that edge
+is lost.
+
+At power-up the ports are defined from the second rising edge of
+``clk_core`` with ``rst_core_n`` low, and the SRAM pins from the third. The
+SRAM contents are undefined after power-up and are loaded over the bus after
+the reset has ended.
 
 8.2 Fabric reset
 ----------------
@@ -376,9 +385,12 @@ sides. The outcome of each case is given below.
 ==============================================  ================================================
 Case                                            Outcome
 ==============================================  ================================================
-posted write not yet performed, either reset    discarded, never performed (a core reset may
-                                                still perform the write at the head of the
-                                                access engine, see 8.1)
+posted write not yet performed, core reset      discarded, never performed, except the write
+                                                at the head of the access engine, which may
+                                                be performed once (see 8.1)
+posted write not yet performed, fabric reset    performed while the core has not yet seen the
+                                                fabric reset (up to three core cycles after
+                                                the pin falls), discarded after that
 posted write already performed                  kept (a core reset then resets core registers)
 read in flight, core reset                      ERROR, or OKAY with the data when the core
                                                 had performed the read before its reset

@@ -286,18 +286,20 @@ and returns one for each beat that leaves.
 
 The size follows from the schedule and the backpressure budget. With
 ``m_axis_feed_tready`` high, the beats of an instant started in cycle s leave
-in cycles s + 34, s + 38, s + 42 and s + 46. When instant k starts, cycle 20k
-at full rate, the four beats of instant k - 1 and the last two of instant
-k - 2 are still committed, and instant k commits four more, so ten beats are
-needed with no backpressure. The budget allows ``m_axis_feed_tready`` to be
-low for at most 8 cycles in any 20 consecutive cycles. A low run of 8 cycles
-holds back the beats that arrive during it, and since beats arrive every 4
-cycles, at most two more beats are committed at the next start. The 12 high
-cycles that the budget leaves in the same 20-cycle window then empty the
-backlog before the next run, so 12 beats keep one instant per 20 cycles for
-any pattern within the budget. With ten beats, one low cycle in each instant
-at an unlucky phase delays every later start by a cycle (item R19 of the tbf
-Design Review Results).
+in cycles s + 34, s + 38, s + 42 and s + 46, so at full rate beats reach the
+output buffer in slots 14, 18, 2 and 6 of the slot counter. The next start
+is decided in slot 19. Six committed beats are then still in the feed path,
+four of the previous instant and two of the one before, and the start takes
+four credits, so 12 beats allow at most two beats to wait in the buffer at
+that decision. With ten beats none may wait, and one low cycle in slot 18
+delays the start by a cycle that is never recovered (item R19 of the tbf
+Design Review Results). Two beats wait only when tready is low in all of
+slots 14 to 18, and a third waits only when it is low in every cycle from
+slot 6 to slot 18 (13 cycles), because the beats of slots 2 and 6 otherwise
+leave before the decision. Twelve beats therefore keep one instant per 20
+cycles for any pattern with at most 12 low cycles in 20 consecutive cycles.
+The budget is stated as 8 low cycles in any 20 consecutive cycles, which
+leaves 4 cycles of margin.
 
 Beyond the budget the start rule can wait for credits, so instants can start
 later and the rate can fall below 6 Msps (15 low cycles in every 21 give 21

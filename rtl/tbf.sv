@@ -49,8 +49,8 @@ module tbf #(
   // Resets
   // ==========================================================================
 
-  // The linter flags core_rst_n as a data input once the units' assertions
-  // are inlined, although every load is an asynchronous reset
+  // core_rst_n is an asynchronous clear for most registers and a synchronous
+  // reset for those that drive SRAM pins, so the linter sees both uses
   /* verilator lint_off SYNCASYNCNET */
   logic core_rst_n;
   /* verilator lint_on SYNCASYNCNET */

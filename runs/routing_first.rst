@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Routing Run F: First Routed Design and Sign-off
-==============================================
+===============================================
 
 1. Run
 ======
