@@ -11,21 +11,15 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set stem [file rootname $::env(STAGE_OUTPUT)]
 set report_dir [file dirname $::env(STAGE_OUTPUT)]/reports
+set report_file $report_dir/5_3_eco.rpt
 
 # ----------------------------------------------------------------------------
-# Extraction
+# Parasitics
 # ----------------------------------------------------------------------------
-# One extraction at nominal RC, written once for each corner with the
-# sign-off corner's scale
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-adjust_rc -res_factor $wire_rc_scale(slow) -cc_factor $wire_rc_scale(slow) -gndc_factor $wire_rc_scale(slow)
-write_spef $stem.slow.spef
-set fast_factor [expr {$wire_rc_scale(fast) / $wire_rc_scale(slow)}]
-adjust_rc -res_factor $fast_factor -cc_factor $fast_factor -gndc_factor $fast_factor
-write_spef $stem.fast.spef
-read_spef -corner slow $stem.slow.spef
-read_spef -corner fast $stem.fast.spef
+# Extracted in a session of its own, so that the router's patches in this
+# session's database stay as detailed routing wrote them
+read_spef -corner slow $::env(ECO_PARASITICS).slow.spef
+read_spef -corner fast $::env(ECO_PARASITICS).fast.spef
 
 puts "Before repair"
 foreach corner {slow fast} {
@@ -35,7 +29,7 @@ foreach corner {slow fast} {
 report_tns -digits 3
 
 # ----------------------------------------------------------------------------
-# Nets and instances before repair
+# Nets, wires and instances before repair
 # ----------------------------------------------------------------------------
 proc net_signature {net} {
   set pins {}
@@ -57,11 +51,67 @@ proc signal_nets {} {
   return $nets
 }
 
+# Every point and via of each signal net's wire, and the point at which
+# each patch sits, in a sorted list so that the order in which the router
+# wrote them does not count. Segments that are neither horizontal nor
+# vertical are counted, because the router rejects them on reading a wire
+# back (DRT-1010).
+set diagonal_segments 0
+proc wire_signatures {} {
+  set decoder [odb::dbWireDecoder]
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set signatures [$net getName] {}
+      continue
+    }
+    $decoder begin $wire
+    set shapes {}
+    set previous {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      switch -- $opcode \
+        $odb::dbWireDecoder_PATH - \
+        $odb::dbWireDecoder_SHORT - \
+        $odb::dbWireDecoder_VWIRE - \
+        $odb::dbWireDecoder_JUNCTION {
+          set previous {}
+        } \
+        $odb::dbWireDecoder_POINT - \
+        $odb::dbWireDecoder_POINT_EXT {
+          set point [$decoder getPoint]
+          lassign $point x y
+          if {$previous ne "" && $x != [lindex $previous 0] && $y != [lindex $previous 1]} {
+            incr ::diagonal_segments
+          }
+          set previous $point
+          lappend shapes [list [[$decoder getLayer] getName] {*}$point]
+        } \
+        $odb::dbWireDecoder_VIA {
+          lappend shapes [list [[$decoder getVia] getName] {*}$previous]
+        } \
+        $odb::dbWireDecoder_TECH_VIA {
+          lappend shapes [list [[$decoder getTechVia] getName] {*}$previous]
+        } \
+        $odb::dbWireDecoder_RECT {
+          lappend shapes [list patch {*}$previous]
+        }
+    }
+    dict set signatures [$net getName] [lsort $shapes]
+  }
+  return $signatures
+}
+
 set nets_before [signal_nets]
+set wires_before [wire_signatures]
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+puts "ECO: [dict size $wires_before] signal nets read, $diagonal_segments segments neither horizontal nor vertical"
 
 # ----------------------------------------------------------------------------
 # Slew and capacitance
@@ -69,21 +119,48 @@ foreach inst [$block getInsts] {
 # Pins over the slew or capacitance limit on the extracted parasitics get a
 # stronger driver of the same family, which moves no wire. The flow's own
 # repair would also buffer, blind to the new nets' wires (EST-0027).
-proc electrical_violators {} {
+# Pins within 10% of their limit are sized up too, because the wires that
+# this stage routes again change the loads of their neighbours (in run J,
+# two table data pins rose by 8% and ended over the limit).
+set electrical_margin 0.10
+
+# The checks are listed by slack, so each list must run on to a pin whose
+# slack exceeds the margin of the largest limit in it
+proc electrical_violators {margin} {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -digits 4
+  report_check_types -max_slew -max_capacitance -max_count 2000 -digits 4
   set text [sta::redirect_string_end]
   set pins {}
+  set sections {}
   foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+    if {[regexp {^max (slew|capacitance)$} $line -> section]} {
+      dict set sections $section {0 0 0}
+    } elseif {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> pin limit value slack]} {
+      if {![info exists section]} {
+        error "slew and capacitance checks: '$line' outside a section"
+      }
+      lassign [dict get $sections $section] count largest
+      dict set sections $section [list [incr count] [expr {max($largest, $limit)}] $slack]
+      if {$value > $limit * (1.0 - $margin)} {
+        lappend pins $pin
+      }
+    }
+  }
+  foreach section {slew capacitance} {
+    if {![dict exists $sections $section]} {
+      error "slew and capacitance checks: no $section section"
+    }
+    lassign [dict get $sections $section] count largest slack
+    if {$count == 0 || $slack <= $largest * $margin} {
+      error "slew and capacitance checks: $count $section pins listed, short of the margin"
     }
   }
   return [lsort -unique $pins]
 }
 
+# A driver of several such pins takes one step a round
 proc upsize_drivers {pins} {
-  set sized 0
+  set sized {}
   foreach name $pins {
     set net [get_nets -of_objects [get_pins $name]]
     set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -91,6 +168,9 @@ proc upsize_drivers {pins} {
       continue
     }
     set cell [get_cells -of_objects $driver]
+    if {[get_full_name $cell] in $sized} {
+      continue
+    }
     set master [get_property $cell ref_name]
     if {![regexp {^(.*)_(\d+)$} $master -> family strength]} {
       continue
@@ -107,25 +187,28 @@ proc upsize_drivers {pins} {
     if {$best ne ""} {
       puts "ECO: [get_full_name $cell] $master -> [lindex $best 0] for $name"
       replace_cell $cell [lindex $best 0]
-      incr sized
+      lappend sized [get_full_name $cell]
     }
   }
-  return $sized
+  return [llength $sized]
 }
 
 report_check_types -max_slew -max_capacitance -violators -digits 4
+set near_before [llength [electrical_violators $electrical_margin]]
 for {set round 0} {$round < 3} {incr round} {
-  set violators [electrical_violators]
+  set violators [electrical_violators $electrical_margin]
   if {[llength $violators] == 0 || [upsize_drivers $violators] == 0} {
     break
   }
 }
 report_check_types -max_slew -max_capacitance -violators -digits 4
+set near_after [llength [electrical_violators $electrical_margin]]
+puts "ECO: $near_before pins within [expr {$electrical_margin * 100}]% of the slew or capacitance limit before sizing, $near_after after"
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The margin covers the change in wires when every net is routed again
+# The margin covers the wires of the nets that are routed again
 set eco_setup_margin 0.15
 set antenna_rounds   3
 
@@ -158,6 +241,25 @@ foreach inst $locked {
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Estimate
+# ----------------------------------------------------------------------------
+# Worst slack with every net on its extracted parasitics and the new nets
+# without wires, compared at the end with a fresh extraction of the result
+puts "After repair"
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -format end -group_path_count 1 -digits 3
+  report_checks -path_delay min -corner $corner -format end -group_path_count 1 -digits 3
+}
+report_checks -path_delay max -corner slow -fields {cap slew fanout} -digits 3
+set file [open $stem.estimate w]
+foreach corner {slow fast} {
+  foreach check {max min} {
+    puts $file [format "%s %s %.4f" $corner $check [worst_slack -$check -corner $corner]]
+  }
+}
+close $file
+
+# ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
@@ -176,11 +278,7 @@ dict for {name signature} [signal_nets] {
 }
 puts "ECO: $added instances added, [llength $changed] nets to route again"
 
-# Every signal net is routed again from its guides, which only the changed
-# nets' have moved. Read back, the router rejects some of its own wires at
-# macro and block pins (DRT-1010), and with the rest kept in place its first
-# pass started from 475,000 violations.
-foreach name [dict keys [signal_nets]] {
+foreach name $changed {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -189,7 +287,37 @@ foreach name [dict keys [signal_nets]] {
 
 set_thread_count $threads
 set route_args [list -droute_end_iter $route_iterations -save_guide_updates -verbose 1]
-detailed_route {*}$route_args -output_drc $report_dir/5_3_route_drc.rpt
+set drc_report $report_dir/5_3_route_drc.rpt
+
+proc router_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+
+# After extract_parasitics in the same session, the router rejected some of
+# its own wires (DRT-1010), and the wires kept in place started its first
+# pass at 475,000 violations. The full reroute from the guides stays as the
+# fallback for wires that show such segments, or changed nets that do not
+# route clean.
+set full_reroute [expr {$diagonal_segments > 0}]
+if {!$full_reroute} {
+  detailed_route {*}$route_args -output_drc $drc_report
+  set remaining [router_violations $drc_report]
+  puts "ECO: $remaining router violations after routing the changed nets"
+  set full_reroute [expr {$remaining > 0}]
+}
+if {$full_reroute} {
+  puts "ECO: every signal net is routed again"
+  dict for {name signature} [signal_nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route {*}$route_args -output_drc $drc_report
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -198,10 +326,50 @@ detailed_route {*}$route_args -output_drc $report_dir/5_3_route_drc.rpt
 set round 0
 while {[check_antennas] && $round < $antenna_rounds} {
   repair_antennas -ratio_margin $antenna_margin
-  detailed_route {*}$route_args -output_drc $report_dir/5_3_route_drc.rpt
+  detailed_route {*}$route_args -output_drc $drc_report
   incr round
 }
 check_antennas -report_file $report_dir/5_3_antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Wires kept
+# ----------------------------------------------------------------------------
+set nets_after [signal_nets]
+set edited 0
+dict for {name signature} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $signature} {
+    incr edited
+  }
+}
+set rewired {}
+set outside {}
+dict for {name signature} [wire_signatures] {
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature} {
+    lappend rewired $name
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name]} {
+      lappend outside $name
+    }
+  }
+}
+
+set report [open $report_file w]
+set lines [list \
+  "Signal nets, wires before and after the ECO's routing" \
+  [format "%-44s %8d" "signal nets" [dict size $nets_after]] \
+  [format "%-44s %8d" "nets changed by repair and antenna diodes" $edited] \
+  [format "%-44s %8d" "nets whose wire changed" [llength $rewired]] \
+  [format "%-44s %8d" "of those, nets with unchanged pins" [llength $outside]] \
+  [format "%-44s %8s" "full reroute" [expr {$full_reroute ? "yes" : "no"}]] \
+  [format "%-44s %8d" "pins near the slew or cap limit, before" $near_before] \
+  [format "%-44s %8d" "pins near the slew or cap limit, after" $near_after]]
+foreach name [lrange $outside 0 19] {
+  lappend lines "  rewired, pins unchanged: $name"
+}
+foreach line $lines {
+  puts $line
+  puts $report $line
+}
+close $report
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -212,3 +380,21 @@ check_placement -verbose
 report_design_area
 
 save_stage
+
+# ----------------------------------------------------------------------------
+# Estimate against a fresh extraction
+# ----------------------------------------------------------------------------
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+set check_log [file dirname $::env(STAGE_OUTPUT)]/logs/5_3_eco_check.log
+set failed [catch {
+  exec env STAGE_INPUT=$::env(STAGE_OUTPUT) STAGE_OUTPUT=${stem}_check ECO_ESTIMATE=$stem.estimate \
+    ECO_REPORT=$report_file $openroad -no_init -no_splash -threads $threads -exit -log $check_log \
+    flow/eco_extract.tcl >/dev/null 2>@1
+} message]
+set file [open $report_file]
+puts [read $file]
+close $file
+if {$failed} {
+  file rename -force $::env(STAGE_OUTPUT) $stem.unchecked.odb
+  error "fresh extraction of the ECO's result: $message (log $check_log)"
+}

@@ -90,8 +90,27 @@ $(eval $(call stage,3_2_detail_place,$(FLOW_DIR)/3_1_global_place.odb,detail_pla
 $(eval $(call stage,4_1_cts,$(PLACED_ODB),cts))
 $(eval $(call stage,5_1_global_route,$(FLOW_DIR)/4_1_cts.odb,global_route))
 $(eval $(call stage,5_2_detail_route,$(FLOW_DIR)/5_1_global_route.odb,detail_route))
-$(eval $(call stage,5_3_eco,$(FLOW_DIR)/5_2_detail_route.odb,eco))
 $(eval $(call stage,6_final,$(FLOW_DIR)/5_3_eco.odb,final))
+
+# The ECO reads parasitics from a session of its own, because extraction
+# drops the router's patches from the database in memory
+ECO_PARASITICS := $(FLOW_DIR)/5_3_extract
+
+$(FLOW_DIR)/5_3_extract.md5: $(ROUTED_ODB) FORCE
+	$(call stamp,$(ROUTED_ODB) flow/eco_extract.tcl $(STAGE_COMMON))
+
+$(ECO_PARASITICS).slow.spef: $(FLOW_DIR)/5_3_extract.md5
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	STAGE_INPUT=$(ROUTED_ODB) STAGE_OUTPUT=$(ECO_PARASITICS) \
+	  $(OPENROAD) $(OPENROAD_ARGS) -log $(FLOW_DIR)/logs/5_3_extract.log flow/eco_extract.tcl
+
+$(FLOW_DIR)/5_3_eco.md5: $(ROUTED_ODB) $(ECO_PARASITICS).slow.spef FORCE
+	$(call stamp,$(ROUTED_ODB) $(ECO_PARASITICS).slow.spef $(ECO_PARASITICS).fast.spef flow/eco.tcl flow/eco_extract.tcl $(STAGE_COMMON))
+
+$(ECO_ODB): $(FLOW_DIR)/5_3_eco.md5
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	STAGE_INPUT=$(ROUTED_ODB) STAGE_OUTPUT=$@ ECO_PARASITICS=$(ECO_PARASITICS) OPENROAD=$(OPENROAD) \
+	  $(OPENROAD) $(OPENROAD_ARGS) -log $(FLOW_DIR)/logs/5_3_eco.log flow/eco.tcl
 
 $(FLOW_DIR)/3_3_timing.md5: $(PLACED_ODB) FORCE
 	$(call stamp,$(PLACED_ODB) flow/timing.tcl $(STAGE_COMMON))
