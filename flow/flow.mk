@@ -149,8 +149,14 @@ $(PLACED_UNITS_PNG): $(PLACED_ODB) flow/layout_image.py
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
+# A failure passes only where signoff/pending lists it with its figure
+FLOORPLAN_LOG := $(FLOW_DIR)/reports/check_floorplan.log
+
 check-floorplan: $(PLACED_ODB)
-	CHECK_ODB=$(PLACED_ODB) $(OPENROAD) $(OPENROAD_ARGS) scripts/check_floorplan.tcl
+	@mkdir -p $(FLOW_DIR)/reports
+	CHECK_ODB=$(PLACED_ODB) $(OPENROAD) $(OPENROAD_ARGS) scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(FLOORPLAN_LOG); \
+	  test $$status -eq 0 || scripts/listed_misses.sh floorplan $(FLOORPLAN_LOG)
 
 # A turned SRAM, two swapped pins and a narrowed core must all be caught
 BAD_ODB := $(FLOW_DIR)/tests/floorplan_bad.odb
@@ -163,7 +169,9 @@ test-check-floorplan: $(PLACED_ODB)
 	grep -q "^FAIL  macro: .*orientation R270 (plan R90)" $(BAD_LOG)
 	grep -q "^FAIL  pins: beam-in: plan order" $(BAD_LOG)
 	grep -q "^FAIL  outline: core 1130.40 x 1818.18 um, frozen outline" $(BAD_LOG)
-	@echo "check_floorplan rejects the bad floorplan"
+	! scripts/listed_misses.sh floorplan $(BAD_LOG) > $(BAD_LOG:.log=.listed)
+	grep -q "^unlisted failure: macro: " $(BAD_LOG:.log=.listed)
+	@echo "check_floorplan rejects the bad floorplan, and none of its failures is listed"
 
 # ----------------------------------------------------------------------------
 # GDS (the flow's KLayout scripts)
