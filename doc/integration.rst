@@ -10,81 +10,212 @@ tbf Integration Notes
 ========
 
 ``tbf`` is a flat hard block of 1,155.36 x 1,840.86 um (the outline fixed at
-RTL freeze) with five IHP SG13G2 SRAM macros inside. Eight instances
-serve the chip's 128 feeds. The ports and registers are given in the tbf
-Interface Description, and the function in the tbf Specification.
+RTL freeze) on IHP SG13G2, with five SRAM macros inside. Eight instances
+serve the chip's 128 feeds, 16 each. The ports and registers are given in
+the tbf Interface Description and the function in the tbf Specification.
+Every figure in these notes comes from release run M (commit 9070f7f)
+unless another run is named.
 
 2. Views
 ========
 
 ``make views`` writes the hand-off views from the final routed database into
-``build/views``, and ``make test-views`` checks that the LEF and both Liberty
-files list exactly the netlist's ports. The views are listed below.
+``build/views``, and ``make test-views`` checks them. The views are listed
+below.
 
-=====================  ==========================================================
-File                   Content
-=====================  ==========================================================
-``tbf.gds``            the routed layout with fill, streamed from the final DEF
-``tbf.lef``            abstract with the pins, the TopMetal1 supply straps as
-                       ``VDD`` and ``VSS`` pins, and the whole outline obstructed
-                       on Metal1 to TopMetal1
-``tbf_slow.lib``       timing model at 1.08 V, 125 C, functional mode
-``tbf_fast.lib``       timing model at 1.32 V, -40 C, functional mode
-``tbf.v``              scan-inserted netlist without fill cells
-``tbf_slow.spef``      extracted parasitics at maximum RC
-``tbf_fast.spef``      extracted parasitics at minimum RC
-``tbf_func.sdc``       functional constraints
-``tbf_shift.sdc``      scan shift constraints
-=====================  ==========================================================
+========================  =======================================================
+File                      Content
+========================  =======================================================
+``tbf.gds``               routed layout with fill, streamed from the final DEF
+``tbf.lef``               abstract with the signal pins, the TopMetal1 supply
+                          straps as ``VDD`` and ``VSS`` pins, the whole outline
+                          obstructed on Metal1 to TopMetal1, and antenna data on
+                          every signal pin
+``tbf.v``                 scan-inserted netlist without fill cells
+``tbf_func_slow.lib``     timing model, functional mode, 1.08 V, 125 C
+``tbf_func_fast.lib``     timing model, functional mode, 1.32 V, -40 C
+``tbf_shift_slow.lib``    timing model, scan shift, 1.08 V, 125 C
+``tbf_shift_fast.lib``    timing model, scan shift, 1.32 V, -40 C
+``tbf_slow.spef``         extracted parasitics at maximum RC
+``tbf_fast.spef``         extracted parasitics at minimum RC
+``tbf_func.sdc``          functional constraints, resolved to numbers
+``tbf_shift.sdc``         scan shift constraints, resolved to numbers
+========================  =======================================================
 
-Each timing model is written in its own session with only its corner
-loaded, and without the SDC's input driving cell, which would otherwise be
-counted into every arc. The models cover the functional mode only. Both SDCs
-source the sign-off command's port-budget helper (``/opt/signoff/sdc.tcl``),
-so the chip's flow must provide it or a resolved copy. The chip routes over
-the block on TopMetal2 only.
+Each timing model is written in an OpenROAD session of its own, with only
+its corner's libraries and SPEF loaded, from its mode's hand-off SDC with
+every ``set_driving_cell`` removed, so that no port driver is counted into
+the arcs. The scan flip-flops' arcs do not depend on the scan enable, so the
+shift models have the arcs of the functional models, and neither has arcs
+from ``scan_en`` or ``test_mode``, which both modes hold constant.
 
-3. Pins and Neighbours
-======================
+The SDCs are written by the timer's ``write_sdc`` after the project's
+constraints are read on the final database, so they source no file. Each
+starts with a header naming the run and commit. Port delays keep their
+reference pins on internal register clock pins, so the SDCs apply to the
+netlist with its SPEF, not to the abstract.
 
-The channelizer and the feed framer both abut the north edge, so both streams
-leave the block there in those neighbours' pin order: beam input in the west
-half with ``s_axis_beam_tdata[0]`` at the west end, feed output in the east
-half with ``m_axis_feed_tdata[0]`` at the east end, both on Metal4. The bus,
-clocks, resets and scan pins are on the west edge on Metal3. Signals use
-Metal1 to Metal5. TopMetal2 is left to the chip.
+The LEF's antenna data is taken from the routed netlist. For each signal pin
+the net that the port drives or receives inside the block is followed, and
+the antenna areas that the standard-cell and SRAM LEFs give for every cell
+pin on it are added up (the largest per-layer value where a pin gives
+several). An input carries the gate area of the cell inputs it reaches, and
+an output the diffusion area of its driving cell pin. An input whose net also
+reaches an antenna diode carries the diode's diffusion area too. Partial
+metal areas are not given, so the chip's router sees the block's side of
+each pin as gate and diffusion area alone.
 
-The feed output keeps 6 Msps only while the feed framer holds
-``m_axis_feed_tready`` high. The output buffer holds exactly the ten beats
-that the start rule needs at that rate, so every cycle in which tready is low
-while a beat waits can delay the next instant start by a cycle, which is
-never recovered. With one low cycle per instant the rate falls to one
-instant in 20.5 cycles.
+3. Pins
+=======
 
-4. Clocks and Resets
-====================
+The channelizer and the feed framer both abut the north edge, so both
+streams leave the block there in those neighbours' pin order. The pin
+groups are listed below. Offsets are pin centres from the die's lower-left
+corner.
 
-``clk_core`` (120 MHz) and ``clk_fabric`` (50 MHz) are asynchronous. The
-block's port budgets count from the mean clock arrival at its port registers,
-so the chip should balance its own registers at the ports to that arrival.
-Each reset must be held low for at least 100 ns with both clocks running. The
-AHB-Lite master must start no transfer before the second rising edge of
-``clk_fabric`` after ``rst_fabric_n`` rises. A core reset alone keeps the
-weight lists and the table, so software need not reload them.
+==================  =====  =======  ===========================================  ==============================
+Group               Edge   Layer    Order                                        First and last pin (um)
+==================  =====  =======  ===========================================  ==============================
+beam input          north  Metal4   ``s_axis_beam_tdata[0]`` to ``[95]`` from    x = 148.80 to 567.84,
+                                    the west end, then tvalid, tlast, tready     4.32 pitch
+feed output         north  Metal4   ``m_axis_feed_tdata[0]`` to ``[127]`` from   x = 933.60 to 587.52,
+                                    the east end, then tvalid, tlast, tready     2.40 and 2.88 pitch
+bus, clocks, scan   west   Metal3   ``ahb_hsel``, htrans, hwrite, hsize, haddr,  y = 21.42 to 485.10,
+                                    hwdata, hready, hreadyout, hresp, hrdata,    4.20 pitch
+                                    ``rst_fabric_n``, ``clk_fabric``,
+                                    ``clk_core``, ``rst_core_n``,
+                                    ``test_mode``, ``scan_en``, then
+                                    ``scan_in[c]``, ``scan_out[c]`` for each
+                                    chain c, from the south
+==================  =====  =======  ===========================================  ==============================
 
-5. Load Rates
+``clk_fabric`` is at y = 401.52 um and ``clk_core`` at y = 405.72 um. Pins
+are 0.2 um wide and 1.0 um deep. Signals use Metal1 to Metal5, the supply
+straps TopMetal1, and TopMetal2 is left to the chip.
+
+4. Clocks
+=========
+
+``clk_core`` (120 MHz in function, 25 MHz in scan shift) and ``clk_fabric``
+(50 MHz, 25 MHz) are asynchronous. ``clk_core`` enters through a root
+buffer at its west pin and a tree with at most eight loads per buffer,
+SRAM clock pins included; ``clk_fabric`` has a local tree in the south-west.
+The port budgets count from the mean clock arrival at the block's port
+registers, so the chip should balance its own registers at the ports to
+that arrival. The insertion delay and skew from each clock pin to its
+registers and SRAM clock pins, in the functional mode, are given below
+(``make clock-report``).
+
+================  ========  =======  ==========  ===========  ==========  ==========
+Clock             Corner    Sinks    Min (ns)    Mean (ns)    Max (ns)    Skew (ns)
+================  ========  =======  ==========  ===========  ==========  ==========
+``clk_core``      slow      4,930    1.271       1.521        1.538       0.267
+``clk_core``      fast      4,930    0.556       0.669        0.676       0.120
+``clk_fabric``    slow      274      0.476       0.477        0.477       0.001
+``clk_fabric``    fast      274      0.208       0.208        0.208       0.001
+================  ========  =======  ==========  ===========  ==========  ==========
+
+The scan shift mode uses the same trees and gives the same figures.
+Sign-off's own clock check, which also counts the SRAM clock pins, gave a
+mean arrival of 1.943 ns and a skew of 0.286 ns for ``clk_core`` at the slow
+corner, and 0.597 ns for ``clk_fabric``.
+
+5. Resets
+=========
+
+Each reset must be held low for at least 100 ns with both clocks running,
+and the resets may be asserted in any order and released in any order. The
+core enters reset on the second or third rising edge of ``clk_core`` after
+``rst_core_n`` falls and leaves it on the second or third edge after it
+rises. The AHB-Lite master must start no transfer before the second rising
+edge of ``clk_fabric`` after ``rst_fabric_n`` rises, and a transfer that
+needs the core while the core is in reset ends with an ERROR response. A
+core reset alone keeps the weight lists, the table and the power sums, so
+software need not reload them. After power-up the SRAM contents are
+undefined and must be loaded over the bus after the resets have ended.
+
+6. Feed Output Backpressure
+===========================
+
+The feed output keeps 6 Msps while ``m_axis_feed_tready`` is low for at most
+8 cycles of ``clk_core`` in any 20 consecutive cycles, in any pattern (the
+backpressure budget). The feed framer must meet this budget. Beyond it the
+next instant can start late, the output rate can fall and the beam input is
+held off through ``s_axis_beam_tready``, but no beat is lost, duplicated or
+reordered. The budget is derived in the tbf Specification, section 9.
+
+7. Scan
+=======
+
+Every flip-flop is a scan flip-flop. The chains, stitched by location after
+placement, are given below. Shift runs at 25 MHz on both clocks with
+``test_mode`` and ``scan_en`` at 1, and ``test_mode`` holds both internal
+resets inactive. The SRAMs are not bypassed. Their enables, addresses and
+data follow the shifted registers, so a scan shift can write any SRAM word,
+and the weight lists, the table and the power sums must be loaded again
+after scan test.
+
+=====  ==============  =======  =================  ==================
+Chain  Clock           Length   Input              Output
+=====  ==============  =======  =================  ==================
+0      ``clk_core``    705      ``scan_in[0]``     ``scan_out[0]``
+1      ``clk_core``    704      ``scan_in[1]``     ``scan_out[1]``
+2      ``clk_core``    704      ``scan_in[2]``     ``scan_out[2]``
+3      ``clk_core``    705      ``scan_in[3]``     ``scan_out[3]``
+4      ``clk_core``    704      ``scan_in[4]``     ``scan_out[4]``
+5      ``clk_core``    704      ``scan_in[5]``     ``scan_out[5]``
+6      ``clk_core``    704      ``scan_in[6]``     ``scan_out[6]``
+7      ``clk_fabric``  274      ``scan_in[7]``     ``scan_out[7]``
+=====  ==============  =======  =================  ==================
+
+The 5,204 scan flip-flops are all on a chain, and a shift simulation of the
+routed netlist passes every chain (``make scan-sim``). No lockup latch is
+needed, since no chain changes clock.
+
+8. Load Rates
 =============
 
-While both streams run at full rate, each SRAM accepts four bus accesses per
+While both streams run at full rate, each SRAM accepts four bus writes per
 instant, so a full 512-word table (1,024 bus writes) loads in 256 instants
 (43 us), and one lane's 256-word weight list in 64 instants. With the
 streams stopped, every cycle is free and the write queue limits the rate to
 one write per bus transfer.
 
-6. Power
-========
+9. Power and IR Drop
+====================
 
-The block's supply pins are its vertical TopMetal1 straps. The chip's
-TopMetal2 straps must cross them, and the block's IR-drop analysis feeds the
-grid at those crossings. The limit of 2% per rail is the block's share, and
-the chip's own drop adds to it.
+The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide at a
+75.6 um pitch for each net, with an extra strap of each net in the supply
+band of every SRAM. The IR analysis assumes that the chip's TopMetal2 straps
+run east to west at a 100 um pitch, VDD at y = 25 + 100k um and VSS at
+y = 75 + 100k um from the die's lower edge, and feeds the grid at every
+crossing with a block strap of the same net (``scripts/power_sources.tcl``
+writes these points into ``signoff/tbf.power.toml``). The results at the
+activity of the bench's ``workload`` run are given below.
+
+==================================  ==========
+Figure                              Value
+==================================  ==========
+total power, typical corner         69.4 mW
+clock network                       26.0 mW
+SRAM macros                         5.6 mW
+leakage                             0.013 mW
+static IR drop, worst rail          0.123% (1.47 mV)
+==================================  ==========
+
+The specification's limit of 2% per rail covers the block alone. The chip's
+own drop down to its TopMetal2 straps adds to it and must be budgeted at the
+chip level.
+
+10. Limits of the Views
+=======================
+
+The timing models hold the block's port timing at two corners and leave out
+the typical corner, on-chip variation beyond the 5% derate that the
+constraints apply, signal integrity and the power of the block. The SPEF is
+extracted by OpenROAD's extractor with the kit's rules, scaled to the slow
+and fast corners, and has no coupling to the chip's wires over the block.
+The following checks were not run on the block: statistical timing, noise,
+electromigration on signal and supply wires (current densities are written
+by the IR analysis but not judged), and ATPG fault coverage of the scan
+chains (the chains are checked by a shift simulation only).

@@ -219,6 +219,22 @@ an 18-bit adder and the entry's write select. The file keeps its hierarchy
 through synthesis so that its cell area and each lane's loop slack can be
 reported.
 
+The measured figures of release run M (commit 9070f7f), from the routed
+database with the slow corner's extracted parasitics (``make
+routed-timing``), are given below.
+
+==============================  ============
+Figure                          Value
+==============================  ============
+file cell area                  118,453 um2
+worst loop slack, lane 0        +0.146 ns
+worst loop slack, lane 1        +0.184 ns
+worst loop slack, lane 2        +0.256 ns
+==============================  ============
+
+Sign-off's worst setup path of the block is the loop of lane 0, at
++0.119 ns with its own extraction.
+
 7.2 Plan rule cases
 -------------------
 
@@ -518,8 +534,10 @@ TopMetal1 strap of each net inside its band. Signals use Metal1 to Metal5.
 Sign-off extracts the slow corner at maximum and the fast corner at minimum
 wire RC, about 11% either side of the nominal RC that the platform gives the
 flow's estimates. Every stage therefore scales its wire RC by corner, and
-repairs to the margins below. The ECO stage works on the extracted routed
-design, so it needs only a small setup margin.
+repairs to the margins below. The ECO stage repairs on the extracted routed
+design and routes only the nets that it changes, so its estimate holds
+within a few picoseconds after routing, and its margin covers the
+difference between the flow's extraction and sign-off's.
 
 ==================================  ===========  ==========================
 Margin                              Value        Stages
@@ -529,8 +547,12 @@ wire RC, fast corner                x 0.89       every stage
 setup margin                        0.15 ns      clock tree, global route
 hold margin                         0.08 ns      clock tree, global route, ECO
 slew and capacitance margin         20%          global route
-setup margin on extracted RC        0.05 ns      ECO
+setup margin on extracted RC        0.15 ns      ECO
+slew and capacitance margin         10%          ECO (driver sizing)
 ==================================  ===========  ==========================
 
-The slew margin leaves room for the antenna diodes that routing adds and for
-the longer extracted wires of SRAM data nets.
+The slew margin leaves room for the antenna diodes that routing adds. SRAM
+inputs on nets shared with another SRAM pin (table data and byte masks,
+weight-list data, four power-sum enables) get a buffer of their own beside
+the pin at global placement, so their slew does not depend on how the long
+write-data nets are routed.

@@ -28,6 +28,9 @@ G    (c)       detailed placement  -0.483    -16.33    -0.461     --        --  
 H    (d)       sign-off            0.109     0.000     0.076      0         0      895,916     routing_second.rst
 I    1680820   sign-off            -0.004    -0.004    0.070      0         0      896,588     release_runs.rst
 J    7781079   sign-off            0.108     0.000     0.070      0         0      896,589     release_runs.rst
+K    0680622   detailed route      -0.089    -0.623    --         0         0      --          release_1_0.rst
+L    9070f7f   sign-off            0.119     0.000     0.074      0         0      930,689     release_1_0.rst
+M    9070f7f   sign-off            0.119     0.000     0.074      0         0      930,689     release_1_0.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -48,3 +51,15 @@ before its third attempt, the one recorded here (d). Its slack figures
 are sign-off's on the third attempt's layout and its DRC count the router's. The release run from a clean
 checkout of the later flow is run I, and run J reran its ECO and later
 stages at commit 7781079. Their DRC counts are sign-off's.
+
+Run K took the RTL of the R18 and R19 fixes (commit 0680622) through
+detailed routing with the placement of run J's flow; its WNS and TNS are
+the global-route stage's after repair, and it served the reset check of
+SRAM pins before the ECO. Run L is the flow of commit 9070f7f (pin buffers
+at shared SRAM inputs and the incremental ECO) on the same RTL, run in the
+working build folder from placement on, with ``make signoff``. Run M is
+``make signoff`` in a fresh clone of commit 9070f7f with an empty build
+folder. Runs L and M use the same synthesized netlist (a comment change in
+between leaves it byte for byte the same) and the same thread count, and
+their figures agree. Their slack and DRC figures are sign-off's.
+
