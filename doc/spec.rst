@@ -500,6 +500,11 @@ die width x height              1,155.36 x 1,840.86 um
 The core width is a whole number of placement sites and the height a whole
 number of rows, so the utilization is 52.9%. This outline was fixed at RTL
 freeze (commit 503daf6) and the floorplan stage now takes it as numbers.
+The fixes of R18 and R19 after the freeze raised the standard-cell area to
+722,469 um2, mostly for the two added beats of the output buffer, so the
+starting utilization in the fixed outline is 54.1%, one tenth of a point
+beyond the plan's tolerance. The outline is kept, since the specification's
+goal on die area holds it.
 
 14.2 Placement plan
 -------------------
