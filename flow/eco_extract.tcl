@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/stage.tcl
+source flow/extract.tcl
 set ::clock_tree_built 1
 open_stage {slow fast}
 set stem $::env(STAGE_OUTPUT)
@@ -11,18 +12,9 @@ set stem $::env(STAGE_OUTPUT)
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-# This session writes no database, because extract_parasitics drops the
-# router's patches. One extraction at nominal RC is written once for each
-# corner with the sign-off corner's scale.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-adjust_rc -res_factor $wire_rc_scale(slow) -cc_factor $wire_rc_scale(slow) -gndc_factor $wire_rc_scale(slow)
-write_spef $stem.slow.spef
-set fast_factor [expr {$wire_rc_scale(fast) / $wire_rc_scale(slow)}]
-adjust_rc -res_factor $fast_factor -cc_factor $fast_factor -gndc_factor $fast_factor
-write_spef $stem.fast.spef
-read_spef -corner slow $stem.slow.spef
-read_spef -corner fast $stem.fast.spef
+# This session writes no database, because extraction drops the router's
+# patches.
+extract_corners $stem
 
 # ----------------------------------------------------------------------------
 # Worst slack

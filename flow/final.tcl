@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/stage.tcl
+source flow/extract.tcl
 set ::clock_tree_built 1
 open_stage {slow fast}
 set stem [file rootname $::env(STAGE_OUTPUT)]
@@ -17,16 +18,7 @@ write_verilog $stem.v
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
-# Written for each corner with the sign-off corner's scale, and read back
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-adjust_rc -res_factor $wire_rc_scale(slow) -cc_factor $wire_rc_scale(slow) -gndc_factor $wire_rc_scale(slow)
-write_spef $stem.slow.spef
-set fast_factor [expr {$wire_rc_scale(fast) / $wire_rc_scale(slow)}]
-adjust_rc -res_factor $fast_factor -cc_factor $fast_factor -gndc_factor $fast_factor
-write_spef $stem.fast.spef
-read_spef -corner slow $stem.slow.spef
-read_spef -corner fast $stem.fast.spef
+extract_corners $stem
 
 foreach corner {slow fast} {
   puts "Corner $corner"

@@ -68,10 +68,10 @@ $(SYNTH_V): $(FLOW_DIR)/1_synth.md5
 # ----------------------------------------------------------------------------
 STAGE_COMMON := flow/settings.tcl flow/stage.tcl constraints/tbf_func.sdc
 
-# stage name, input database, script
+# stage name, input database, script, other files that the script sources
 define stage
 $(FLOW_DIR)/$(1).md5: $(2) FORCE
-	$$(call stamp,$(2) flow/$(3).tcl $(STAGE_COMMON))
+	$$(call stamp,$(2) flow/$(3).tcl $(4) $(STAGE_COMMON))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).md5
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -90,14 +90,14 @@ $(eval $(call stage,3_2_detail_place,$(FLOW_DIR)/3_1_global_place.odb,detail_pla
 $(eval $(call stage,4_1_cts,$(PLACED_ODB),cts))
 $(eval $(call stage,5_1_global_route,$(FLOW_DIR)/4_1_cts.odb,global_route))
 $(eval $(call stage,5_2_detail_route,$(FLOW_DIR)/5_1_global_route.odb,detail_route))
-$(eval $(call stage,6_final,$(FLOW_DIR)/5_3_eco.odb,final))
+$(eval $(call stage,6_final,$(FLOW_DIR)/5_3_eco.odb,final,flow/extract.tcl))
 
 # The ECO reads parasitics from a session of its own, because extraction
 # drops the router's patches from the database in memory
 ECO_PARASITICS := $(FLOW_DIR)/5_3_extract
 
 $(FLOW_DIR)/5_3_extract.md5: $(ROUTED_ODB) FORCE
-	$(call stamp,$(ROUTED_ODB) flow/eco_extract.tcl $(STAGE_COMMON))
+	$(call stamp,$(ROUTED_ODB) flow/eco_extract.tcl flow/extract.tcl $(STAGE_COMMON))
 
 $(ECO_PARASITICS).slow.spef: $(FLOW_DIR)/5_3_extract.md5
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -105,7 +105,7 @@ $(ECO_PARASITICS).slow.spef: $(FLOW_DIR)/5_3_extract.md5
 	  $(OPENROAD) $(OPENROAD_ARGS) -log $(FLOW_DIR)/logs/5_3_extract.log flow/eco_extract.tcl
 
 $(FLOW_DIR)/5_3_eco.md5: $(ROUTED_ODB) $(ECO_PARASITICS).slow.spef FORCE
-	$(call stamp,$(ROUTED_ODB) $(ECO_PARASITICS).slow.spef $(ECO_PARASITICS).fast.spef flow/eco.tcl flow/eco_extract.tcl $(STAGE_COMMON))
+	$(call stamp,$(ROUTED_ODB) $(ECO_PARASITICS).slow.spef $(ECO_PARASITICS).fast.spef flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl $(STAGE_COMMON))
 
 $(ECO_ODB): $(FLOW_DIR)/5_3_eco.md5
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -212,3 +212,4 @@ $(ROUTED_PNG): $(FINAL_ODB) flow/layout_image.py
 clock-report: $(FINAL_ODB)
 	@mkdir -p $(FLOW_DIR)/reports
 	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) $(OPENROAD_ARGS) scripts/clock_report.tcl 2>&1 | grep -v "^\[INFO" | tee $(FLOW_DIR)/reports/clock_report.txt
+
