@@ -52,7 +52,8 @@ ci:
 # Every stage from a clean checkout to GDS and the views, then the sign-off
 # run and the own checks. Both always run, and either fails the target.
 OWN_CHECKS := check-floorplan test-check-floorplan scan-sim test-scan-sim clock-report routed-timing \
-              test-routed-timing reset-sram-timing test-reset-sram-timing xcheck xcheck-final test-views
+              test-routed-timing reset-sram-timing test-reset-sram-timing xcheck xcheck-final test-views \
+              area-report test-area-report
 
 signoff-build: gds route-image place-units-image views
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8; status=$$?; \

@@ -213,3 +213,39 @@ clock-report: $(FINAL_ODB)
 	@mkdir -p $(FLOW_DIR)/reports
 	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) $(OPENROAD_ARGS) scripts/clock_report.tcl 2>&1 | grep -v "^\[INFO" | tee $(FLOW_DIR)/reports/clock_report.txt
 
+# ----------------------------------------------------------------------------
+# Area report of the synthesized design
+# ----------------------------------------------------------------------------
+# A second Yosys run on the flow's canonical RTLIL, with the flow's settings,
+# that maps every arithmetic operator and the accumulator file's multiplexers
+# into modules of their own (scripts/area_report.tcl), then the table by unit
+# and by kind of cell (scripts/area_report.py) against the flow's netlist.
+AREA_DIR    := $(FLOW_DIR)/area
+AREA_REPORT := $(FLOW_DIR)/reports/area_report.txt
+
+.PHONY: area-report
+area-report: $(AREA_REPORT)
+
+$(AREA_REPORT): $(SYNTH_V) $(FLOW_DIR)/2_1_floorplan.odb scripts/area_report.tcl scripts/area_probes.v scripts/area_report.py
+	rm -rf $(AREA_DIR) && mkdir -p $(AREA_DIR)/results $(FLOW_DIR)/reports
+	cp $(FLOW_DIR)/synth/results/1_1_yosys_canonicalize.rtlil $(AREA_DIR)/results/
+	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  TBF_ROOT=$(CURDIR) TBF_RTL_FILES="$(abspath $(RTL_FILES))" NUM_CORES=$(FLOW_THREADS) \
+	  RESULTS_DIR=$(CURDIR)/$(AREA_DIR)/results LOG_DIR=$(CURDIR)/$(AREA_DIR)/logs \
+	  REPORTS_DIR=$(CURDIR)/$(AREA_DIR)/reports OBJECTS_DIR=$(CURDIR)/$(AREA_DIR)/objects \
+	  SYNTH_SCRIPT=$(CURDIR)/scripts/area_report.tcl do-yosys > $(AREA_DIR)/yosys.log 2>&1 \
+	  || (tail -30 $(AREA_DIR)/yosys.log; exit 1)
+	$(PYTHON) scripts/area_report.py --stat $(AREA_DIR)/results/area_stat.json \
+	  --probes '$(AREA_DIR)/results/area_probe_{kind}.json' \
+	  --registers $(AREA_DIR)/results/area_registers.txt \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --flow-stat $(FLOW_DIR)/synth/reports/synth_stat.txt \
+	  --floorplan-log $(FLOW_DIR)/logs/2_1_floorplan.log \
+	  --source "commit $$(git rev-parse --short HEAD)$$(git status --porcelain -- $(RTL_FILES) flow/config.mk | grep -q . && echo ' with uncommitted changes')" > $@.new
+	mv $@.new $@
+	cat $@
+
+.PHONY: test-area-report
+test-area-report: $(AREA_REPORT)
+	tests/cases/area_report_bad.sh $(AREA_DIR) $(FLOW_DIR)/synth/reports/synth_stat.txt \
+	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib

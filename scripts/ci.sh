@@ -42,6 +42,7 @@ function_job=$!
 step place make place
 step check-floorplan make check-floorplan
 step xcheck make xcheck
+step area-report make area-report test-area-report
 step test-check-floorplan make test-check-floorplan
 step early make early JOBS=4
 wait "$function_job"
