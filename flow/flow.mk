@@ -158,7 +158,8 @@ check-floorplan: $(PLACED_ODB)
 	  status=$$?; grep -v '^\[INFO' $(FLOORPLAN_LOG); \
 	  test $$status -eq 0 || scripts/listed_misses.sh floorplan $(FLOORPLAN_LOG)
 
-# A turned SRAM, two swapped pins and a narrowed core must all be caught
+# A turned SRAM, two swapped pins, a narrowed core and release 1.0's cell area
+# must all be caught
 BAD_ODB := $(FLOW_DIR)/tests/floorplan_bad.odb
 BAD_LOG := $(FLOW_DIR)/tests/floorplan_bad.log
 
@@ -169,6 +170,7 @@ test-check-floorplan: $(PLACED_ODB)
 	grep -q "^FAIL  macro: .*orientation R270 (plan R90)" $(BAD_LOG)
 	grep -q "^FAIL  pins: beam-in: plan order" $(BAD_LOG)
 	grep -q "^FAIL  outline: core 1130.40 x 1818.18 um, frozen outline" $(BAD_LOG)
+	grep -q "^FAIL  utilization: 5[0-9].[0-9][0-9]% at the start (plan at most 53.0%)" $(BAD_LOG)
 	! scripts/listed_misses.sh floorplan $(BAD_LOG) > $(BAD_LOG:.log=.listed)
 	grep -q "^unlisted failure: macro: " $(BAD_LOG:.log=.listed)
 	@echo "check_floorplan rejects the bad floorplan, and none of its failures is listed"

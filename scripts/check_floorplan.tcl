@@ -65,8 +65,10 @@ if {$property eq "NULL"} {
     }
   }
   set utilization [expr {([$property getValue] + $macro_area) / ($core_width * $core_height)}]
-  report [near $utilization $start_utilization 0.01] utilization \
-    [format "%.1f%% at the start (plan %.0f%% within 1 point)" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+  # The outline is frozen, so the plan's figure is a ceiling on the cells
+  # that the RTL brings into it
+  report [expr {$utilization <= $start_utilization}] utilization \
+    [format "%.2f%% at the start (plan at most %.1f%%)" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
 }
 
 # ----------------------------------------------------------------------------

@@ -38,4 +38,7 @@ set narrowed [odb::Rect]
 $narrowed init [$core xMin] [$core yMin] [expr {[$core xMax] - 10 * [ord::microns_to_dbu $site_width]}] [$core yMax]
 $block setCoreArea $narrowed
 
+# Synthesized cell area of release 1.0 (54.1% in the frozen outline)
+[odb::dbDoubleProperty_find $block synth_cell_area_um2] setValue 722469.0
+
 write_db $::env(BAD_ODB)
