@@ -158,13 +158,39 @@ proc electrical_violators {margin} {
   return [lsort -unique $pins]
 }
 
+# The next size up of a cell in its family, or "" where it has none
+proc next_size {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> family strength]} {
+    return ""
+  }
+  set best ""
+  foreach lib_cell [get_lib_cells */${family}_*] {
+    set candidate [get_name $lib_cell]
+    if {[regexp "^${family}_(\\d+)\$" $candidate -> size] && $size > $strength
+        && [lsearch -exact $::dont_use_cells $candidate] < 0
+        && ($best eq "" || $size < [lindex $best 1])} {
+      set best [list $candidate $size]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# The single driver of a pin's net, or "" where the net has none or several
+proc net_driver {name} {
+  set net [get_nets -of_objects [get_pins $name]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return $driver
+}
+
 # A driver of several such pins takes one step a round
 proc upsize_drivers {pins} {
   set sized {}
   foreach name $pins {
-    set net [get_nets -of_objects [get_pins $name]]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
+    set driver [net_driver $name]
+    if {$driver eq ""} {
       continue
     }
     set cell [get_cells -of_objects $driver]
@@ -172,21 +198,10 @@ proc upsize_drivers {pins} {
       continue
     }
     set master [get_property $cell ref_name]
-    if {![regexp {^(.*)_(\d+)$} $master -> family strength]} {
-      continue
-    }
-    set best ""
-    foreach lib_cell [get_lib_cells */${family}_*] {
-      set candidate [get_name $lib_cell]
-      if {[regexp "^${family}_(\\d+)\$" $candidate -> size] && $size > $strength
-          && [lsearch -exact $::dont_use_cells $candidate] < 0
-          && ($best eq "" || $size < [lindex $best 1])} {
-        set best [list $candidate $size]
-      }
-    }
-    if {$best ne ""} {
-      puts "ECO: [get_full_name $cell] $master -> [lindex $best 0] for $name"
-      replace_cell $cell [lindex $best 0]
+    set larger [next_size $master]
+    if {$larger ne ""} {
+      puts "ECO: [get_full_name $cell] $master -> $larger for $name"
+      replace_cell $cell $larger
       lappend sized [get_full_name $cell]
     }
   }
@@ -201,9 +216,8 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
-report_check_types -max_slew -max_capacitance -violators -digits 4
-set near_after [llength [electrical_violators $electrical_margin]]
-puts "ECO: $near_before pins within [expr {$electrical_margin * 100}]% of the slew or capacitance limit before sizing, $near_after after"
+set near_sized [llength [electrical_violators $electrical_margin]]
+puts "ECO: $near_before pins within [expr {$electrical_margin * 100}]% of the slew or capacitance limit before sizing, $near_sized after"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -217,6 +231,36 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# A driver that is already the largest of its family gets a buffer after it,
+# beside it, that takes over the whole net, so that the driver sees one
+# short wire. In run N the Q-only scan flop of a bus data bit was already
+# at size 2, whose capacitance limit (600 fF) is that of size 1, and it
+# ended at 608 fF at sign-off. The buffer's limit is twice that.
+set electrical_buffer sg13g2_buf_4
+set buffered 0
+foreach name [electrical_violators $electrical_margin] {
+  set driver [net_driver $name]
+  if {$driver eq ""} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {[next_size $master] ne ""} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set box [$inst getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set net [get_nets -of_objects $driver]
+  puts "ECO: [get_full_name $driver] ($master, no larger size) drives [get_full_name $net] through $electrical_buffer for $name"
+  insert_buffer -net $net -buffer_cell $electrical_buffer -location $location \
+    -buffer_name eco_electrical_buffer -net_name eco_electrical_net
+  incr buffered
+}
+report_check_types -max_slew -max_capacitance -violators -digits 4
+set near_after [llength [electrical_violators $electrical_margin]]
+puts "ECO: $buffered drivers buffered; $near_after pins within [expr {$electrical_margin * 100}]% of the slew or capacitance limit after sizing and buffering"
 
 # No slew or fanout repair here: the antenna diodes count as loads against
 # the kit's fanout limit of 8, and the repair has no estimate for the nets
