@@ -121,8 +121,8 @@ puts "ECO: [dict size $wires_before] signal nets read, $diagonal_segments segmen
 # repair would also buffer, blind to the new nets' wires (EST-0027).
 # Pins within 10% of their limit are sized up too, because the wires that
 # this stage routes again change the loads of their neighbours (in run J,
-# two table data pins rose by 8% and ended over the limit).
-set electrical_margin 0.10
+# two table data pins rose by 8% and ended over the limit). The margin,
+# electrical_margin, is set in settings.tcl for this stage and its check.
 
 # The checks are listed by slack, so each list must run on to a pin whose
 # slack exceeds the margin of the largest limit in it
@@ -258,9 +258,9 @@ foreach name [electrical_violators $electrical_margin] {
     -buffer_name eco_electrical_buffer -net_name eco_electrical_net
   incr buffered
 }
-report_check_types -max_slew -max_capacitance -violators -digits 4
-set near_after [llength [electrical_violators $electrical_margin]]
-puts "ECO: $buffered drivers buffered; $near_after pins within [expr {$electrical_margin * 100}]% of the slew or capacitance limit after sizing and buffering"
+# The session holds no parasitics for the nets that the buffers split, so
+# the pins nearest their limits after the ECO come from its fresh extraction
+puts "ECO: $buffered drivers buffered"
 
 # No slew or fanout repair here: the antenna diodes count as loads against
 # the kit's fanout limit of 8, and the repair has no estimate for the nets
@@ -404,8 +404,9 @@ set lines [list \
   [format "%-44s %8d" "nets whose wire changed" [llength $rewired]] \
   [format "%-44s %8d" "of those, nets with unchanged pins" [llength $outside]] \
   [format "%-44s %8s" "full reroute" [expr {$full_reroute ? "yes" : "no"}]] \
-  [format "%-44s %8d" "pins near the slew or cap limit, before" $near_before] \
-  [format "%-44s %8d" "pins near the slew or cap limit, after" $near_after]]
+  [format "%-44s %8d" "pins within [expr {round($electrical_margin * 100)}]% of the slew or cap limit" $near_before] \
+  [format "%-44s %8d" "of those, left after sizing" $near_sized] \
+  [format "%-44s %8d" "drivers buffered" $buffered]]
 foreach name [lrange $outside 0 19] {
   lappend lines "  rewired, pins unchanged: $name"
 }

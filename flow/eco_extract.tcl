@@ -74,6 +74,52 @@ if {[info exists ::env(ECO_ESTIMATE)]} {
     }
     lappend lines [format "%-6s %-6s %10.4f %10.4f %+10.4f  %s" {*}$key [dict get $estimate $key] $value $difference $verdict]
   }
+
+  # Pins within the margin of their slew or capacitance limit on the fresh
+  # extraction, since the ECO's own session holds no parasitics for the nets
+  # that it split. Each list is sorted by slack and must run on to a slack
+  # beyond 10% of the largest limit in it, so that no such pin is left out.
+  # The margin, electrical_margin, is the ECO's (settings.tcl).
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_count 2000 -digits 4
+  set text [sta::redirect_string_end]
+  set section ""
+  set checks {}
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)$} $line -> section]} {
+      dict set checks $section {largest 0 last 0 near {}}
+      continue
+    }
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> pin limit value slack]} {
+      if {$section eq ""} {
+        error "slew and capacitance checks: '$line' outside a section"
+      }
+      set check [dict get $checks $section]
+      dict set check largest [expr {max([dict get $check largest], $limit)}]
+      dict set check last $slack
+      if {$value > $limit * (1.0 - $electrical_margin)} {
+        dict lappend check near [list $pin $limit $value [expr {$value / $limit}]]
+      }
+      dict set checks $section $check
+    }
+  }
+  lappend lines "" "Pins within [expr {round($electrical_margin * 100)}]% of their limit on the fresh extraction"
+  foreach section {slew capacitance} {
+    if {![dict exists $checks $section]} {
+      error "slew and capacitance checks: no $section section"
+    }
+    set check [dict get $checks $section]
+    if {[dict get $check last] <= [dict get $check largest] * $electrical_margin} {
+      error "slew and capacitance checks: the $section list ends short of the margin"
+    }
+    set near [lsort -real -decreasing -index 3 [dict get $check near]]
+    lappend lines [format "%-12s %d" $section [llength $near]]
+    foreach entry [lrange $near 0 4] {
+      lassign $entry pin limit value ratio
+      lappend lines [format "  %-56s %8.4f of %8.4f  %5.1f%%" $pin $value $limit [expr {100.0 * $ratio}]]
+    }
+  }
+
   foreach line $lines {
     puts $line
     puts $report $line

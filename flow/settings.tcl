@@ -154,6 +154,11 @@ set clock_root_tolerance   30.0
 set setup_margin 0.15
 set hold_margin  0.08
 
+# The ECO sizes or buffers the driver of every pin within this fraction of
+# its slew or capacitance limit on the extracted parasitics, and its check
+# lists such pins on a fresh extraction of the result
+set electrical_margin 0.10
+
 # Sign-off's extraction corners lie about 11% from nominal RC
 set wire_rc_scale(slow) 1.11
 set wire_rc_scale(fast) 0.89
