@@ -13,8 +13,8 @@ tbf Integration Notes
 RTL freeze) on IHP SG13G2, with five SRAM macros inside. Eight instances
 serve the chip's 128 feeds, 16 each. The ports and registers are given in
 the tbf Interface Description and the function in the tbf Specification.
-Every figure in these notes comes from release run M (commit 9070f7f)
-unless another run is named.
+Every figure in these notes comes from release run P of release 1.1
+(commit 0ed1734) unless another run is named.
 
 2. Views
 ========
@@ -109,16 +109,16 @@ registers and SRAM clock pins, in the functional mode, are given below
 ================  ========  =======  ==========  ===========  ==========  ==========
 Clock             Corner    Sinks    Min (ns)    Mean (ns)    Max (ns)    Skew (ns)
 ================  ========  =======  ==========  ===========  ==========  ==========
-``clk_core``      slow      4,930    1.271       1.521        1.538       0.267
-``clk_core``      fast      4,930    0.556       0.669        0.676       0.120
-``clk_fabric``    slow      274      0.476       0.477        0.477       0.001
-``clk_fabric``    fast      274      0.208       0.208        0.208       0.001
+``clk_core``      slow      4,930    1.272       1.525        1.558       0.286
+``clk_core``      fast      4,930    0.557       0.671        0.683       0.126
+``clk_fabric``    slow      274      0.477       0.477        0.477       0.000
+``clk_fabric``    fast      274      0.208       0.208        0.208       0.000
 ================  ========  =======  ==========  ===========  ==========  ==========
 
 The scan shift mode uses the same trees and gives the same figures.
 Sign-off's own clock check, which also counts the SRAM clock pins, gave a
-mean arrival of 1.943 ns and a skew of 0.286 ns for ``clk_core`` at the slow
-corner, and 0.597 ns for ``clk_fabric``.
+mean arrival of 1.918 ns and a skew of 0.388 ns for ``clk_core`` at the slow
+corner, and a mean arrival of 0.613 ns for ``clk_fabric``.
 
 5. Resets
 =========
@@ -196,11 +196,11 @@ activity of the bench's ``workload`` run are given below.
 ==================================  ==========
 Figure                              Value
 ==================================  ==========
-total power, typical corner         69.4 mW
-clock network                       26.0 mW
+total power, typical corner         67.7 mW
+clock network                       25.8 mW
 SRAM macros                         5.6 mW
-leakage                             0.013 mW
-static IR drop, worst rail          0.123% (1.47 mV)
+leakage                             0.012 mW
+static IR drop, worst rail          0.160% (1.92 mV)
 ==================================  ==========
 
 The specification's limit of 2% per rail covers the block alone. The chip's

@@ -219,21 +219,21 @@ an 18-bit adder and the entry's write select. The file keeps its hierarchy
 through synthesis so that its cell area and each lane's loop slack can be
 reported.
 
-The measured figures of release run M (commit 9070f7f), from the routed
+The measured figures of release run P (commit 0ed1734), from the routed
 database with the slow corner's extracted parasitics (``make
 routed-timing``), are given below.
 
 ==============================  ============
 Figure                          Value
 ==============================  ============
-file cell area                  118,453 um2
-worst loop slack, lane 0        +0.146 ns
-worst loop slack, lane 1        +0.184 ns
-worst loop slack, lane 2        +0.256 ns
+file cell area                  118,324 um2
+worst loop slack, lane 0        +0.170 ns
+worst loop slack, lane 1        +0.132 ns
+worst loop slack, lane 2        +0.220 ns
 ==============================  ============
 
-Sign-off's worst setup path of the block is the loop of lane 0, at
-+0.119 ns with its own extraction.
+Sign-off's worst setup path of the block is the loop of lane 1, at
++0.111 ns with its own extraction.
 
 7.2 Plan rule cases
 -------------------
@@ -502,9 +502,12 @@ number of rows, so the utilization is 52.9%. This outline was fixed at RTL
 freeze (commit 503daf6) and the floorplan stage now takes it as numbers.
 The fixes of R18 and R19 after the freeze raised the standard-cell area to
 722,469 um2, mostly for the two added beats of the output buffer, so the
-starting utilization in the fixed outline is 54.1%, one tenth of a point
-beyond the plan's tolerance. The outline is kept, since the specification's
-goal on die area holds it.
+starting utilization in the fixed outline rose to 54.1% (release 1.0). The
+outline is kept, since the specification's goal on die area holds it.
+Release 1.1 maps the multipliers as radix-4 Booth multipliers in synthesis,
+which brings the standard-cell area to 655,305 um2 and the starting
+utilization to 50.88%. The floorplan check holds the starting utilization
+to at most 53.0%.
 
 14.2 Placement plan
 -------------------

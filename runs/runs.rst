@@ -31,6 +31,11 @@ J    7781079   sign-off            0.108     0.000     0.070      0         0   
 K    0680622   detailed route      -0.089    -0.623    --         0         0      --          release_1_0.rst
 L    9070f7f   sign-off            0.119     0.000     0.074      0         0      930,689     release_1_0.rst
 M    9070f7f   sign-off            0.119     0.000     0.074      0         0      930,689     release_1_0.rst
+N1   8aa5eac   detailed placement  -0.155    -0.354    -0.364     0.0999    --     865,162     release_1_1.rst
+N2   84ecf0b   detailed placement  -0.043    -0.101    -0.483     0.0993    --     795,533     release_1_1.rst
+N    84ecf0b   sign-off            0.114     0.000     0.082      0         0      860,660     release_1_1.rst
+O    a0efa27   sign-off            0.111     0.000     0.082      0         0      860,679     release_1_1.rst
+P    0ed1734   sign-off            0.111     0.000     0.082      0         0      860,679     release_1_1.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -63,3 +68,13 @@ folder. Runs L and M use the same synthesized netlist (a comment change in
 between leaves it byte for byte the same) and the same thread count, and
 their figures agree. Their slack and DRC figures are sign-off's.
 
+Runs N1 and N2 placed the release 1.0 design (commit 8aa5eac) and the same
+RTL with Booth multipliers in synthesis (commit 84ecf0b) with the same flow
+on 8 threads, to judge the change at placement. Run N took commit 84ecf0b on
+from placement to sign-off in the working build folder; it ended in SIGNOFF
+FAIL on one capacitance miss (608 fF against 600 fF). Run O reran run N's
+build from the ECO on, with the ECO's buffer for a driver that has no larger
+size (commit a0efa27). Run P is ``make signoff`` in a fresh clone with an
+empty build folder, the release run of release 1.1. The slack and DRC
+figures of runs N to P are sign-off's, and run N's area is given to the
+five digits of its sign-off record line.
