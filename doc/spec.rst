@@ -526,7 +526,91 @@ cannot lie along one edge and the north edge must stay free for the streams.
   feed output pins in the east half from bit 0 at the east end, on Metal4.
 * West edge: bus, clocks, resets and scan, on Metal3.
 
-14.3 Power grid
+14.3 Spare cells
+----------------
+
+Release 1.2 carries spare cells in the base layers, so that a change after
+the base masks are made can be done in metal alone. Such a change may alter
+Metal1 to Metal5 and the vias between them (Via1 to Via4). The base stays
+as it is: every cell and its place, the contacts, the Metal1 rails and the
+supply grid on Metal5, TopVia1 and TopMetal1. The spares are placed cells
+only, created after global placement by ``flow/spares.tcl``, and do not
+appear in the RTL or the synthesized netlist.
+
+One logic group holds the cells below. The mix follows the cells that the
+design uses most (``make area-report``, section 5: NAND2, OAI21, inverter,
+XNOR2, NOR2, AOI21 and XOR2 lead with 2,040 to 10,629 instances each) and
+what a late change to a data path or a control term needs: inversion, NAND
+and NOR terms, an AND-OR term in both polarities, a select, a compare bit
+and a strong buffer for a long net. A state bit takes the cluster's spare
+flip-flop, and an enable is built from a spare multiplexer ahead of it.
+
+===============  ==================  =====  ==========
+Kind             Cell                Count  Area (um2)
+===============  ==================  =====  ==========
+inverter         ``sg13g2_inv_2``    2      14.5
+NAND2            ``sg13g2_nand2_1``  2      14.5
+NOR2             ``sg13g2_nor2_1``   2      14.5
+AND-OR-invert    ``sg13g2_a21oi_1``  1      9.1
+OR-AND-invert    ``sg13g2_o21ai_1``  1      9.1
+multiplexer      ``sg13g2_mux2_1``   1      18.1
+XOR2             ``sg13g2_xor2_1``   1      14.5
+buffer           ``sg13g2_buf_8``    1      23.6
+tie (low)        ``sg13g2_tielo``    3      21.8
+===============  ==================  =====  ==========
+
+A cluster holds one logic group, one ``sg13g2_sdfrbpq_1`` on ``clk_core``
+with its own tie cell, and one on ``clk_fabric`` where bus-interface
+flip-flops lie nearest it. Clusters stand on a staggered lattice with a
+pitch of 240 um, whose points lie within 120 um (Manhattan) of any point of
+the core. A lattice point gets a cluster when logic cells lie nearest it,
+and two logic groups when the lanes, the accumulator file and the feed path
+hold more than half of that cell area, since arithmetic changes land there.
+The script places each cluster on the free sites nearest its point, away
+from the macros' halos and pin rows, and detailed placement then moves the
+other cells off the spares. Any logic cell that is then farther than
+135 um from a spare of some kind, or flip-flop farther than 235 um from a
+spare flip-flop of its clock, gets a further cluster at its own place.
+These limits are the coverage figures below less a 15 um margin for the
+moves of later legalization.
+
+==============================================  ==========
+Coverage figure                                 Limit
+==============================================  ==========
+logic cell to a free spare of each logic kind   150 um
+flip-flop to a free spare flip-flop, same clock  250 um
+==============================================  ==========
+
+A cluster is named by its lattice point (or hole) in whole microns from
+the die origin, for example ``spare_x0670_y0911``, and its cells by kind and
+number within it (``spare_x0670_y0911_nand2_3``, ``_flop_clk_core_0``,
+``_tie_logic_1``). Every spare input is tied low on a tie cell of its own
+cluster, at most eight inputs to a tie cell (the kit's fanout limit), so a
+metal change cuts the input free where it joins the tie net. Outputs are
+left open. Spare gates, their tie cells and tie nets carry ``dont_touch``,
+so repair never resizes, buffers or removes them.
+
+Spare flip-flops hang on the ungated clock, which the tree builder then
+balances with the other sinks. A gated branch stops in idle cycles, while a
+free-running flip-flop with a spare multiplexer in front serves either kind
+of state bit. D, SCD, SCE and RESET_B are tied low, so the flip-flop is held
+in reset: its output is a known 0 from power-up in silicon and in four-state
+simulation, and nothing inside it switches but the clock. A change that uses
+it moves RESET_B to the reset of its domain. Spare flip-flops are not
+stitched into the scan chains, because their outputs must stay open and the
+chains' lengths and order stay as verified. A change that puts one to use
+stitches it into the nearest chain in metal (SCD from the chain net, the
+next flip-flop's SCD from its Q), and the scan shift simulation then covers
+it. Spare flip-flops carry no ``dont_touch``, because the tree builder must
+connect them.
+
+``make spare-report`` gives count and area by kind, the worst distances
+against the coverage limits, and the tie and output checks, on the placed
+design (CI) and on the routed one (``make signoff``). ``make spare-lookup
+SPARE_AT=<instance or x,y>`` gives the nearest free spare of each kind for a
+later change.
+
+14.4 Power grid
 ---------------
 
 The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
@@ -536,7 +620,7 @@ Metal4 supply pins run east-west, and every VDD! segment lies in one band along
 the pin edge, so the grid script finds each SRAM's bands by query and places a
 TopMetal1 strap of each net inside its band. Signals use Metal1 to Metal5.
 
-14.4 Repair margins
+14.5 Repair margins
 -------------------
 
 Sign-off extracts the slow corner at maximum and the fast corner at minimum

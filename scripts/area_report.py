@@ -130,6 +130,7 @@ def main():
     # Flow's netlist: local cells by module from the statistics text
     # ------------------------------------------------------------------
     flow_units = defaultdict(lambda: {'total': 0.0, 'buffers': 0.0, 'flops': 0.0, 'flop_count': 0})
+    cell_use = defaultdict(int)
     module = None
     with open(args.flow_stat) as file:
         for line in file:
@@ -149,6 +150,7 @@ def main():
                 if unit is None:
                     fail(f"{args.flow_stat}: cannot place module {module}")
                 area = cell_area(cell, count)
+                cell_use[cell] += count
                 flow_units[unit]['total'] += area
                 if is_buffer(cell):
                     flow_units[unit]['buffers'] += area
@@ -341,6 +343,13 @@ def main():
                       ('acc acc_write_select', 'write select (16 entries x 36 bits, 3 to 1)'),
                       ('acc acc_drain_mux', 'drain read multiplexer (36 bits, 16 to 1)')):
         print(f"  {text:<78}{acc.get(key, 0.0):>9.0f} um2")
+    print()
+
+    print("5. Cell use of the flow netlist (ABC buffers included), the 20 most used cells")
+    print(f"{'cell':<22}{'count':>8}{'um2':>11}")
+    for cell, count in sorted(cell_use.items(), key=lambda item: (-item[1], item[0]))[:20]:
+        print(f"{cell:<22}{count:>8d}{cell_area(cell, count):>11.0f}")
+    print(f"{'all cells':<22}{sum(cell_use.values()):>8d}{sum(cell_area(c, n) for c, n in cell_use.items()):>11.0f}")
 
 
 if __name__ == '__main__':

@@ -58,17 +58,22 @@ if {$property eq "NULL"} {
   report 0 utilization "the database holds no synthesized cell area"
 } else {
   set macro_area 0.0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match "${spare_prefix}_*" [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
     }
   }
-  set utilization [expr {([$property getValue] + $macro_area) / ($core_width * $core_height)}]
+  set utilization [expr {([$property getValue] + $spare_area + $macro_area) / ($core_width * $core_height)}]
   # The outline is frozen, so the plan's figure is a ceiling on the cells
-  # that the RTL brings into it
+  # that the RTL and the spares bring into it
   report [expr {$utilization <= $start_utilization}] utilization \
-    [format "%.2f%% at the start (plan at most %.1f%%)" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+    [format "%.2f%% at the start with %.0f um2 of spares (plan at most %.1f%%)" \
+      [expr {100 * $utilization}] $spare_area [expr {100 * $start_utilization}]]
 }
 
 # ----------------------------------------------------------------------------
