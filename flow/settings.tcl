@@ -136,6 +136,33 @@ set signal_layers {Metal2 Metal5}
 set clock_layers  {Metal2 Metal5}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spare_prefix       spare
+set spare_pitch        240.0
+set spare_logic_radius 150.0
+set spare_flop_radius  250.0
+set spare_margin       15.0
+set spare_weighted_units {gen_lane u_acc_file u_feed_path}
+set spare_weighted_share 0.5
+set spare_logic_group {
+  inv   sg13g2_inv_2   2
+  nand2 sg13g2_nand2_1 2
+  nor2  sg13g2_nor2_1  2
+  aoi21 sg13g2_a21oi_1 1
+  oai21 sg13g2_o21ai_1 1
+  mux2  sg13g2_mux2_1  1
+  xor2  sg13g2_xor2_1  1
+  buf   sg13g2_buf_8   1
+}
+set spare_flop_master sg13g2_sdfrbpq_1
+set spare_clocks      {clk_core clk_fabric}
+set spare_tie_master  sg13g2_tielo
+set spare_tie_pin     L_LO
+set spare_tie_fanout  8
+set spare_ignored_masters {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_tielo sg13g2_tiehi}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 binds clock nets too
