@@ -251,3 +251,38 @@ $(AREA_REPORT): $(SYNTH_V) $(FLOW_DIR)/2_1_floorplan.odb scripts/area_report.tcl
 test-area-report: $(AREA_REPORT)
 	tests/cases/area_report_bad.sh $(AREA_DIR) $(FLOW_DIR)/synth/reports/synth_stat.txt \
 	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# SPARE_USED names the spares that an ECO has put into use, one a line
+SPARE_ODB  ?= $(PLACED_ODB)
+SPARE_USED ?=
+SPARE_DIR  := $(FLOW_DIR)/spares
+
+# database, name of the dump
+define spare_dump
+	@mkdir -p $(SPARE_DIR) $(FLOW_DIR)/reports
+	SPARE_ODB=$(1) SPARE_DUMP=$(SPARE_DIR)/$(2).dump $(OPENROAD) $(OPENROAD_ARGS) scripts/spare_report.tcl \
+	  > $(SPARE_DIR)/$(2).log 2>&1 || (tail -20 $(SPARE_DIR)/$(2).log; exit 1)
+endef
+
+SPARE_USED_ARGS = $(if $(SPARE_USED),--used $(SPARE_USED))
+
+.PHONY: spare-report spare-report-final spare-lookup
+
+spare-report: $(SPARE_ODB)
+	$(call spare_dump,$(SPARE_ODB),spare_report)
+	$(PYTHON) scripts/spare_report.py $(SPARE_DIR)/spare_report.dump $(SPARE_USED_ARGS) \
+	  > $(FLOW_DIR)/reports/spare_report.txt; status=$$?; cat $(FLOW_DIR)/reports/spare_report.txt; exit $$status
+
+spare-report-final: $(FINAL_ODB)
+	$(call spare_dump,$(FINAL_ODB),spare_report_final)
+	$(PYTHON) scripts/spare_report.py $(SPARE_DIR)/spare_report_final.dump $(SPARE_USED_ARGS) \
+	  > $(FLOW_DIR)/reports/spare_report_final.txt; status=$$?; cat $(FLOW_DIR)/reports/spare_report_final.txt; exit $$status
+
+# SPARE_AT is taken as written, so that a name may hold a dollar sign
+spare-lookup: $(SPARE_ODB)
+	@test -n '$(value SPARE_AT)' || (echo "spare-lookup: SPARE_AT=<instance name | x,y in um> is required"; exit 1)
+	$(call spare_dump,$(SPARE_ODB),spare_lookup)
+	$(PYTHON) scripts/spare_report.py $(SPARE_DIR)/spare_lookup.dump $(SPARE_USED_ARGS) --at '$(value SPARE_AT)'
