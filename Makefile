@@ -53,7 +53,7 @@ ci:
 # run and the own checks. Both always run, and either fails the target.
 OWN_CHECKS := check-floorplan test-check-floorplan scan-sim test-scan-sim clock-report routed-timing \
               test-routed-timing reset-sram-timing test-reset-sram-timing xcheck xcheck-final test-views \
-              area-report test-area-report
+              area-report test-area-report spare-report-final test-spare-report
 
 signoff-build: gds route-image place-units-image views
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8; status=$$?; \

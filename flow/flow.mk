@@ -269,7 +269,7 @@ endef
 
 SPARE_USED_ARGS = $(if $(SPARE_USED),--used $(SPARE_USED))
 
-.PHONY: spare-report spare-report-final spare-lookup
+.PHONY: spare-report spare-report-final spare-lookup test-spare-report
 
 spare-report: $(SPARE_ODB)
 	$(call spare_dump,$(SPARE_ODB),spare_report)
@@ -286,3 +286,8 @@ spare-lookup: $(SPARE_ODB)
 	@test -n '$(value SPARE_AT)' || (echo "spare-lookup: SPARE_AT=<instance name | x,y in um> is required"; exit 1)
 	$(call spare_dump,$(SPARE_ODB),spare_lookup)
 	$(PYTHON) scripts/spare_report.py $(SPARE_DIR)/spare_lookup.dump $(SPARE_USED_ARGS) --at '$(value SPARE_AT)'
+
+# A floating input, an input and an output on a functional net and a
+# deleted cluster must each fail the report
+test-spare-report: $(SPARE_ODB)
+	OPENROAD=$(OPENROAD) tests/cases/spare_bad.sh $(SPARE_ODB)

@@ -41,6 +41,7 @@ function_job=$!
 
 step place make place
 step check-floorplan make check-floorplan
+step spare-report make spare-report test-spare-report
 step xcheck make xcheck
 step area-report make area-report test-area-report
 step test-check-floorplan make test-check-floorplan
