@@ -107,6 +107,15 @@ expected_roles = {"weight list 0", "weight list 1", "weight list 2",
 # Fill and decap cells belong to no unit
 physical_only = ("sg13g2_fill", "sg13g2_decap")
 
+# Spare cells by cluster, from the prefix in the flow settings
+settings = os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.tcl")
+with open(settings) as file:
+    match = re.search(r"^set spare_prefix\s+(\S+)\s*$", file.read(), re.M)
+if match is None:
+    sys.exit(f"layout_image: no spare_prefix in {settings}")
+spare_cluster = re.compile(re.escape(match.group(1)) + r"_x\d{4}_y\d{4}(?=_)")
+spare_colour = 0x000000
+
 if args.units:
     unit_layers = [layout.layer(1000 + number, 0) for number in range(len(units))]
     unit_of = {}
@@ -119,9 +128,11 @@ if args.units:
     text_layer = layout.layer(1101, 0)
     die_layer = layout.layer(1102, 0)
 
-    # Cells and macros
+    # Cells, spares and macros
     counts = [0] * len(units)
     macros = []
+    clusters = {}
+    spare_count = 0
     for inst in top.each_inst():
         name = inst.property("name")
         master = inst.cell.name
@@ -129,6 +140,12 @@ if args.units:
             continue
         if master in masters:
             macros.append((name, inst.bbox()))
+            continue
+        match = spare_cluster.match(name)
+        if match:
+            box = clusters.get(match.group(0), db.Box())
+            clusters[match.group(0)] = box + inst.bbox()
+            spare_count += 1
             continue
         if not master.startswith("sg13g2_"):
             sys.exit(f"layout_image: unknown master {master} of {name}")
@@ -141,6 +158,7 @@ if args.units:
 
     # Text as polygons, so that it scales with the picture
     text_height = die.height() / 60
+    spare_layer = layout.layer(1103, 0)
     font = db.TextGenerator.default_generator()
     magnification = text_height / font.dheight()
 
@@ -187,9 +205,21 @@ if args.units:
     top.shapes(macro_layer).insert(db.Box(x, y - swatch, x + swatch, y))
     legend += insert_text("SRAM macro", x + 2 * swatch, y - swatch)
 
+    # One square of the swatch's size per spare cluster, since single
+    # spare cells are too small to see
+    if clusters:
+        y -= step
+        top.shapes(spare_layer).insert(db.Box(x, y - swatch, x + swatch, y))
+        legend += insert_text("spare cells", x + 2 * swatch, y - swatch)
+        half = swatch // 2
+        for box in clusters.values():
+            centre = box.center()
+            top.shapes(spare_layer).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+
     for number, (label, tops, colour) in enumerate(units):
         show_layer(unit_layers[number], colour)
     show_layer(macro_layer, 0x000000, hollow=True, line_width=2)
+    show_layer(spare_layer, spare_colour)
     show_layer(text_layer, 0x000000)
     show_layer(die_layer, 0x000000, hollow=True)
     frame = (die + legend.to_dtype(layout.dbu)).enlarged(text_height / 2, text_height / 2)
@@ -197,6 +227,8 @@ if args.units:
     for number, (label, tops, colour) in enumerate(units):
         print(f"{label:<34} {counts[number]:>7}")
     print(f"{'total':<34} {sum(counts):>7}")
+    if clusters:
+        print(f"{'spare cells':<34} {spare_count:>7} in {len(clusters)} clusters")
 
 # Picture
 view.set_config("background-color", "#ffffff")
