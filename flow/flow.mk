@@ -211,9 +211,15 @@ $(ROUTED_PNG): $(FINAL_ODB) flow/layout_image.py
 # ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
+# On the final stage's SPEFs, and failing on a missing or unreadable one
+CLOCK_LOG    := $(FLOW_DIR)/logs/clock_report.log
+CLOCK_REPORT := $(FLOW_DIR)/reports/clock_report.txt
+
 clock-report: $(FINAL_ODB)
-	@mkdir -p $(FLOW_DIR)/reports
-	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) $(OPENROAD_ARGS) scripts/clock_report.tcl 2>&1 | grep -v "^\[INFO" | tee $(FLOW_DIR)/reports/clock_report.txt
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	CHECK_ODB=$(FINAL_ODB) CHECK_PARASITICS=$(FLOW_DIR)/6_final \
+	  $(OPENROAD) $(OPENROAD_ARGS) scripts/clock_report.tcl > $(CLOCK_LOG) 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(CLOCK_LOG) | tee $(CLOCK_REPORT); test $$status -eq 0
 
 # ----------------------------------------------------------------------------
 # Area report of the synthesized design

@@ -2,7 +2,11 @@
 # clock_report.tcl: clock skew and insertion delay by mode
 # ============================================================================
 
+# The flow's settings fix its own thread count, and the report keeps the one
+# given to openroad
+set report_threads [ord::thread_count]
 source flow/settings.tcl
+set_thread_count $report_threads
 
 define_corners slow fast
 foreach lib $slow_libs {
@@ -12,20 +16,35 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_db $::env(CHECK_ODB)
-source $platform_dir/setRC.tcl
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+# The SPEFs that extract_corners wrote in the final stage, with the sign-off
+# corner scales, as the final timing read them. Any warning fails the report,
+# because the SPEFs may then belong to another database.
+set stem $::env(CHECK_PARASITICS)
+foreach corner {slow fast} {
+  set spef $stem.$corner.spef
+  if {![file exists $spef]} {
+    error "$spef not found"
+  }
+  sta::redirect_string_begin
+  read_spef -corner $corner $spef
+  set messages [sta::redirect_string_end]
+  if {[regexp -nocase {warning|error} $messages]} {
+    puts [join [lrange [split $messages \n] 0 4] \n]
+    error "$spef does not read cleanly"
+  }
+}
+set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
 # Insertion delay and skew
 # ----------------------------------------------------------------------------
-# Latency is taken at every register and SRAM clock pin, midway between the
-# early and late arrival, as the port budgets count it
-set ::clock_tree_built 1
+# Latency is taken at every register clock pin, midway between the early and
+# late arrival, as sign-off counts it. SRAM clock pins and clock gates are no
+# sinks.
 puts [format "%-6s %-11s %-6s %6s %9s %9s %9s %9s" mode clock corner sinks "min (ns)" "mean (ns)" "max (ns)" "skew (ns)"]
 foreach mode {func shift} {
   read_sdc constraints/tbf_$mode.sdc
