@@ -220,6 +220,176 @@ set near_sized [llength [electrical_violators $electrical_margin]]
 puts "ECO: $near_before pins within [expr {$electrical_margin * 100}]% of the slew or capacitance limit before sizing, $near_sized after"
 
 # ----------------------------------------------------------------------------
+# Parasitics of split nets
+# ----------------------------------------------------------------------------
+# Name as the SPEF writer escapes it: every character but letters, digits,
+# underscore and the hierarchy divider
+proc spef_escape {name} {
+  regsub -all {[^A-Za-z0-9_/]} $name {\\&}
+}
+
+# The one name map index of a name given without escapes
+proc spef_index {indices name source} {
+  if {![dict exists $indices $name]} {
+    error "$source: $name not in the name map"
+  }
+  if {[llength [dict get $indices $name]] != 1} {
+    error "$source: several name map entries for $name"
+  }
+  return [dict get $indices $name]
+}
+
+# A SPEF of the split nets for one corner, from that corner's extraction
+# before the split. The loads net takes its D_NET from the source, with the
+# buffer's output in the driver's place. The driver net gets one wire of
+# the pins' distance at the corner's signal RC, its capacitance shared
+# between the two pins. A split is a dict of the names loads_net,
+# driver_net, driver, driver_pin, driver_master, buffer, buffer_input,
+# buffer_output and buffer_master, and the distance length (um).
+proc write_split_spef {corner source target splits} {
+  set in [open $source]
+  set header {}
+  while {[gets $in line] >= 0 && $line ne "*NAME_MAP"} {
+    lappend header $line
+  }
+  foreach unit {{*C_UNIT 1 PF} {*R_UNIT 1 OHM}} {
+    if {$unit ni $header} {
+      error "$source: no '$unit' before the name map"
+    }
+  }
+
+  set names {}
+  set indices {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+      dict set names $index $name
+      dict lappend indices [string map {\\ {}} $name] $index
+    } elseif {$line ne ""} {
+      break
+    }
+  }
+  set wanted {}
+  foreach split $splits {
+    dict set wanted [spef_index $indices [dict get $split loads_net] $source] $split
+  }
+
+  set blocks {}
+  while {1} {
+    if {[regexp {^\*D_NET \*(\d+) } $line -> index] && [dict exists $wanted $index]} {
+      set block [list $line]
+      while {[gets $in line] >= 0 && $line ne "*END"} {
+        lappend block $line
+      }
+      if {$line ne "*END"} {
+        error "$source: D_NET *$index ends without *END"
+      }
+      dict set blocks $index [lappend block $line]
+    }
+    if {[gets $in line] < 0} {
+      break
+    }
+  }
+  close $in
+
+  set scene [sta::find_scene $corner]
+  set resistance  [est::wire_signal_resistance $scene]
+  set capacitance [est::wire_signal_capacitance $scene]
+  if {!($resistance > 0 && $capacitance > 0)} {
+    error "corner $corner: signal wire RC of $resistance ohm/m and $capacitance F/m"
+  }
+
+  set next [tcl::mathfunc::max {*}[dict keys $names]]
+  set map {}
+  set nets {}
+  dict for {index split} $wanted {
+    if {![dict exists $blocks $index]} {
+      error "$source: no D_NET for [dict get $split loads_net]"
+    }
+    set driver_token *[spef_index $indices [dict get $split driver] $source]:[dict get $split driver_pin]
+    set buffer_index [incr next]
+    set net_index [incr next]
+    set input_token *$buffer_index:[dict get $split buffer_input]
+    set output_token *$buffer_index:[dict get $split buffer_output]
+    dict set map $buffer_index [spef_escape [dict get $split buffer]]
+    dict set map $net_index [spef_escape [dict get $split driver_net]]
+
+    # Loads net
+    set section ""
+    set drivers 0
+    foreach line [dict get $blocks $index] {
+      set words [regexp -all -inline {\S+} $line]
+      set keyword [lindex $words 0]
+      if {$keyword in {*D_NET *CONN *CAP *RES *END}} {
+        set section $keyword
+      } elseif {!(($section eq "*CONN" && $keyword in {*I *P})
+                  || ($section eq "*CAP" && [string is digit $keyword] && [llength $words] in {3 4})
+                  || ($section eq "*RES" && [string is digit $keyword] && [llength $words] == 4))} {
+        error "$source: D_NET *$index: unparsed line '$line'"
+      }
+      foreach word $words {
+        if {[regexp {^\*(\d+)(:|$)} $word -> reference]} {
+          if {![dict exists $names $reference]} {
+            error "$source: D_NET *$index: *$reference not in the name map"
+          }
+          dict set map $reference [dict get $names $reference]
+        }
+      }
+      if {$keyword eq "*I" && [lindex $words 1] eq $driver_token} {
+        if {[lindex $words 2] ne "O"} {
+          error "$source: D_NET *$index: $driver_token is not an output"
+        }
+        set words [list *I $output_token O *D [dict get $split buffer_master]]
+        incr drivers
+      }
+      set words [lmap word $words {
+        if {$word eq $driver_token} {set output_token} else {set word}
+      }]
+      lappend nets [join $words]
+    }
+    if {$drivers != 1} {
+      error "$source: D_NET *$index: $drivers *CONN entries for the driver $driver_token"
+    }
+
+    # Driver net
+    set length [dict get $split length]
+    set wire_cap [expr {$length * 1e-6 * $capacitance * 1e12}]
+    set wire_res [expr {$length * 1e-6 * $resistance}]
+    lappend nets "" \
+      [format "*D_NET *%d %.6g" $net_index $wire_cap] \
+      *CONN \
+      "*I $driver_token O *D [dict get $split driver_master]" \
+      "*I $input_token I *D [dict get $split buffer_master]" \
+      *CAP \
+      [format "1 %s %.6g" $driver_token [expr {$wire_cap / 2}]] \
+      [format "2 %s %.6g" $input_token [expr {$wire_cap / 2}]] \
+      *RES \
+      [format "1 %s %s %.6g" $driver_token $input_token $wire_res] \
+      *END ""
+  }
+
+  set out [open $target w]
+  puts $out [join $header \n]
+  puts $out *NAME_MAP
+  foreach index [lsort -integer [dict keys $map]] {
+    puts $out "*$index [dict get $map $index]"
+  }
+  puts $out ""
+  puts $out [join $nets \n]
+  close $out
+}
+
+# Drivers of a corner's parasitics without and with part of a network
+proc unannotated_drivers {corner} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -name $corner
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $text -> none partial]} {
+    error "report_parasitic_annotation -name $corner: '$text'"
+  }
+  return [list $none $partial]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # The margin covers the wires of the nets that are routed again
@@ -238,7 +408,11 @@ global_route -start_incremental
 # at size 2, whose capacitance limit (600 fF) is that of size 1, and it
 # ended at 608 fF at sign-off. The buffer's limit is twice that.
 set electrical_buffer sg13g2_buf_4
-set buffered 0
+set annotation {}
+foreach corner {slow fast} {
+  dict set annotation $corner [unannotated_drivers $corner]
+}
+set splits {}
 foreach name [electrical_violators $electrical_margin] {
   set driver [net_driver $name]
   if {$driver eq ""} {
@@ -252,15 +426,72 @@ foreach name [electrical_violators $electrical_margin] {
   set inst [sta::sta_to_db_inst $cell]
   set box [$inst getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-  set net [get_nets -of_objects $driver]
-  puts "ECO: [get_full_name $driver] ($master, no larger size) drives [get_full_name $net] through $electrical_buffer for $name"
-  insert_buffer -net $net -buffer_cell $electrical_buffer -location $location \
+  set net_name [get_full_name [get_nets -of_objects $driver]]
+  puts "ECO: [get_full_name $driver] ($master, no larger size) drives $net_name through $electrical_buffer for $name"
+  insert_buffer -net [get_nets -of_objects $driver] -buffer_cell $electrical_buffer -location $location \
     -buffer_name eco_electrical_buffer -net_name eco_electrical_net
-  incr buffered
+
+  # The loads keep the net and its name, and the driver gets a new net
+  set driver_net [get_nets -of_objects $driver]
+  set buffer_input [get_pins -of_objects $driver_net -filter "direction == input"]
+  set buffer [get_cells -of_objects $buffer_input]
+  set buffer_output [get_pins -of_objects $buffer -filter "direction == output"]
+  if {[llength $buffer_input] != 1 || [get_property $buffer ref_name] ne $electrical_buffer
+      || [get_full_name [get_nets -of_objects $buffer_output]] ne $net_name} {
+    error "insert_buffer on $net_name: the driver's net [get_full_name $driver_net] holds no single $electrical_buffer whose output drives $net_name"
+  }
+  set pins {}
+  foreach pin [list $driver $buffer_input $buffer_output] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "[get_full_name $pin]: no pin shape"
+    }
+    lappend pins [list [[$iterm getMTerm] getName] $x $y]
+  }
+  lassign $pins driver_pin buffer_pin output_pin
+  lappend splits [dict create loads_net $net_name driver_net [get_full_name $driver_net] \
+    driver [get_full_name $cell] driver_pin [lindex $driver_pin 0] driver_master $master \
+    buffer [get_full_name $buffer] buffer_master $electrical_buffer \
+    buffer_input [lindex $buffer_pin 0] buffer_output [lindex $output_pin 0] \
+    length [ord::dbu_to_microns [expr {abs([lindex $buffer_pin 1] - [lindex $driver_pin 1])
+                                       + abs([lindex $buffer_pin 2] - [lindex $driver_pin 2])}]]]
 }
-# The session holds no parasitics for the nets that the buffers split, so
-# the pins nearest their limits after the ECO come from its fresh extraction
+set buffered [llength $splits]
 puts "ECO: $buffered drivers buffered"
+
+# After insert_buffer the session times the driver with the whole extracted
+# wire and the buffer's output with none (in run P, 566 fF on the flop's
+# output at the slow corner and 20 fF of pins on the buffer's). Both nets
+# get parasitics from the extraction before repair, the driver net's from
+# the pins' distance before legalization. read_spef -name adds them to the
+# corner's own set, because -corner starts a new set that holds only these
+# nets, and -increment is accepted but ignored.
+if {$buffered} {
+  foreach corner {slow fast} {
+    set split_spef ${stem}_split.$corner.spef
+    write_split_spef $corner $::env(ECO_PARASITICS).$corner.spef $split_spef $splits
+    sta::redirect_string_begin
+    read_spef -name $corner $split_spef
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    if {[regexp {Warning|Error} $messages]} {
+      error "$split_spef does not read cleanly"
+    }
+    set unannotated [unannotated_drivers $corner]
+    if {$unannotated ne [dict get $annotation $corner]} {
+      error "$split_spef: unannotated and partly annotated drivers at $corner [join $unannotated /], before the split [join [dict get $annotation $corner] /]"
+    }
+    set scene [sta::find_scene $corner]
+    foreach split $splits {
+      set driver_cap [sta::Net_wire_capacitance [get_nets [dict get $split driver_net]] $scene max]
+      set loads_cap [sta::Net_wire_capacitance [get_nets [dict get $split loads_net]] $scene max]
+      puts [format "ECO: %s wire, %s %.1f um %.1f fF, %s %.1f fF" $corner \
+        [dict get $split driver_net] [dict get $split length] [expr {$driver_cap * 1e15}] \
+        [dict get $split loads_net] [expr {$loads_cap * 1e15}]]
+    }
+  }
+}
 
 # No slew or fanout repair here: the antenna diodes count as loads against
 # the kit's fanout limit of 8, and the repair has no estimate for the nets
@@ -287,14 +518,32 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Estimate
 # ----------------------------------------------------------------------------
-# Worst slack with every net on its extracted parasitics and the new nets
-# without wires, compared at the end with a fresh extraction of the result
+# Worst slack with every net on its extracted parasitics, the split nets on
+# theirs, and the repair's new nets without wires, compared at the end with a
+# fresh extraction of the result
 puts "After repair"
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -format end -group_path_count 1 -digits 3
   report_checks -path_delay min -corner $corner -format end -group_path_count 1 -digits 3
 }
 report_checks -path_delay max -corner slow -fields {cap slew fanout} -digits 3
+
+# Paths through the split nets
+foreach split $splits {
+  set buffer [get_cells -quiet [dict get $split buffer]]
+  if {$buffer eq ""} {
+    puts "ECO: [dict get $split buffer] removed by the repair"
+    continue
+  }
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  foreach corner {slow fast} {
+    report_checks -through $output -path_delay max -corner $corner -format end -digits 4
+    report_checks -through $output -path_delay min -corner $corner -format end -digits 4
+  }
+  report_checks -through $output -path_delay max -corner slow -fields {cap slew input_pin} -digits 4
+  report_checks -through $output -path_delay min -corner fast -fields {cap slew input_pin} -digits 4
+}
+
 set file [open $stem.estimate w]
 foreach corner {slow fast} {
   foreach check {max min} {
