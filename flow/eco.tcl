@@ -11,7 +11,8 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set stem [file rootname $::env(STAGE_OUTPUT)]
 set report_dir [file dirname $::env(STAGE_OUTPUT)]/reports
-set report_file $report_dir/5_3_eco.rpt
+set stage_name [file tail $stem]
+set report_file $report_dir/$stage_name.rpt
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -555,7 +556,7 @@ close $file
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
-global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${stage_name}_congestion.rpt
 
 set added 0
 foreach inst [$block getInsts] {
@@ -580,7 +581,7 @@ foreach name $changed {
 
 set_thread_count $threads
 set route_args [list -droute_end_iter $route_iterations -save_guide_updates -verbose 1]
-set drc_report $report_dir/5_3_route_drc.rpt
+set drc_report $report_dir/${stage_name}_route_drc.rpt
 
 proc router_violations {report} {
   set file [open $report]
@@ -595,7 +596,10 @@ proc router_violations {report} {
 # fallback for wires that show such segments, or changed nets that do not
 # route clean.
 set full_reroute [expr {$diagonal_segments > 0}]
-if {!$full_reroute} {
+set route_needed [expr {$full_reroute || [llength $changed] > 0}]
+if {!$route_needed} {
+  puts "ECO: no net changed, routing kept"
+} elseif {!$full_reroute} {
   detailed_route {*}$route_args -output_drc $drc_report
   set remaining [router_violations $drc_report]
   puts "ECO: $remaining router violations after routing the changed nets"
@@ -617,12 +621,12 @@ if {$full_reroute} {
 # ----------------------------------------------------------------------------
 # Diodes go in before the fill, and each round routes their nets again
 set round 0
-while {[check_antennas] && $round < $antenna_rounds} {
+while {$route_needed && [check_antennas] && $round < $antenna_rounds} {
   repair_antennas -ratio_margin $antenna_margin
   detailed_route {*}$route_args -output_drc $drc_report
   incr round
 }
-check_antennas -report_file $report_dir/5_3_antenna.rpt
+check_antennas -report_file $report_dir/${stage_name}_antenna.rpt
 
 # ----------------------------------------------------------------------------
 # Wires kept
@@ -679,7 +683,7 @@ save_stage
 # Estimate against a fresh extraction
 # ----------------------------------------------------------------------------
 set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
-set check_log [file dirname $::env(STAGE_OUTPUT)]/logs/5_3_eco_check.log
+set check_log [file dirname $::env(STAGE_OUTPUT)]/logs/${stage_name}_check.log
 set failed [catch {
   exec env STAGE_INPUT=$::env(STAGE_OUTPUT) STAGE_OUTPUT=${stem}_check ECO_ESTIMATE=$stem.estimate \
     ECO_REPORT=$report_file $openroad -no_init -no_splash -threads $threads -exit -log $check_log \

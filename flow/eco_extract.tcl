@@ -76,8 +76,8 @@ if {[info exists ::env(ECO_ESTIMATE)]} {
   }
 
   # Pins within the margin of their slew or capacitance limit on the fresh
-  # extraction, since the ECO's own session holds no parasitics for the nets
-  # that it split. Each list is sorted by slack and must run on to a slack
+  # extraction, since the nets that the ECO routed again carry other wires
+  # than its estimate. Each list is sorted by slack and must run on to a slack
   # beyond 10% of the largest limit in it, so that no such pin is left out.
   # The margin, electrical_margin, is the ECO's (settings.tcl).
   sta::redirect_string_begin

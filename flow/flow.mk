@@ -19,6 +19,7 @@ TIMING_RPT  := $(FLOW_DIR)/reports/3_3_timing.rpt
 CTS_ODB     := $(FLOW_DIR)/4_1_cts.odb
 ROUTED_ODB  := $(FLOW_DIR)/5_2_detail_route.odb
 ECO_ODB     := $(FLOW_DIR)/5_3_eco.odb
+ECO2_ODB    := $(FLOW_DIR)/5_4_eco.odb
 FINAL_ODB   := $(FLOW_DIR)/6_final.odb
 FINAL_GDS   := $(FLOW_DIR)/6_final.gds
 
@@ -30,7 +31,7 @@ floorplan: $(FLOORPLAN)
 place: $(PLACED_ODB) $(TIMING_RPT)
 cts: $(CTS_ODB)
 route: $(ROUTED_ODB)
-eco: $(ECO_ODB)
+eco: $(ECO2_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -90,7 +91,7 @@ $(eval $(call stage,3_2_detail_place,$(FLOW_DIR)/3_1_global_place.odb,detail_pla
 $(eval $(call stage,4_1_cts,$(PLACED_ODB),cts))
 $(eval $(call stage,5_1_global_route,$(FLOW_DIR)/4_1_cts.odb,global_route))
 $(eval $(call stage,5_2_detail_route,$(FLOW_DIR)/5_1_global_route.odb,detail_route))
-$(eval $(call stage,6_final,$(FLOW_DIR)/5_3_eco.odb,final,flow/extract.tcl))
+$(eval $(call stage,6_final,$(FLOW_DIR)/5_4_eco.odb,final,flow/extract.tcl))
 
 # The ECO reads parasitics from a session of its own, because extraction
 # drops the router's patches from the database in memory
@@ -111,6 +112,19 @@ $(ECO_ODB): $(FLOW_DIR)/5_3_eco.md5
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	STAGE_INPUT=$(ROUTED_ODB) STAGE_OUTPUT=$@ ECO_PARASITICS=$(ECO_PARASITICS) OPENROAD=$(OPENROAD) \
 	  $(OPENROAD) $(OPENROAD_ARGS) -log $(FLOW_DIR)/logs/5_3_eco.log flow/eco.tcl
+
+# A second round repairs on the fresh extraction of the first round's result.
+# The nets that the first round routes again come out with other wires than
+# its estimate assumed (run R: fast-corner hold +0.080 ns estimated, +0.034
+# ns extracted, behind two buffered drivers). Without a change it keeps the
+# routing.
+$(FLOW_DIR)/5_4_eco.md5: $(ECO_ODB) FORCE
+	$(call stamp,$(ECO_ODB) $(FLOW_DIR)/5_3_eco_check.slow.spef $(FLOW_DIR)/5_3_eco_check.fast.spef flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl $(STAGE_COMMON))
+
+$(ECO2_ODB): $(FLOW_DIR)/5_4_eco.md5
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	STAGE_INPUT=$(ECO_ODB) STAGE_OUTPUT=$@ ECO_PARASITICS=$(FLOW_DIR)/5_3_eco_check OPENROAD=$(OPENROAD) \
+	  $(OPENROAD) $(OPENROAD_ARGS) -log $(FLOW_DIR)/logs/5_4_eco.log flow/eco.tcl
 
 $(FLOW_DIR)/3_3_timing.md5: $(PLACED_ODB) FORCE
 	$(call stamp,$(PLACED_ODB) flow/timing.tcl $(STAGE_COMMON))
