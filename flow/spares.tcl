@@ -285,7 +285,7 @@ set db [ord::get_db]
 set tie_master  [$db findMaster $spare_tie_master]
 set flop_master [$db findMaster $spare_flop_master]
 set clusters {}
-set spare_cells {}
+set untouchable {}
 
 proc new_cell {master name} {
   if {[[ord::get_db_block] findInst $name] ne "NULL"} {
@@ -308,8 +308,7 @@ proc tie_inputs {iterms stem cx cy} {
     foreach iterm [lrange $iterms $first [expr {$first + $::spare_tie_fanout - 1}]] {
       $iterm connect $net
     }
-    $tie setDoNotTouch 1
-    $net setDoNotTouch 1
+    lappend ::untouchable $tie $net
     place_cell $tie $cx $cy
     lappend ties $tie
     incr index
@@ -367,9 +366,7 @@ proc add_cluster {cx cy groups clocks} {
   if {[llength $gates]} {
     tie_inputs $inputs ${name}_tie_logic $cx $cy
   }
-  foreach gate $gates {
-    $gate setDoNotTouch 1
-  }
+  lappend ::untouchable {*}$gates
   lappend cells {*}$gates
   dict set clusters $name [list $cx $cy $groups $clocks $gates $cells]
   return $name
@@ -470,6 +467,17 @@ foreach clock $spare_clocks {
   }
 }
 puts "Spares: $hole_clusters clusters added for holes"
+
+# ----------------------------------------------------------------------------
+# Supply pins and dont_touch
+# ----------------------------------------------------------------------------
+# global_connect skips dont_touch cells, so the supply pins are connected
+# first. In run R the 1,928 spare gates and tie cells were left off VDD and
+# VSS, which sign-off's grid and IR checks caught.
+global_connect
+foreach object $untouchable {
+  $object setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Summary
