@@ -207,7 +207,52 @@ The specification's limit of 2% per rail covers the block alone. The chip's
 own drop down to its TopMetal2 straps adds to it and must be budgeted at the
 chip level.
 
-10. Limits of the Views
+10. Spare Cells and Metal-Only Changes
+======================================
+
+Release 1.2 carries 2,008 spare cells in 90 clusters, 24,102 um2 in all, so
+that a change after the base masks can be made in metal alone. Their plan is
+given in the tbf Specification, section 14.3. The base of release 1.2 is
+every cell and its place, the contacts, the Metal1 rails and the supply grid
+on Metal5, TopVia1 and TopMetal1, together with the pins. A metal-only change
+may alter the signal wiring on Metal1 to Metal5 and the vias Via1 to Via4.
+Its starting point is the final database of release 1.2, which ``make
+signoff`` rebuilds exactly at the release commit on 8 threads. The spare
+counts are given below.
+
+======================  ======================  =======  ==========
+Kind                    Cell                    Spares   Area (um2)
+======================  ======================  =======  ==========
+inverter                ``sg13g2_inv_2``        264      1,916.0
+NAND2                   ``sg13g2_nand2_1``      264      1,916.0
+NOR2                    ``sg13g2_nor2_1``       264      1,916.0
+AND-OR-invert           ``sg13g2_a21oi_1``      132      1,197.5
+OR-AND-invert           ``sg13g2_o21ai_1``      132      1,197.5
+multiplexer             ``sg13g2_mux2_1``       132      2,395.0
+XOR2                    ``sg13g2_xor2_1``       132      1,916.0
+buffer                  ``sg13g2_buf_8``        132      3,113.5
+flip-flop, clk_core     ``sg13g2_sdfrbpq_1``    73       4,635.8
+flip-flop, clk_fabric   ``sg13g2_sdfrbpq_1``    7        444.5
+tie (low)               ``sg13g2_tielo``        476      3,454.6
+======================  ======================  =======  ==========
+
+A change uses the spares as follows.
+
+1. ``make spare-lookup SPARE_AT=<instance or x,y>`` gives the nearest free
+   spare of each kind to a named cell or a point, with its place and
+   distance.
+2. Each input of a spare that is put to use is cut from its tie net and
+   joined to its new net, and its output is joined to the net it drives.
+   Unused inputs stay on their tie cell.
+3. A spare flip-flop takes the reset of its domain on RESET_B, and is
+   stitched into the nearest scan chain of its clock (SCD from the chain,
+   the next flip-flop's SCD from its Q), after which the scan shift
+   simulation must pass again.
+4. The spares taken are listed one a line in a file given to ``make
+   spare-report-final SPARE_USED=<file>``, which then checks the remaining
+   spares and the coverage that they still give.
+
+11. Limits of the Views
 =======================
 
 The timing models hold the block's port timing at two corners and leave out

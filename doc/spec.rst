@@ -506,7 +506,9 @@ starting utilization in the fixed outline rose to 54.1% (release 1.0). The
 outline is kept, since the specification's goal on die area holds it.
 Release 1.1 maps the multipliers as radix-4 Booth multipliers in synthesis,
 which brings the standard-cell area to 655,305 um2 and the starting
-utilization to 50.88%. The floorplan check holds the starting utilization
+utilization to 50.88%. Release 1.2 adds 24,102 um2 of spare cells
+(section 14.3), counted beside the synthesized cells, for a starting
+utilization of 52.05%. The floorplan check holds the starting utilization
 to at most 53.0%.
 
 14.2 Placement plan
@@ -574,12 +576,12 @@ spare flip-flop of its clock, gets a further cluster at its own place.
 These limits are the coverage figures below less a 15 um margin for the
 moves of later legalization.
 
-==============================================  ==========
-Coverage figure                                 Limit
-==============================================  ==========
-logic cell to a free spare of each logic kind   150 um
-flip-flop to a free spare flip-flop, same clock  250 um
-==============================================  ==========
+================================================  ==========
+Coverage figure                                   Limit
+================================================  ==========
+logic cell to a free spare of each logic kind     150 um
+flip-flop to a free spare flip-flop, same clock   250 um
+================================================  ==========
 
 A cluster is named by its lattice point (or hole) in whole microns from
 the die origin, for example ``spare_x0670_y0911``, and its cells by kind and
@@ -627,9 +629,12 @@ Sign-off extracts the slow corner at maximum and the fast corner at minimum
 wire RC, about 11% either side of the nominal RC that the platform gives the
 flow's estimates. Every stage therefore scales its wire RC by corner, and
 repairs to the margins below. The ECO stage repairs on the extracted routed
-design and routes only the nets that it changes, so its estimate holds
-within a few picoseconds after routing, and its margin covers the
-difference between the flow's extraction and sign-off's.
+design and routes only the nets that it changes, and its margin covers the
+difference between the flow's extraction and sign-off's. A second round of
+the same stage repairs on a fresh extraction of the first round's result,
+because the nets that the first round routes again carry other wires than
+its estimate assumed. The second round's estimate holds within a few
+picoseconds after routing.
 
 ==================================  ===========  ==========================
 Margin                              Value        Stages

@@ -275,10 +275,16 @@ proc scan_output {net} {
   return ""
 }
 
+# Spare flip-flops stay out of the chains until a change puts them to use
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match "${spare_prefix}_*" [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set chained 0
@@ -307,7 +313,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set shortest [tcl::mathfunc::min {*}$core_lengths]
 set longest  [tcl::mathfunc::max {*}$core_lengths]
 report [expr {$longest - $shortest <= 1}] chains "core chains balanced, $shortest to $longest flip-flops"
-report [expr {$chained == $scan_flops}] chains "$chained of $scan_flops scan flip-flops on a chain"
+report [expr {$chained == $scan_flops}] chains "$chained of $scan_flops scan flip-flops on a chain, $spare_flops spare flip-flops left out"
 
 # ----------------------------------------------------------------------------
 # Verdict
