@@ -36,6 +36,10 @@ N2   84ecf0b   detailed placement  -0.043    -0.101    -0.483     0.0993    --  
 N    84ecf0b   sign-off            0.114     0.000     0.082      0         0      860,660     release_1_1.rst
 O    a0efa27   sign-off            0.111     0.000     0.082      0         0      860,679     release_1_1.rst
 P    0ed1734   sign-off            0.111     0.000     0.082      0         0      860,679     release_1_1.rst
+Q    4a112bc   ECO                 0.132     0.000     0.058      --        --     --          eco_split_nets.rst
+R1   288151a   detailed placement  -0.056    -0.176    -0.483     0.0993    --     819,635     release_1_2.rst
+R    288151a   sign-off            0.048     0.000     0.052      0         0      884,905     release_1_2.rst
+R2   7dfef6e   ECO                 0.177     0.000     0.080      --        --     --          release_1_2.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -78,3 +82,16 @@ size (commit a0efa27). Run P is ``make signoff`` in a fresh clone with an
 empty build folder, the release run of release 1.1. The slack and DRC
 figures of runs N to P are sign-off's, and run N's area is given to the
 five digits of its sign-off record line.
+
+Run Q took run P's routed database through the ECO stage of commit
+4a112bc, whose split nets get their extracted wire before repair; its
+slack figures are the fresh extraction's after the ECO. Run R1 placed
+commit 288151a (the spare cells) from the floorplan on in the working
+build folder, from run P's synthesized netlist. Run R took the same build
+through routing, the ECO and the final stage, and ``signoff run`` (with the
+flow of commit 7dfef6e) judged its layout. It failed on the spares' supply
+pins (grid and IR) and the record, and passed the other 27 checks; its
+slack figures are sign-off's. Run R2 ran the ECO's second round (commit
+7dfef6e) on run R's first-round result; its slack figures are the fresh
+extraction's, and it was not taken further. Run S is the release run of
+release 1.2 from a fresh clone.
