@@ -2,16 +2,16 @@ name,figure,value
 tbf,bench_backpressure_instant_cycles,20
 tbf,bench_instant_cycles,20
 tbf,bench_writes_per_instant,4
-tbf,cell_area_um2,860679
+tbf,cell_area_um2,884983
 tbf,core_area_um2,2.064e+06
 tbf,die_area_um2,2.12686e+06
 tbf,excepted_endpoints,372
 tbf,exceptions,16
-tbf,hold_slack_ns,0.081917
+tbf,hold_slack_ns,0.068781
 tbf,max_delays_ns,68.333
 tbf,period_ns,8.333
-tbf,power_mw,67.7393
-tbf,setup_slack_ns,0.110835
+tbf,power_mw,68.1362
+tbf,setup_slack_ns,0.147815
 tbf,synth_cells,52246
 tbf,timed_endpoints,26263
-tbf,wire_length_um,3.01857e+06
+tbf,wire_length_um,3.04994e+06
