@@ -634,7 +634,11 @@ difference between the flow's extraction and sign-off's. A second round of
 the same stage repairs on a fresh extraction of the first round's result,
 because the nets that the first round routes again carry other wires than
 its estimate assumed. The second round's estimate holds within a few
-picoseconds after routing.
+picoseconds after routing. The ECO's hold margin is wider than the earlier
+stages', because the flow's extraction and sign-off's differ in hold at the
+fast corner by up to 12 ps on paths between clock subtrees (Runs R1 to T:
+Spare Cells and Release 1.2, section 5.2), and the release keeps 0.070 ns of
+hold at sign-off.
 
 ==================================  ===========  ==========================
 Margin                              Value        Stages
@@ -642,9 +646,10 @@ Margin                              Value        Stages
 wire RC, slow corner                x 1.11       every stage
 wire RC, fast corner                x 0.89       every stage
 setup margin                        0.15 ns      clock tree, global route
-hold margin                         0.08 ns      clock tree, global route, ECO
+hold margin                         0.08 ns      clock tree, global route
 slew and capacitance margin         20%          global route
 setup margin on extracted RC        0.15 ns      ECO
+hold margin on extracted RC         0.10 ns      ECO
 slew and capacitance margin         10%          ECO (driver sizing)
 ==================================  ===========  ==========================
 

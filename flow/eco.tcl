@@ -393,8 +393,15 @@ proc unannotated_drivers {corner} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The margin covers the wires of the nets that are routed again
+# The setup margin covers the wires of the nets that are routed again. The
+# hold margin also covers the gap between this extraction and sign-off's at
+# the fast corner: in release run S sign-off read 0.0688 ns of hold on a
+# register-to-register path (lane 0's product_q[10] to the accumulator
+# file's loop_product_q[38], launch and capture on different subtrees) that
+# this stage's fresh extraction put at 0.0803 ns or more, 11.5 ps apart, so
+# 0.08 ns left too little for the release's hold figure of 0.070 ns.
 set eco_setup_margin 0.15
+set eco_hold_margin  0.10
 set antenna_rounds   3
 
 remove_fillers
@@ -498,7 +505,7 @@ if {$buffered} {
 # the kit's fanout limit of 8, and the repair has no estimate for the nets
 # that it creates (EST-0027), so it split long routed nets with weak buffers
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells move in legalization
 set locked {}
