@@ -2,16 +2,16 @@ name,figure,value
 tbf,bench_backpressure_instant_cycles,20
 tbf,bench_instant_cycles,20
 tbf,bench_writes_per_instant,4
-tbf,cell_area_um2,884983
+tbf,cell_area_um2,885623
 tbf,core_area_um2,2.064e+06
 tbf,die_area_um2,2.12686e+06
 tbf,excepted_endpoints,372
 tbf,exceptions,16
-tbf,hold_slack_ns,0.068781
+tbf,hold_slack_ns,0.092154
 tbf,max_delays_ns,68.333
 tbf,period_ns,8.333
-tbf,power_mw,68.1362
-tbf,setup_slack_ns,0.147815
+tbf,power_mw,68.1453
+tbf,setup_slack_ns,0.150676
 tbf,synth_cells,52246
 tbf,timed_endpoints,26263
-tbf,wire_length_um,3.04994e+06
+tbf,wire_length_um,3.05068e+06
