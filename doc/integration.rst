@@ -13,8 +13,8 @@ tbf Integration Notes
 RTL freeze) on IHP SG13G2, with five SRAM macros inside. Eight instances
 serve the chip's 128 feeds, 16 each. The ports and registers are given in
 the tbf Interface Description and the function in the tbf Specification.
-Every figure in these notes comes from release run P of release 1.1
-(commit 0ed1734) unless another run is named.
+Every figure in these notes comes from release run T of release 1.2
+(commit c54fbb7) unless another run is named.
 
 2. Views
 ========
@@ -103,22 +103,27 @@ SRAM clock pins included; ``clk_fabric`` has a local tree in the south-west.
 The port budgets count from the mean clock arrival at the block's port
 registers, so the chip should balance its own registers at the ports to
 that arrival. The insertion delay and skew from each clock pin to its
-registers and SRAM clock pins, in the functional mode, are given below
-(``make clock-report``).
+flip-flops, spare flip-flops included, in the functional mode, are given
+below (``make clock-report``).
 
 ================  ========  =======  ==========  ===========  ==========  ==========
 Clock             Corner    Sinks    Min (ns)    Mean (ns)    Max (ns)    Skew (ns)
 ================  ========  =======  ==========  ===========  ==========  ==========
-``clk_core``      slow      4,930    1.272       1.525        1.558       0.286
-``clk_core``      fast      4,930    0.557       0.671        0.683       0.126
-``clk_fabric``    slow      274      0.477       0.477        0.477       0.000
-``clk_fabric``    fast      274      0.208       0.208        0.208       0.000
+``clk_core``      slow      5,003    1.797       1.961        2.138       0.341
+``clk_core``      fast      5,003    0.758       0.852        0.903       0.145
+``clk_fabric``    slow      281      0.483       0.602        0.614       0.131
+``clk_fabric``    fast      281      0.200       0.250        0.255       0.056
 ================  ========  =======  ==========  ===========  ==========  ==========
 
-The scan shift mode uses the same trees and gives the same figures.
-Sign-off's own clock check, which also counts the SRAM clock pins, gave a
-mean arrival of 1.918 ns and a skew of 0.388 ns for ``clk_core`` at the slow
-corner, and a mean arrival of 0.613 ns for ``clk_fabric``.
+The scan shift mode uses the same trees and gives the same figures. The
+sinks include the spare flip-flops (section 10): 73 on ``clk_core`` and 7
+on ``clk_fabric``. One ``clk_fabric`` spare flip-flop sits on a buffer
+above the leaf level and sets that clock's minimum at the slow corner
+(0.483 ns, against 0.592 ns for the earliest sink of the other three
+first-level branches); it times no path while it is unused. Sign-off's own clock check,
+which also counts the SRAM clock pins, gave a mean arrival of 1.944 ns and
+a skew of 0.342 ns for ``clk_core`` at the slow corner, and a mean arrival of
+0.601 ns for ``clk_fabric``.
 
 5. Resets
 =========
@@ -168,9 +173,10 @@ Chain  Clock           Length   Input              Output
 7      ``clk_fabric``  274      ``scan_in[7]``     ``scan_out[7]``
 =====  ==============  =======  =================  ==================
 
-The 5,204 scan flip-flops are all on a chain, and a shift simulation of the
-routed netlist passes every chain (``make scan-sim``). No lockup latch is
-needed, since no chain changes clock.
+The 5,204 functional scan flip-flops are all on a chain, and a shift
+simulation of the routed netlist passes every chain (``make scan-sim``). The
+80 spare flip-flops (section 10) are on no chain and are held in reset. No
+lockup latch is needed, since no chain changes clock.
 
 8. Load Rates
 =============
@@ -196,11 +202,11 @@ activity of the bench's ``workload`` run are given below.
 ==================================  ==========
 Figure                              Value
 ==================================  ==========
-total power, typical corner         67.7 mW
+total power, typical corner         68.1 mW
 clock network                       25.8 mW
 SRAM macros                         5.6 mW
-leakage                             0.012 mW
-static IR drop, worst rail          0.160% (1.92 mV)
+leakage                             0.013 mW
+static IR drop, worst rail          0.12% (1.43 mV)
 ==================================  ==========
 
 The specification's limit of 2% per rail covers the block alone. The chip's

@@ -40,6 +40,9 @@ Q    4a112bc   ECO                 0.132     0.000     0.058      --        --  
 R1   288151a   detailed placement  -0.056    -0.176    -0.483     0.0993    --     819,635     release_1_2.rst
 R    288151a   sign-off            0.048     0.000     0.052      0         0      884,905     release_1_2.rst
 R2   7dfef6e   ECO                 0.177     0.000     0.080      --        --     --          release_1_2.rst
+S    e46965a   sign-off            0.148     0.000     0.069      0         0      884,983     release_1_2.rst
+S1   c54fbb7   sign-off (timing)   0.151     0.000     0.092      --        --     --          release_1_2.rst
+T    c54fbb7   sign-off            0.151     0.000     0.092      0         0      885,623     release_1_2.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -93,5 +96,14 @@ flow of commit 7dfef6e) judged its layout. It failed on the spares' supply
 pins (grid and IR) and the record, and passed the other 27 checks; its
 slack figures are sign-off's. Run R2 ran the ECO's second round (commit
 7dfef6e) on run R's first-round result; its slack figures are the fresh
-extraction's, and it was not taken further. Run S is the release run of
-release 1.2 from a fresh clone.
+extraction's, and it was not taken further.
+
+Run S was ``make signoff`` in a fresh clone of commit e46965a with an empty
+build folder. It failed only sign-off's record, which still held release
+1.1's cell area, and missed the release's hold figure of +0.070 ns by 1 ps;
+its record was committed at 0ff7e28. Run S1 took a copy of run S's build
+through the ECO stages and the final stage again with the ECO's hold margin
+of commit c54fbb7, and ``signoff run --only timing`` judged it. Run T is
+``make signoff`` in a fresh clone of commit c54fbb7 with an empty build
+folder, the release run of release 1.2. The slack and DRC figures of runs
+S, S1 and T are sign-off's.

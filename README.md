@@ -11,35 +11,50 @@ power target every 2,048 instants. Plans, tables and gains are loaded over
 AHB-Lite on a 50 MHz fabric clock. The block is hardened flat on IHP SG13G2
 with five SRAM macros.
 
-![Routed tbf, release run P](runs/routed_small.png)
+![Routed tbf, release run T](runs/routed_small.png)
 
-The picture shows the routed block of release run P (1,155.36 x 1,840.86
+The picture shows the routed block of release run T (1,155.36 x 1,840.86
 um die): the three weight lists in the west column, the predistortion table
 and the power-sum SRAM in the east column, keep-outs in orange and the
-TopMetal1 supply straps in blue. `runs/placed_units.png` shows the placed
-standard cells coloured by unit.
+TopMetal1 supply straps in blue. `runs/placed_spares.png` shows the placed
+standard cells coloured by unit, with the spare-cell clusters in black.
 
 ## Status
 
-Release 1.1 is **signed off**. `signoff run signoff/tbf.toml --release` on
-the build of release run P gave SIGNOFF PASS: 30 checks passed, the lock
+Release 1.2 is **signed off**. `signoff run signoff/tbf.toml --release` on
+the build of release run T gave SIGNOFF PASS: 30 checks passed, the lock
 and the record among them, and frozen, rebuilt, levels and faults were not
 applicable. Setup and hold are met in both modes at every corner: setup
-+0.111 ns at the slow corner, hold +0.082 ns at the fast corner. DRC, LVS,
++0.151 ns at the slow corner, hold +0.092 ns at the fast corner. DRC, LVS,
 equivalence, gatesim on both netlists, crossings, antennas, slew and
-capacitance, IR drop, clocks, power, coverage, mutants and the goals pass.
-Every target that the project's own scripts measure is met, and
+capacitance, grid, IR drop, clocks, power, coverage, mutants and the goals
+pass. Every target that the project's own scripts measure is met, and
 `signoff/pending` is empty.
 
-Release 1.1 recovers standard-cell area within the outline fixed at RTL
-freeze. Synthesis now maps the multipliers as radix-4 Booth multipliers
-(`flow/config.mk`), chosen from the area report of release 1.0
-(`runs/area_release_1_0.txt`). The cell area of the floorplan stage falls
-from 722,469 to 655,305 um2, and the starting utilization from 54.1% to
-50.88% against the plan's 53%. The RTL, the testbench and the reference
-model are those of release 1.0. The record of the change, with the figures
-before and after, is `runs/release_1_1.rst`.
+Release 1.2 adds spare cells to the base layers, so that a change after
+the base masks can be made in metal alone. 2,008 spare cells in 90
+clusters (24,102 um2, 2.72% of the routed cell area) hold inverters, NAND2,
+NOR2, AOI21, OAI21, multiplexers, XOR2, strong buffers and 80 scan
+flip-flops (73 on `clk_core`, 7 on `clk_fabric`), each input on a tie cell
+of its own cluster. Every logic cell lies within 150 um of a free spare of
+each logic kind (worst 128.7 um) and every flip-flop within 250 um of a
+spare flip-flop of its clock (worst 144.8 um on `clk_core`, 124.1 um on
+`clk_fabric`). The starting utilization with the spares is 52.05% against
+the plan's 53.0%. The function, the RTL, the testbench and the reference
+model are those of release 1.1. The plan is in the specification (section
+14.3), the record of the change, with the figures before and after, in
+`runs/release_1_2.rst`, and the use of the spares in the integration notes
+(section 10).
 
+Release 1.2 is rebuilt by `make signoff` at commit c54fbb7, the commit of
+its release run T; the commits after it change only documents and run
+records. Release 1.2's database, rebuilt so on 8 threads, is the base for
+metal-only changes: `build/flow/6_final.odb` with its SPEFs, and `make
+spare-lookup SPARE_ODB=build/flow/6_final.odb SPARE_AT=...` to find the
+spares nearest a cell or a point.
+
+Release 1.1 is rebuilt by `make signoff` at commit 0ed1734, the commit of
+its release run P; commit 203ba1b, its last, changes only documents.
 Release 1.0 is rebuilt by `make signoff` at commit 8aa5eac. Its release
 run M was made at commit 9070f7f, whose design and flow stages are those
 of 8aa5eac; 8aa5eac adds the listing of the utilization miss, the record
@@ -54,46 +69,48 @@ specification's goal at most 2,126,860 um2) with a core of 1,135.20 x
 1,818.18 um. `flow/settings.tcl` holds these numbers and the floorplan check
 holds the database to them.
 
-The targets and the results of release run P are given below. Run P was
-`make signoff` in a fresh clone of commit 0ed1734 with an empty build
-folder, 76 minutes on 8 threads. It ended in SIGNOFF PASS with 30 checks
-passed, every own check passed, and the command exited 0. The commits after
-0ed1734 change only documents and run records, so `make signoff` at the
-head rebuilds the same design. The run records are in
-`runs/release_1_1.rst`.
+The targets and the results of release run T are given below. Run T was
+`make signoff VIEWS_RUN_NAME=T` in a fresh clone of commit c54fbb7 with an
+empty build folder, 87 minutes on 8 threads. It ended in SIGNOFF PASS with
+30 checks passed, every own check passed, and the command exited 0. The
+commits after c54fbb7 change only documents and run records, so `make
+signoff` at the head rebuilds the same design.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner, OCV, extracted | 8.333 ns, slack >= 0 | +0.111 ns | sign-off |
-| Hold, every corner, both modes | slack >= 0 | +0.082 ns (fast) | sign-off |
-| Fabric clock and scan shift setup | 20 ns and 40 ns | met (shift +20.12 ns) | sign-off |
+| Core clock, setup, slow corner, OCV, extracted | 8.333 ns, slack >= 0 (release: +0.100 ns) | +0.151 ns | sign-off |
+| Hold, every corner, both modes | slack >= 0 (release: +0.070 ns) | +0.092 ns (fast) | sign-off |
+| Fabric clock and scan shift setup | 20 ns and 40 ns | met (shift +20.26 ns) | sign-off |
 | Throughput | <= 20 core cycles per instant | 20.0 | bench `workload` |
 | Throughput under the backpressure budget | 20 core cycles per instant | 20.0 | bench `backpressure` |
 | Bus writes to one SRAM at full stream rate | 4 per instant | 4.0 | bench `bus_load` |
-| Accumulate loop | one cycle | met; lanes 0, 1, 2 at +0.170, +0.132, +0.220 ns | `make routed-timing` |
+| Accumulate loop | one cycle | met; lanes 0, 1, 2 at +0.208, +0.344, +0.177 ns | `make routed-timing` |
 | Feed path, accumulator read to output register | <= 14 cycles | 11 cycles with the output buffer empty | RTL assertion, bench |
 | Outline height over width | about 1.6 | 1.593 (die), 1.602 (core) | frozen outline |
-| Starting utilization | 53% | 50.88% in the frozen outline (60.8% routed) | `make check-floorplan`, sign-off |
-| Placed cells | about 33,000 (estimate) | 58,697 routed, 47,954 logic cells | sign-off, `runs/sizing.rst` |
-| Accumulator file cell area | reported | 118,324 um2 | `make routed-timing` |
-| Static IR drop | <= 2% per rail | 0.16% (1.92 mV) | sign-off |
-| Power, `workload` activity | reported | 67.7 mW (69.4 mW in release 1.0) | sign-off |
-| Clock skew, insertion delay (`clk_core`, slow) | reported | 0.388 ns, 1.918 ns | sign-off |
+| Starting utilization | 53% | 52.05% with the spares in the frozen outline (62.0% routed) | `make check-floorplan`, sign-off |
+| Spare cells | 1% to 3% of the cell area | 24,102 um2, 2.72% of the routed cell area | `make spare-report-final` |
+| Spare coverage | 150 um (logic), 250 um (flip-flops) | 128.7 um, 144.8 um (`clk_core`), 124.1 um (`clk_fabric`) | `make spare-report-final` |
+| Placed cells | about 33,000 (estimate) | 60,759 routed, 47,954 logic cells synthesized | sign-off, `runs/sizing.rst` |
+| Accumulator file cell area | reported | 118,921 um2 | `make routed-timing` |
+| Static IR drop | <= 2% per rail | 0.12% (1.43 mV) | sign-off |
+| Power, `workload` activity | reported | 68.1 mW, clock network 25.8 mW (1.1: 67.7 and 25.8 mW) | sign-off |
+| Clock skew, insertion delay (`clk_core`, slow) | reported | 0.342 ns, 1.944 ns | sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off |
-| SRAM pins after a core reset, clear arcs timed | no path from the reset | none; worst pin +0.849 ns setup, +0.058 ns hold | `make reset-sram-timing` |
+| SRAM pins after a core reset, clear arcs timed | no path from the reset | none; worst pin +0.991 ns setup, +0.105 ns hold | `make reset-sram-timing` |
 | DRC, LVS | clean | 0 markers, pass | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run --release` on run P |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run --release` on run T |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing the
 Debian packages it needs. It runs `signoff run signoff/tbf.toml --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through detailed
-placement (`make place`), the floorplan check and its bad-input case,
-`signoff run --early` on the placed database, the four-state reset check
-of the synthesized netlist and the area report with its bad-input case, and
-ends with a line of passed and failed steps.
-It takes about 10 to 15 minutes.
+placement (`make place`, spare cells included), the floorplan check and its
+bad-input case, the spare report on the placed database with its bad-input
+cases, `signoff run --early` on the placed database, the four-state reset
+check of the synthesized netlist and the area report with its bad-input
+case, and ends with a line of passed and failed steps. On commit e46965a it
+took 8 minutes (9 steps passed) beside release run S.
 
 | Target | Function |
 |---|---|
@@ -104,10 +121,13 @@ It takes about 10 to 15 minutes.
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make gds` | clock trees, routing, final database and GDS |
-| `make eco` | extraction in its own session, timing and slew repair, only the changed nets routed again |
+| `make eco` | two ECO rounds on the routed database, each on a fresh extraction: timing and slew repair, only the changed nets routed again |
 | `make views` | hand-off views in `build/views` (GDS, LEF with antenna data, Liberty for both modes at both corners, netlist, SPEF, standalone SDC) |
 | `make routed-timing` | slack by unit, accumulator file area and loop slack of each lane, routed |
 | `make reset-sram-timing` | SRAM pins timed with clear-to-Q arcs at both corners |
+| `make spare-report` | spare count and area by kind, worst distance from a logic cell and a flip-flop to the nearest free spare of each kind, tie and output checks, on the placed database (`make spare-report-final` on the final one; `SPARE_USED=<file>` leaves out the spares in use) |
+| `make spare-lookup SPARE_AT=<instance or x,y>` | nearest free spare of each kind to a named cell or a point, with its place and distance |
+| `make clock-report` | insertion delay and skew of each clock on the final SPEFs, first-level branches, clock gates, SRAM clock pins and the tree paths of the extreme sinks |
 | `make area-report` | synthesized area by unit and by kind of cell (flip-flops, multipliers and adders with their operand widths, accumulator file multiplexers, reset and enable gates, ABC's buffers) in `build/flow/reports/area_report.txt` |
 | `make signoff` | every stage to GDS and the views, full `signoff run`, then every own check |
 
@@ -133,32 +153,42 @@ the IHP SG13G2 PDK at `$PDK_ROOT`. Build outputs go to `build/`.
 
 ## Closed and open items
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- Starting utilization (`floorplan-utilization`, listed in release 1.0):
-  50.88% in the frozen outline against the plan's 53.0%, from Booth
-  multipliers in synthesis. The floorplan check now treats 53.0% as a
-  ceiling. The row has left `signoff/pending`.
-- Area report: `make area-report` splits the synthesized netlist by unit
-  and kind of cell, with a bad-input case (`tests/cases/area_report_bad.sh`).
-  The reports of both releases are in `runs/`.
-- One extraction procedure (`flow/extract.tcl`) serves the ECO's extraction
-  stage and the final stage.
-- The ECO buffers the net of a driver that is within 10% of its slew or
-  capacitance limit and has no larger size (run N ended on one such flop
-  at 608 fF against 600 fF). Its check lists the pins within 10% of a limit
-  on a fresh extraction of its result.
+- Spare cells in the base layers: the plan in the specification (section
+  14.3), fixed before the first placement; `flow/spares.tcl`, which creates
+  the clusters after global placement from the plan's pitch and weighting
+  and leaves the other cells' legal places to detailed placement; `make
+  spare-report` in CI and `make spare-report-final` in `make signoff`,
+  with a lookup (`make spare-lookup`) and bad-input cases for a floating
+  input, an input and an output on a functional net, and a missing cluster
+  (`tests/cases/spare_bad.sh`). The floorplan check and the scan shift
+  simulation count the 80 spare flip-flops apart from the chained ones.
+- The ECO's repair after a buffer insertion now has parasitics for the two
+  nets that the buffer splits (`runs/eco_split_nets.rst`), and a second ECO
+  round repairs on a fresh extraction of the first. In run T the estimates
+  held within 2 ps of the fresh extraction after the second round.
+- `scripts/clock_report.tcl` reads the final stage's SPEFs, which the one
+  extraction procedure (`flow/extract.tcl`) writes, and fails on a missing
+  or unreadable one.
+- The cause of the `clk_core` skew rise from 0.286 ns (1.0) to 0.388 ns
+  (1.1) is recorded in `runs/clock_skew.rst`: the accumulator file's clock
+  gates receive the clock in steps of one 0.1 ns delay buffer. Release 1.2
+  reads 0.342 ns; the spare flip-flops' effect on both trees is given in
+  `runs/release_1_2.rst` (section 6).
+- The ECO repairs hold to 0.10 ns on its extraction, since sign-off read
+  11.5 ps less hold than the ECO's fresh extraction on one path of run S.
 
-The items closed in release 1.0 are given in `runs/release_1_0.rst`.
+The items closed in releases 1.0 and 1.1 are given in `runs/release_1_0.rst`
+and `runs/release_1_1.rst`.
 
 Open and listed:
 
 - The sign-off `rtl` check does not prove the Booth multipliers: 440 of
   16,847 compare points (every product register of the lane and feed-path
-  multipliers) rest on 20,000 random cycles, against 10 points in release
-  1.0. Those registers are checked by simulation only (that check's cycles
-  and the bench on both netlists in `gatesim`). No exhaustive or formal
-  check of the multipliers was written.
+  multipliers) rest on 20,000 random cycles. Those registers are checked by
+  simulation only (that check's cycles and the bench on both netlists in
+  `gatesim`). No exhaustive or formal check of the multipliers was written.
 - Mutants 8, 31, 91 and 110 survive the bench while the mutant bars pass
   (28 of 30, 18 of 20). None changes a port or a bus-visible register, by
   cycle-by-cycle reasoning: 8 (`drain_feed` never reset) is loaded in the
@@ -169,14 +199,16 @@ Open and listed:
   sampled. The bench may not reach inside the design and mutants are
   simulated without RTL assertions, so port B's enable cannot be checked
   against the schedule, and no test was written for these four.
-- The placed cell count (58,697 routed, 47,954 logic cells) is far above the
+- The placed cell count (60,759 routed, 47,954 logic cells) is far above the
   requirement's estimate of 33,000, while the specification's locked limits
   plan 66,000 synthesized cells. LANES stays at 3 (`runs/sizing.rst`).
-- The setup margin of the block is small (+0.111 ns in the accumulate loop
-  of lane 1 at the slow corner).
-- The ECO's repair after a buffer insertion has no parasitics for the nets
-  that the buffer splits. In run P its fast-corner hold estimate was 23 ps
-  above its fresh extraction (+0.058 ns on a weight list's write data);
-  sign-off's hold slack is +0.082 ns.
+- The accumulator file's clock gates still receive the clock in delay-buffer
+  steps, which sets `clk_core`'s skew. A step that balances the gates at
+  the clock tree stage was tried on run R1's placement and not taken into
+  the release (`runs/release_1_2.rst`, section 4.3).
+- The ECO's first-round setup estimate misses the fresh extraction by about
+  25 ps on the nets that it routes again; the second round closes it.
+- The spare report checks ties, outputs and places, not the spares' supply
+  pins; sign-off's grid check covers those.
 - The reset runs of the bench do not enable the power monitor, so the power
   sums are not read back after a core reset.
