@@ -41,6 +41,7 @@
       "+test=plan_flags",
       "+test=framing",
       "+test=saturation",
+      "+test=feed_clamp",
       "+test=window",
       "+test=ordering"
     ]

@@ -115,8 +115,9 @@ next TLAST with the FRAMING flag set.
 
 An output instant is sent as exactly four beats. Beat k (k = 0 to 3) carries
 feeds 4k to 4k+3, and TLAST is high on beat 3 only. Each feed sample is a
-14-bit two's-complement I and Q pair, sign-extended to 16 bits. The layout of
-one beat is given below.
+14-bit two's-complement I and Q pair, sign-extended to 16 bits. Both fields
+lie in the range [-8191, +8191], so -8192 is never sent (tbf Specification,
+section 3.4). The layout of one beat is given below.
 
 ===========  ==================================
 Bits         Field

@@ -59,7 +59,8 @@ Kit cells and macros are instantiated only inside the last five modules.
 
 All values are two's complement unless called unsigned. ``floor(x / 2^n)``
 is an arithmetic right shift by n. ``satN(x)`` clamps x to the N-bit signed
-range [-2^(N-1), 2^(N-1) - 1]. ``clampU(x)`` clamps x to [0, 4095].
+range [-2^(N-1), 2^(N-1) - 1], and ``ssatN(x)`` clamps it to the symmetric
+range [-(2^(N-1) - 1), 2^(N-1) - 1]. ``clampU(x)`` clamps x to [0, 4095].
 
 3.2 Lane product
 ----------------
@@ -105,12 +106,18 @@ order:
     u  = P[14:7]                                   unsigned, 0 to 255
     hI = sat16(START_I + floor(SLOPE_I*u / 256))   START and SLOPE of word i
     hQ = sat16(START_Q + floor(SLOPE_Q*u / 256))
-    yI = sat14(floor((gI*hI - gQ*hQ + 32768) / 65536))
-    yQ = sat14(floor((gI*hQ + gQ*hI + 32768) / 65536))
+    yI = ssat14(floor((gI*hI - gQ*hQ + 32768) / 65536))
+    yQ = ssat14(floor((gI*hQ + gQ*hI + 32768) / 65536))
 
 The gain 1024 and the table gain 16384 are unity, so with both at unity the
-output is the accumulator value divided by 4. The output (yI, yQ) is sent
-sign-extended to 16 bits. P goes to the power monitor.
+output is the accumulator value divided by 4. The output (yI, yQ) lies in
+[-8191, +8191] and is sent sign-extended to 16 bits. P goes to the power
+monitor. It is formed from gI and gQ, so the output clamp does not change it.
+
+The output clamp is symmetric from release 1.3, because the feed framer
+negates the samples of some feeds and -8192 has no negation in 14 bits. A
+value that rounds to -8192 or below leaves the block as -8191. Values above
++8191 still leave as +8191, and values inside the range are unchanged.
 
 3.5 Power sums and gain update
 ------------------------------
@@ -282,7 +289,8 @@ Cycle  Stage
 4      table word captured at the macro, P registered for the monitor
 5      interpolation
 6      four partial products of the output multiply
-7      sum, rounding, saturation to 14 bits, write into the beat register
+7      sum, rounding, symmetric saturation to 14 bits, write into the beat
+       register
 11     output register loaded (feed 4k + 3 reaches the beat register in cycle 10)
 =====  ======================================================================
 

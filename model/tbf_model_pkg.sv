@@ -105,11 +105,18 @@ package tbf_model_pkg;
     table_q = saturate(signed_field(word, 16, 16) + ((signed_field(word, 48, 16) * fraction) >>> 8), 16);
   endfunction
 
+  // The feed framer negates some feeds, so -8192 is clamped to -8191 as well
+  function automatic longint saturate_feed(longint value);
+    if (value < -8191)
+      return -8191;
+    return saturate(value, 14);
+  endfunction
+
   function automatic void output_multiply(input longint gained_i, input longint gained_q,
                                           input longint table_i, input longint table_q,
                                           output longint out_i, output longint out_q);
-    out_i = saturate((gained_i * table_i - gained_q * table_q + 32768) >>> 16, 14);
-    out_q = saturate((gained_i * table_q + gained_q * table_i + 32768) >>> 16, 14);
+    out_i = saturate_feed((gained_i * table_i - gained_q * table_q + 32768) >>> 16);
+    out_q = saturate_feed((gained_i * table_q + gained_q * table_i + 32768) >>> 16);
   endfunction
 
   function automatic longint gain_update(longint gain, longint target, longint sum, int shift);
@@ -593,8 +600,8 @@ package tbf_model_pkg;
         if (table_i == 32767 || table_i == -32768 || table_q == 32767 || table_q == -32768)
           hit_table_saturation++;
         output_multiply(gained_i, gained_q, table_i, table_q, instant.out_i[feed], instant.out_q[feed]);
-        if (instant.out_i[feed] == 8191 || instant.out_i[feed] == -8192 ||
-            instant.out_q[feed] == 8191 || instant.out_q[feed] == -8192)
+        if (instant.out_i[feed] == 8191 || instant.out_i[feed] == -8191 ||
+            instant.out_q[feed] == 8191 || instant.out_q[feed] == -8191)
           hit_output_saturation++;
         instant.power[feed] = power;
       end
@@ -786,8 +793,13 @@ package tbf_model_pkg;
       failures++;
     end
     output_multiply(32767, -32768, 32767, 0, first, second);
-    if (first != 8191 || second != -8192) begin
+    if (first != 8191 || second != -8191) begin
       $display("MODEL CHECK output saturation = %0d %0d", first, second);
+      failures++;
+    end
+    output_multiply(16384, -16382, -32768, 0, first, second);
+    if (first != -8191 || second != 8191) begin
+      $display("MODEL CHECK output -8192 and 8191 = %0d %0d, expected -8191 8191", first, second);
       failures++;
     end
     output_multiply(2, 0, 16384, 0, first, second);

@@ -46,8 +46,8 @@ module tbf_feed_path (
     if (value > 17'sd8191) begin
       return 14'sh1fff;
     end
-    if (value < -17'sd8192) begin
-      return 14'sh2000;
+    if (value < -17'sd8191) begin
+      return 14'sh2001;
     end
     return value[13:0];
   endfunction

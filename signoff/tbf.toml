@@ -87,3 +87,11 @@ to     = ["u_core_reset_sync.stage", "u_ahb.u_core_reset_sync.stage"]
 modes  = ["func"]
 reason = "core reset pin: sampled by tbf_reset_sync on both edges, and seen by the fabric through tbf_sync"
 
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# The old lower bound sends -8192, which the feed framer cannot negate
+[[fault]]
+patch = "tests/faults/old_lower_bound.patch"
+fails = "bench"

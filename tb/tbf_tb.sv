@@ -194,6 +194,7 @@ class tbf_bench;
   bit          feed_stalled;
   bit [127:0]  feed_stalled_data;
   bit          feed_stalled_last;
+  tbf_instant  last_output_instant;
 
   int          core_low_edges;
   int          core_release_edges;
@@ -478,6 +479,7 @@ class tbf_bench;
       output_beat = 0;
       output_instants++;
       instant_end_cycle.push_back(core_cycle);
+      last_output_instant = instant;
       flight.pop_front();
     end
   endfunction
@@ -1452,15 +1454,29 @@ class tbf_bench;
   endtask
 
   // Words loaded before the resets that no trial writes again: the page in
-  // use and word 0 in every lane, table word 0 and two segments of every
-  // feed that powers reach. Word 0 is where the bus address rests in reset.
+  // use and word 0 in every lane, table word 0, two segments of every feed
+  // that powers reach, and the power sums of slot 0. Word 0 is where the bus
+  // address rests in reset.
   bit [15:0] kept_address [$];
   bit [31:0] kept_value [$];
+
+  // The monitor is stopped again before the resets, so that the sums stay
+  // fixed and any change after a reset is an error
+  task fill_power_sums();
+    bus_write(ADDR_MON_CTRL, 32'd1);
+    queue_instants(4, 0, 2047);
+    wait_idle();
+    bus_write(ADDR_MON_CTRL, 32'd0);
+    for (int feed = 0; feed < FEEDS; feed++)
+      bus_check(ADDR_POWER + 16'(4 * feed), "power sum before the resets ");
+  endtask
 
   task keep_memory_sample(int page);
     bit known;
     kept_address.delete();
     kept_value.delete();
+    for (int feed = 0; feed < FEEDS; feed++)
+      kept_address.push_back(ADDR_POWER + 16'(4 * feed));
     for (int lane = 0; lane < LANES; lane++) begin
       kept_address.push_back(ADDR_WEIGHT + 16'(lane * 16'h400));
       for (int entry = 0; entry < PAGE_WEIGHTS; entry++)
@@ -1490,8 +1506,15 @@ class tbf_bench;
       check(data === kept_value[index], $sformatf("word %h loaded as %h reads %h after the resets", kept_address[index],
                                                   kept_value[index], data));
     end
-    $display("resets: %0d weight and table words loaded before the resets read back, %0d changed", kept_address.size(),
-             errors - errors_before);
+    $display("resets: %0d power-sum, weight and table words from before the resets read back, %0d changed",
+             kept_address.size(), errors - errors_before);
+
+    // Monitor registers at their reset values after a core reset
+    bus_check(ADDR_MON_CTRL, "MON_CTRL after the resets ");
+    bus_check(ADDR_MON_STATE, "MON_STATE after the resets ");
+    bus_read(ADDR_MON_STATE, data);
+    $display("resets: MON_STATE reads slot %0d window %0d, model slot %0d window %0d", data[3:0], data[26:16],
+             model.slot, model.window);
   endtask
 
   task test_resets(int kind);
@@ -1502,6 +1525,7 @@ class tbf_bench;
     page_in_use = 5;
     set_run(page_in_use);
     bus_sync();
+    fill_power_sums();
     keep_memory_sample(page_in_use);
     stream_scale = 0;
     streaming = 1;
@@ -2151,6 +2175,172 @@ class tbf_bench;
   endtask
 
   // --------------------------------------------------------------------------
+  // feed_clamp: feed output clamped to -8191 and +8191
+  // --------------------------------------------------------------------------
+
+  // Rounded output before the clamp. Beat 0 rounds to -8192 in I and below
+  // it in Q, beat 1 the reverse, and beats 2 and 3 give +8191 and -8191.
+  function longint clamp_target(int feed, bit quadrature);
+    longint below [4];
+    below = '{-8193, -8200, -9000, -10239};
+    case (feed / 4)
+      0:       return quadrature ? below[feed % 4] : -8192;
+      1:       return quadrature ? -8192 : below[feed % 4];
+      2:       return quadrature ? -8191 : 8191;
+      default: return quadrature ? 8191 : -8191;
+    endcase
+  endfunction
+
+  // Lanes 0 and 1 read the sample -2048, so their products are -2 times the
+  // weight, and lane 2 reads 1024, so its product equals the weight. With
+  // gain 2048 and table gain -32768 the rounded output is exactly minus the
+  // entry.
+  function longint clamp_weight(int lane, longint target);
+    longint full_scale;
+    full_scale = target < 0 ? -2048 : 2047;
+    if (lane < 2)
+      return full_scale;
+    return 4 * full_scale - target;
+  endfunction
+
+  function void queue_clamp_instant();
+    longint sample_i [4];
+    longint sample_q [4];
+    source_beat_t beat;
+    sample_i = '{-2048, 1024, 0, 0};
+    sample_q = '{0, 0, 0, 0};
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat.data = beam_beat(sample_i, sample_q);
+      beat.last = lane == LANES - 1;
+      beat.gap = 0;
+      beat.index = lane;
+      source_queue.push_back(beat);
+    end
+  endfunction
+
+  int clamp_rounded_low;
+  int clamp_below;
+  int clamp_limits;
+
+  // Every targeted field of the last output instant, from its entry through
+  // the rounded value to the port
+  function void check_clamp_outputs(string label);
+    tbf_instant instant;
+    instant = last_output_instant;
+    if (instant == null) begin
+      fail({label, ": no output instant"});
+      return;
+    end
+    for (int feed = 0; feed < FEEDS; feed++) begin
+      longint entry [2];
+      longint gained [2];
+      longint rounded [2];
+      longint port [2];
+      longint power;
+      longint table_i;
+      longint table_q;
+      entry[0] = instant.drain_i[feed];
+      entry[1] = instant.drain_q[feed];
+      check(instant.gain[feed] == 2048, $sformatf("%s feed %0d: gain %0d, expected 2048", label, feed,
+                                                  instant.gain[feed]));
+      gained[0] = apply_gain(entry[0], instant.gain[feed]);
+      gained[1] = apply_gain(entry[1], instant.gain[feed]);
+      power = power_of(gained[0], gained[1]);
+      interpolate(model.table_word[table_index(feed, power)], power, table_i, table_q);
+      rounded[0] = (gained[0] * table_i - gained[1] * table_q + 32768) >>> 16;
+      rounded[1] = (gained[0] * table_q + gained[1] * table_i + 32768) >>> 16;
+      port[0] = longint'($signed(received_beats[feed / 4][32 * (feed % 4) +: 16]));
+      port[1] = longint'($signed(received_beats[feed / 4][32 * (feed % 4) + 16 +: 16]));
+      for (int part = 0; part < 2; part++) begin
+        longint target;
+        longint expected;
+        string name;
+        target = clamp_target(feed, part);
+        expected = target < -8191 ? -8191 : target;
+        name = $sformatf("%s feed %0d %s", label, feed, part == 0 ? "I" : "Q");
+        check(entry[part] == -target, $sformatf("%s: entry %0d, expected %0d", name, entry[part], -target));
+        check(rounded[part] == target, $sformatf("%s: rounds to %0d, expected %0d", name, rounded[part], target));
+        check(port[part] == expected, $sformatf("%s: m_axis_feed_tdata field %0d, expected %0d", name, port[part],
+                                                expected));
+        if (target == -8192)
+          clamp_rounded_low++;
+        else if (target < -8192)
+          clamp_below++;
+        else
+          clamp_limits++;
+      end
+      $display("feed_clamp: %s, feed %2d (beat %0d slot %0d): I rounds to %6d, port %6d; Q rounds to %6d, port %6d",
+               label, feed, feed / 4, feed % 4, rounded[0], port[0], rounded[1], port[1]);
+    end
+  endfunction
+
+  task test_feed_clamp();
+    bit [31:0] words [LANES][PAGE_WEIGHTS];
+    bit [15:0] address [$];
+    bit [31:0] data [$];
+    bit [63:0] word;
+    bit [31:0] value;
+    int power_matches;
+
+    // Table gain -2 and feed gain 2 for every feed
+    word = table_entry(-32768, 0, 0, 0);
+    for (int index = 0; index < TABLE_WORDS; index++) begin
+      address.push_back(ADDR_TABLE + 16'(8 * index));
+      data.push_back(word[31:0]);
+      address.push_back(ADDR_TABLE + 16'(8 * index + 4));
+      data.push_back(word[63:32]);
+    end
+    bus_write_burst(address, data);
+    for (int feed = 0; feed < FEEDS; feed++)
+      bus_write(ADDR_GAIN + 16'(4 * feed), 32'd2048);
+
+    // Lane l writes feed f in cycle f - l (mod 16), so the lanes write
+    // distinct feeds and every first weight lies in cycle f - 2 or later
+    for (int cycle = 0; cycle < PAGE_WEIGHTS; cycle++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        int feed;
+        feed = (cycle + lane) % FEEDS;
+        words[lane][cycle] = weight_word(clamp_weight(lane, clamp_target(feed, 0)),
+                                         clamp_weight(lane, clamp_target(feed, 1)), lane == 2 ? 1 : 0, feed,
+                                         cycle == (feed < 2 ? 0 : feed - 2), 0);
+      end
+    load_page(2, words);
+    page_in_use = 2;
+    set_run(page_in_use);
+    bus_sync();
+
+    // Monitor off, then the same instant summed into slot 0
+    queue_clamp_instant();
+    wait_idle();
+    check_clamp_outputs("monitor off");
+    bus_write(ADDR_MON_CTRL, 32'd1);
+    queue_clamp_instant();
+    wait_idle();
+    check_clamp_outputs("monitor on");
+    bus_write(ADDR_MON_CTRL, 32'd0);
+
+    // Power sums come from the gained values, which the clamp leaves alone
+    power_matches = 0;
+    for (int feed = 0; feed < FEEDS; feed++) begin
+      longint expected;
+      expected = power_of(-2 * clamp_target(feed, 0), -2 * clamp_target(feed, 1));
+      bus_read(ADDR_POWER + 16'(4 * feed), value);
+      check(longint'(value) == expected, $sformatf("POWER[%0d] %0d, expected %0d", feed, value, expected));
+      if (longint'(value) == expected)
+        power_matches++;
+      bus_check(ADDR_POWER + 16'(4 * feed), "POWER ");
+    end
+    bus_check(ADDR_STATUS, "STATUS ");
+
+    $display("feed_clamp: fields checked at the port: %0d rounding to -8192, %0d below -8192, %0d at +8191 or -8191",
+             clamp_rounded_low, clamp_below, clamp_limits);
+    $display("feed_clamp: %0d of %0d power sums equal P of the gained values", power_matches, FEEDS);
+    check(clamp_rounded_low == 16 && clamp_below == 16 && clamp_limits == 32,
+          $sformatf("fields checked: %0d at -8192, %0d below, %0d at the limits", clamp_rounded_low, clamp_below,
+                    clamp_limits));
+  endtask
+
+  // --------------------------------------------------------------------------
   // window: power monitor across window boundaries
   // --------------------------------------------------------------------------
   task window_boundary_checks(int window_number);
@@ -2612,6 +2802,10 @@ class tbf_bench;
     queue_waiting_errors  = 0;
     power_reads_checked   = 0;
     power_reads_unknown   = 0;
+    clamp_rounded_low     = 0;
+    clamp_below           = 0;
+    clamp_limits          = 0;
+    last_output_instant   = null;
   endfunction
 
   function void start();
@@ -2639,6 +2833,7 @@ class tbf_bench;
       "plan_flags":   test_plan_flags();
       "framing":      test_framing();
       "saturation":   test_saturation();
+      "feed_clamp":   test_feed_clamp();
       "window":       test_window();
       "ordering":     test_ordering();
       default:        fail($sformatf("unknown test %s", test_name));
