@@ -14,8 +14,15 @@ all: place
 # ----------------------------------------------------------------------------
 # Physical flow stages
 # ----------------------------------------------------------------------------
+# Release 1.3 is a metal-only patch on release 1.2's final database
+# (flow/base.mk, flow/patch.mk), so the released layout lies in build/eco.
+# An all-layer release takes it from the full flow in build/flow.
+FINAL_DIR ?= build/eco
+
 include flow/flow.mk
 include flow/views.mk
+include flow/base.mk
+include flow/patch.mk
 
 # ----------------------------------------------------------------------------
 # Function checks
@@ -34,8 +41,8 @@ xcheck: $(SYNTH_V)
 	tests/xcheck/run.sh --selftest $(SYNTH_V)
 
 xcheck-final: $(FINAL_ODB)
-	tests/xcheck/run.sh $(FLOW_DIR)/6_final.v
-	tests/xcheck/run.sh --selftest $(FLOW_DIR)/6_final.v
+	tests/xcheck/run.sh $(FINAL_DIR)/6_final.v
+	tests/xcheck/run.sh --selftest $(FINAL_DIR)/6_final.v
 
 # ----------------------------------------------------------------------------
 # Placed design checks
@@ -51,13 +58,17 @@ ci:
 
 # Every stage from a clean checkout to GDS and the views, then the sign-off
 # run and the own checks. Both always run, and either fails the target.
+# Release 1.3 keeps release 1.2's placement, so the placement checks read the
+# base's.
 OWN_CHECKS := check-floorplan test-check-floorplan scan-sim test-scan-sim clock-report routed-timing \
               test-routed-timing reset-sram-timing test-reset-sram-timing xcheck xcheck-final test-views \
-              area-report test-area-report spare-report-final test-spare-report
+              area-report test-area-report spare-report-final test-spare-report \
+              base-check test-base-check masks test-masks
+OWN_CHECK_ARGS := PLACED_ODB=$(BASE_FLOW)/3_2_detail_place.odb
 
-signoff-build: gds route-image place-units-image views
+signoff-build: gds route-image views
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8; status=$$?; \
-	  $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
+	  $(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_ARGS) || status=1; exit $$status
 
 signoff: signoff-build
 
@@ -65,27 +76,27 @@ signoff: signoff-build
 # Scan shift simulation
 # ----------------------------------------------------------------------------
 scan-sim: $(FINAL_ODB)
-	scripts/scan_shift_sim --netlist $(FLOW_DIR)/6_final.v --chains $(FLOW_DIR)/reports/scan_chains.txt
+	scripts/scan_shift_sim --netlist $(FINAL_DIR)/6_final.v --chains $(FINAL_DIR)/reports/scan_chains.txt
 
 test-scan-sim: $(FINAL_ODB)
-	tests/cases/scan_chain_cut.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.txt
+	tests/cases/scan_chain_cut.sh $(FINAL_DIR)/6_final.v $(FINAL_DIR)/reports/scan_chains.txt
 
 # ----------------------------------------------------------------------------
 # SRAM pins after a core reset, with clear-to-Q arcs timed, at both corners
 # ----------------------------------------------------------------------------
-RESET_CHECK = CHECK_ODB=$(1) CHECK_SPEF=$(FLOW_DIR)/6_final.$(2).spef CHECK_CORNER=$(2) \
+RESET_CHECK = CHECK_ODB=$(1) CHECK_SPEF=$(FINAL_DIR)/6_final.$(2).spef CHECK_CORNER=$(2) \
               $(OPENROAD) $(OPENROAD_ARGS) scripts/reset_sram_timing.tcl
 
 reset-sram-timing: $(FINAL_ODB)
-	@mkdir -p $(FLOW_DIR)/reports
-	$(call RESET_CHECK,$(FINAL_ODB),slow) > $(FLOW_DIR)/reports/reset_sram_slow.rpt 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL)" $(FLOW_DIR)/reports/reset_sram_slow.rpt; test $$status -eq 0
-	$(call RESET_CHECK,$(FINAL_ODB),fast) > $(FLOW_DIR)/reports/reset_sram_fast.rpt 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL)" $(FLOW_DIR)/reports/reset_sram_fast.rpt; test $$status -eq 0
+	@mkdir -p $(FINAL_DIR)/reports
+	$(call RESET_CHECK,$(FINAL_ODB),slow) > $(FINAL_DIR)/reports/reset_sram_slow.rpt 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(FINAL_DIR)/reports/reset_sram_slow.rpt; test $$status -eq 0
+	$(call RESET_CHECK,$(FINAL_ODB),fast) > $(FINAL_DIR)/reports/reset_sram_fast.rpt 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(FINAL_DIR)/reports/reset_sram_fast.rpt; test $$status -eq 0
 
 # A register that addresses the power sums, cleared by the core reset again,
 # must fail the check
-RESET_BAD_ODB := $(FLOW_DIR)/tests/reset_sram_clear.odb
+RESET_BAD_ODB := $(FINAL_DIR)/tests/reset_sram_clear.odb
 
 test-reset-sram-timing: $(FINAL_ODB)
 	@mkdir -p $(dir $(RESET_BAD_ODB))

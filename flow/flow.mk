@@ -20,8 +20,9 @@ CTS_ODB     := $(FLOW_DIR)/4_1_cts.odb
 ROUTED_ODB  := $(FLOW_DIR)/5_2_detail_route.odb
 ECO_ODB     := $(FLOW_DIR)/5_3_eco.odb
 ECO2_ODB    := $(FLOW_DIR)/5_4_eco.odb
-FINAL_ODB   := $(FLOW_DIR)/6_final.odb
-FINAL_GDS   := $(FLOW_DIR)/6_final.gds
+FINAL_DIR   ?= $(FLOW_DIR)
+FINAL_ODB   := $(FINAL_DIR)/6_final.odb
+FINAL_GDS   := $(FINAL_DIR)/6_final.gds
 
 .PHONY: synth floorplan place cts route eco final gds place-image route-image clock-report routed-timing test-routed-timing \
         check-floorplan test-check-floorplan FORCE
@@ -32,7 +33,7 @@ place: $(PLACED_ODB) $(TIMING_RPT)
 cts: $(CTS_ODB)
 route: $(ROUTED_ODB)
 eco: $(ECO2_ODB)
-final: $(FINAL_ODB)
+final: $(FLOW_DIR)/6_final.odb
 gds: $(FINAL_GDS)
 
 # ----------------------------------------------------------------------------
@@ -133,17 +134,17 @@ $(TIMING_RPT): $(FLOW_DIR)/3_3_timing.md5
 	STAGE_INPUT=$(PLACED_ODB) STAGE_OUTPUT=$@ \
 	  $(OPENROAD) $(OPENROAD_ARGS) -log $(FLOW_DIR)/logs/3_3_timing.log flow/timing.tcl
 
-ROUTED_TIMING := $(FLOW_DIR)/reports/6_timing.rpt
+ROUTED_TIMING := $(FINAL_DIR)/reports/6_timing.rpt
 
 routed-timing: $(ROUTED_TIMING)
 
 $(ROUTED_TIMING): $(FINAL_ODB) flow/timing.tcl
-	STAGE_INPUT=$(FINAL_ODB) STAGE_OUTPUT=$@ TIMING_SPEF=$(FLOW_DIR)/6_final.slow.spef \
-	  $(OPENROAD) $(OPENROAD_ARGS) -log $(FLOW_DIR)/logs/6_timing.log flow/timing.tcl
+	STAGE_INPUT=$(FINAL_ODB) STAGE_OUTPUT=$@ TIMING_SPEF=$(FINAL_DIR)/6_final.slow.spef \
+	  $(OPENROAD) $(OPENROAD_ARGS) -log $(FINAL_DIR)/logs/6_timing.log flow/timing.tcl
 
 # The loop check must fail on parasitics five times too large
 test-routed-timing: $(FINAL_ODB)
-	tests/cases/loop_bad_spef.sh $(FINAL_ODB) $(FLOW_DIR)/6_final.slow.spef
+	tests/cases/loop_bad_spef.sh $(FINAL_ODB) $(FINAL_DIR)/6_final.slow.spef
 
 PLACED_PNG := $(FLOW_DIR)/reports/3_2_detail_place.png
 
@@ -205,33 +206,33 @@ KLAYOUT      ?= klayout
 # leaves empty.
 $(FINAL_GDS): $(FINAL_ODB)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(FLOW_DIR)/klayout.lyt \
-	  --lef-files $(STREAM_LEFS) --reference-dir $(FLOW_DIR) \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(FINAL_DIR)/klayout.lyt \
+	  --lef-files $(STREAM_LEFS) --reference-dir $(FINAL_DIR) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	$(KLAYOUT) -zz -rd design_name=tbf -rd in_def=$(FLOW_DIR)/6_final.def \
+	$(KLAYOUT) -zz -rd design_name=tbf -rd in_def=$(FINAL_DIR)/6_final.def \
 	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ \
-	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1)
-	tail -5 $(FLOW_DIR)/logs/6_gds.log
+	  -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/logs/6_gds.log 2>&1 || (tail -20 $(FINAL_DIR)/logs/6_gds.log; exit 1)
+	tail -5 $(FINAL_DIR)/logs/6_gds.log
 
-ROUTED_PNG := $(FLOW_DIR)/reports/6_final.png
+ROUTED_PNG := $(FINAL_DIR)/reports/6_final.png
 
 route-image: $(ROUTED_PNG)
 
 $(ROUTED_PNG): $(FINAL_ODB) flow/layout_image.py
-	$(PYTHON_EXE) flow/layout_image.py $(FLOW_DIR)/6_final.def $@
+	$(PYTHON_EXE) flow/layout_image.py $(FINAL_DIR)/6_final.def $@
 
 # ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
 # On the final stage's SPEFs, and failing on a missing or unreadable one
-CLOCK_LOG    := $(FLOW_DIR)/logs/clock_report.log
-CLOCK_REPORT := $(FLOW_DIR)/reports/clock_report.txt
+CLOCK_LOG    := $(FINAL_DIR)/logs/clock_report.log
+CLOCK_REPORT := $(FINAL_DIR)/reports/clock_report.txt
 
 clock-report: $(FINAL_ODB)
-	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	CHECK_ODB=$(FINAL_ODB) CHECK_PARASITICS=$(FLOW_DIR)/6_final \
+	@mkdir -p $(FINAL_DIR)/logs $(FINAL_DIR)/reports
+	CHECK_ODB=$(FINAL_ODB) CHECK_PARASITICS=$(FINAL_DIR)/6_final \
 	  $(OPENROAD) $(OPENROAD_ARGS) scripts/clock_report.tcl > $(CLOCK_LOG) 2>&1; \
 	  status=$$?; grep -v '^\[INFO' $(CLOCK_LOG) | tee $(CLOCK_REPORT); test $$status -eq 0
 
@@ -299,7 +300,7 @@ spare-report: $(SPARE_ODB)
 spare-report-final: $(FINAL_ODB)
 	$(call spare_dump,$(FINAL_ODB),spare_report_final)
 	$(PYTHON) scripts/spare_report.py $(SPARE_DIR)/spare_report_final.dump $(SPARE_USED_ARGS) \
-	  > $(FLOW_DIR)/reports/spare_report_final.txt; status=$$?; cat $(FLOW_DIR)/reports/spare_report_final.txt; exit $$status
+	  > $(FINAL_DIR)/reports/spare_report_final.txt; status=$$?; cat $(FINAL_DIR)/reports/spare_report_final.txt; exit $$status
 
 # SPARE_AT is taken as written, so that a name may hold a dollar sign
 spare-lookup: $(SPARE_ODB)

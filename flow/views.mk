@@ -5,7 +5,7 @@
 VIEWS_DIR      ?= build/views
 VIEWS_ODB      ?= $(FINAL_ODB)
 VIEWS_GDS      ?= $(FINAL_GDS)
-VIEWS_SPEF     ?= $(FLOW_DIR)/6_final
+VIEWS_SPEF     ?= $(FINAL_DIR)/6_final
 VIEWS_RUN_NAME ?= local
 VIEWS_COMMIT   ?= $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- flow constraints 2>/dev/null || echo -modified)
 VIEWS_THREADS  := 4

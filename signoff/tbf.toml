@@ -4,14 +4,24 @@
 include = ["signoff/tbf.limits.toml", "signoff/tbf.power.toml"]
 design  = "design.json"
 
-# The flow's output folder, which a run on a saved copy can replace
+# The flow's output folder holds the synthesis of the current RTL. The
+# released layout is the metal-only patch of release 1.3 on release 1.2's
+# final database, which the base folder rebuilds from commit c54fbb7.
 [vars]
-flow = "build/flow"
+flow  = "build/flow"
+final = "build/eco"
+base  = "build/base/src/build/flow"
 
 [files]
 synth = "$flow/1_synth.v"
-odb   = "$flow/6_final.odb"
-gds   = "$flow/6_final.gds"
+odb   = "$final/6_final.odb"
+gds   = "$final/6_final.gds"
+
+[frozen]
+start  = "$base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1"]
+reason = "release 1.3 changes the symmetric output clamp in Metal1 to Metal5 and Via1 to Via4 only, with spare cells of release 1.2, whose base layers and top supply layers stay as they are"
 
 # ----------------------------------------------------------------------------
 # Modes

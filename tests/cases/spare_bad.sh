@@ -79,8 +79,38 @@ for case in floating functional_input functional_output hole; do
   done < "$work/expected.txt"
 done
 
+# Lookup of an unknown instance, and a used list that names a logic cell
+python3 scripts/spare_report.py "$work/source.dump" --at no_such_instance > "$work/lookup_unknown.rpt"
+status=$?
+if [ $status -ne 1 ] || ! starts "FAIL  spare lookup: no instance no_such_instance in " "$work/lookup_unknown.rpt" > /dev/null; then
+  echo "FAIL  lookup_unknown: the lookup does not reject an unknown instance"
+  failed=1
+else
+  echo "lookup_unknown: $(cat "$work/lookup_unknown.rpt")"
+fi
+
+logic_cell=$(awk '$1 == "cell" && $4 == "logic" { print $2; exit }' "$work/source.dump")
+spare_cell=$(awk '$1 == "cell" && $4 == "spare" && $2 !~ /_tie_/ { print $2; exit }' "$work/source.dump")
+printf '%s\n%s\n' "$spare_cell" "$logic_cell" > "$work/used_not_spare.txt"
+python3 scripts/spare_report.py "$work/source.dump" --used "$work/used_not_spare.txt" > "$work/used_not_spare.rpt"
+status=$?
+if [ $status -ne 1 ] || ! starts "FAIL  used: $logic_cell is no spare gate or flip-flop of the database" "$work/used_not_spare.rpt" > /dev/null; then
+  echo "FAIL  used_not_spare: the report accepts a used list that names $logic_cell"
+  failed=1
+else
+  echo "used_not_spare: $(starts "FAIL  used: " "$work/used_not_spare.rpt")"
+fi
+python3 scripts/spare_report.py "$work/source.dump" --used "$work/used_not_spare.txt" --at "$spare_cell" > "$work/lookup_not_spare.rpt"
+status=$?
+if [ $status -ne 1 ] || ! starts "FAIL  spare lookup: used spare $logic_cell is no spare gate or flip-flop of the database" "$work/lookup_not_spare.rpt" > /dev/null; then
+  echo "FAIL  lookup_not_spare: the lookup accepts a used list that names $logic_cell"
+  failed=1
+else
+  echo "lookup_not_spare: $(cat "$work/lookup_not_spare.rpt")"
+fi
+
 if [ $failed -ne 0 ]; then
-  echo "FAIL  spare report: a bad database was not rejected as expected"
+  echo "FAIL  spare report: a bad database or list was not rejected as expected"
   exit 1
 fi
-echo "PASS  spare report rejects a floating input, an input and an output on a functional net, and a missing cluster"
+echo "PASS  spare report rejects a floating input, an input and an output on a functional net, a missing cluster, a used list with a logic cell and a lookup of an unknown instance"

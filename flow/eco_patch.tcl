@@ -1,0 +1,211 @@
+# ============================================================================
+# eco_patch.tcl: spare gates wired into the base database
+# ============================================================================
+
+source flow/settings.tcl
+read_db $::env(ECO_BASE)
+set block [ord::get_db_block]
+set stem  $::env(ECO_OUTPUT)
+
+# Netlist names escape brackets in the database
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco_patch: no instance $name in the base"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco_patch: [$inst getName] has no pin $pin"
+  }
+  return [$iterm getNet]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco_patch: net [$net getName] has no driving cell"
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+# Buffers are passed through, as the plan's paths leave them out
+proc through_buffers {net} {
+  while {[is_buffer [driver_of $net]]} {
+    set net [pin_net [driver_of $net] A]
+  }
+  return $net
+}
+
+# Net reached from a register's D pin through the drivers' named pins; with
+# last_buffer, the net at the last pin, ahead of any buffer on it
+proc follow {register path {last_buffer 0}} {
+  set net [through_buffers [pin_net [find_inst $register] D]]
+  set raw $net
+  foreach pin [split $path /] {
+    set raw [pin_net [driver_of $net] $pin]
+    set net [through_buffers $raw]
+  }
+  return [expr {$last_buffer ? $raw : $net}]
+}
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+set taps  {}
+set cuts  {}
+set gates {}
+set file [open $::env(ECO_PLAN)]
+foreach line [split [read $file] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set words [split [regsub -all {\s+} [string trim $line] " "] " "]
+  switch -- [lindex $words 0] {
+    changed {}
+    tap     { lappend taps [lrange $words 1 end] }
+    cut     { lappend cuts [lrange $words 1 end] }
+    gate    { lappend gates [lrange $words 1 end] }
+    default { error "eco_patch: unparsed plan line '$line'" }
+  }
+}
+close $file
+puts "Plan: [llength $taps] taps, [llength $cuts] cuts, [llength $gates] gates"
+
+# ----------------------------------------------------------------------------
+# Taps, found from the beat registers
+# ----------------------------------------------------------------------------
+set tap_net [dict create]
+foreach tap $taps {
+  lassign $tap field name register path expected polarity
+  set net [follow $register [expr {$path eq "-" ? "" : $path}]]
+  if {[$net getName] ne [db_name $expected]} {
+    error "eco_patch: tap $name of field $field reaches [$net getName] from $register, plan $expected"
+  }
+  dict set tap_net "tap_${field}_$name" $net
+}
+
+# ----------------------------------------------------------------------------
+# Spare gates
+# ----------------------------------------------------------------------------
+set changed [dict create]
+set used {}
+set new_nets [dict create]
+
+proc patch_net {name} {
+  global block tap_net new_nets
+  if {[dict exists $tap_net $name]} {
+    return [dict get $tap_net $name]
+  }
+  if {![dict exists $new_nets $name]} {
+    set net [odb::dbNet_create $block eco_$name]
+    if {$net eq "NULL"} {
+      error "eco_patch: net eco_$name exists already"
+    }
+    dict set new_nets $name $net
+  }
+  return [dict get $new_nets $name]
+}
+
+foreach gate $gates {
+  lassign $gate spare master kind
+  set inst [find_inst $spare]
+  if {[[$inst getMaster] getName] ne $master} {
+    error "eco_patch: $spare is a [[$inst getMaster] getName], plan $master"
+  }
+  $inst setDoNotTouch 0
+  foreach connection [lrange $gate 3 end] {
+    lassign [split $connection =] pin name
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      if {[$iterm isOutputSignal]} {
+        error "eco_patch: output $spare/$pin is already on [$old getName]"
+      }
+      dict set changed [$old getName] $old
+      set held [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $iterm disconnect
+      $old setDoNotTouch $held
+    }
+    set net [patch_net $name]
+    $iterm connect $net
+    dict set changed [$net getName] $net
+  }
+  lappend used $spare
+}
+
+# ----------------------------------------------------------------------------
+# Cuts: each field's bit 0 buffer takes the patch output
+# ----------------------------------------------------------------------------
+foreach cut $cuts {
+  set registers [lassign $cut field buffer pin path]
+  set slot_buffers {}
+  foreach register $registers {
+    set net [follow $register $path 1]
+    lappend slot_buffers [[driver_of $net] getName]
+  }
+  if {[lsort -unique $slot_buffers] ne [list [db_name $buffer]]} {
+    error "eco_patch: field $field bit 0 comes from [lsort -unique $slot_buffers], plan $buffer"
+  }
+  set iterm [[find_inst $buffer] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne [dict get $tap_net "tap_${field}_bit0"]} {
+    error "eco_patch: $buffer/$pin is on [$old getName], not on bit 0 of field $field"
+  }
+  $iterm disconnect
+  set net [patch_net out_$field]
+  $iterm connect $net
+  dict set changed [$old getName] $old
+  dict set changed [$net getName] $net
+}
+
+# Every patch net must have one driver and a load
+dict for {name net} $new_nets {
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers != 1 || $loads < 1} {
+    error "eco_patch: net [$net getName] has $drivers drivers and $loads loads"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Wires of the changed nets, removed for the router
+# ----------------------------------------------------------------------------
+set list [open $stem.changed_nets w]
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $list [string map {\\ {}} $name]
+}
+close $list
+
+set list [open $stem.spares_used w]
+foreach spare $used {
+  puts $list $spare
+}
+close $list
+puts "Patch: [llength $used] spares used, [dict size $new_nets] new nets, [dict size $changed] changed nets"
+
+write_db $stem.odb
+write_def $stem.def
