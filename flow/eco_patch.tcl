@@ -1,11 +1,19 @@
 # ============================================================================
-# eco_patch.tcl: spare gates wired into the base database
+# eco_patch.tcl: spare gates wired into the base and routed
 # ============================================================================
 
 source flow/settings.tcl
 read_db $::env(ECO_BASE)
 set block [ord::get_db_block]
 set stem  $::env(ECO_OUTPUT)
+
+# The global router follows the edits from here, so that it can guide the
+# changed nets among the kept wires
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 
 # Netlist names escape brackets in the database
 proc db_name {name} {
@@ -148,27 +156,23 @@ foreach gate $gates {
 }
 
 # ----------------------------------------------------------------------------
-# Cuts: each field's bit 0 buffer takes the patch output
+# Cuts: each slot's bit 0 multiplexer takes the patch output
 # ----------------------------------------------------------------------------
+# The base's bit 0 buffer keeps its input and is left without a load
 foreach cut $cuts {
-  set registers [lassign $cut field buffer pin path]
-  set slot_buffers {}
-  foreach register $registers {
-    set net [follow $register $path 1]
-    lappend slot_buffers [[driver_of $net] getName]
-  }
-  if {[lsort -unique $slot_buffers] ne [list [db_name $buffer]]} {
-    error "eco_patch: field $field bit 0 comes from [lsort -unique $slot_buffers], plan $buffer"
-  }
-  set iterm [[find_inst $buffer] findITerm $pin]
-  set old [$iterm getNet]
-  if {$old ne [dict get $tap_net "tap_${field}_bit0"]} {
-    error "eco_patch: $buffer/$pin is on [$old getName], not on bit 0 of field $field"
-  }
-  $iterm disconnect
+  set registers [lassign $cut field pin]
   set net [patch_net out_$field]
-  $iterm connect $net
-  dict set changed [$old getName] $old
+  foreach register $registers {
+    set mux [driver_of [through_buffers [pin_net [find_inst $register] D]]]
+    set iterm [$mux findITerm $pin]
+    set old [$iterm getNet]
+    if {[through_buffers $old] ne [dict get $tap_net "tap_${field}_bit0"]} {
+      error "eco_patch: [$mux getName]/$pin is on [$old getName], not on bit 0 of field $field"
+    }
+    $iterm disconnect
+    $iterm connect $net
+    dict set changed [$old getName] $old
+  }
   dict set changed [$net getName] $net
 }
 
@@ -189,7 +193,7 @@ dict for {name net} $new_nets {
 }
 
 # ----------------------------------------------------------------------------
-# Wires of the changed nets, removed for the router
+# Routing of the changed nets
 # ----------------------------------------------------------------------------
 set list [open $stem.changed_nets w]
 dict for {name net} $changed {
@@ -206,6 +210,28 @@ foreach spare $used {
 }
 close $list
 puts "Patch: [llength $used] spares used, [dict size $new_nets] new nets, [dict size $changed] changed nets"
+
+global_route -end_incremental
+
+# Long new nets can break the antenna rule, and no diode may be added, so
+# the global router hops them to a higher layer near the gate instead. The
+# margin is wider than the flow's, because the detailed route of such a net
+# came out at a ratio of 200.15 against 200 with the flow's 30% (run U4).
+set eco_antenna_margin 50
+repair_antennas -jumper_only -iterations $antenna_iterations -ratio_margin $eco_antenna_margin
+
+# The router keeps every other wire unless one is in the way of a changed
+# net; the frozen check counts the nets whose wires changed
+set_thread_count $threads
+set route_args [list -droute_end_iter $route_iterations -output_drc $stem.drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas -jumper_only -iterations $antenna_iterations -ratio_margin $eco_antenna_margin
+  detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $stem.antenna.rpt
 
 write_db $stem.odb
 write_def $stem.def

@@ -4,59 +4,86 @@
 
 ECO_DIR     := build/eco
 ECO_PLAN    := $(ECO_DIR)/plan.txt
-ECO_PATCHED := $(ECO_DIR)/6_0_patch
-ECO_ROUTED  := $(ECO_DIR)/6_1_route
-ECO_WIRED   := $(ECO_DIR)/6_2_wires.odb
+ECO_PATCHED := $(ECO_DIR)/6_1_patch
 ECO_USED    := $(ECO_PATCHED).spares_used
 ECO_ODB     := $(ECO_DIR)/6_final.odb
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_RUN      = $(OPENROAD) $(OPENROAD_ARGS) -log $(ECO_DIR)/logs/$(1).log $(2) > /dev/null \
                || { tail -20 $(ECO_DIR)/logs/$(1).log; exit 1; }
 
-.PHONY: patch patch-plan
+.PHONY: patch patch-plan patch-timing
 
 patch-plan: $(ECO_PLAN)
 patch: $(ECO_ODB)
 
 # ----------------------------------------------------------------------------
-# Plan, spares wired in and changed nets routed, in rounds
+# Plan: changed registers, taps and spares
 # ----------------------------------------------------------------------------
 $(ECO_DIR)/base_spares.dump: $(BASE_ODB) scripts/spare_report.tcl
 	@mkdir -p $(ECO_DIR)/logs
 	SPARE_ODB=$(BASE_ODB) SPARE_DUMP=$@ $(OPENROAD) $(OPENROAD_ARGS) scripts/spare_report.tcl \
 	  > $(ECO_DIR)/logs/base_spares.log 2>&1 || { tail -20 $(ECO_DIR)/logs/base_spares.log; exit 1; }
 
-ECO_ROUND_INPUTS := $(SYNTH_V) $(BASE_SYNTH) $(BASE_NETLIST) $(BASE_ODB) $(ECO_DIR)/base_spares.dump \
-                    scripts/eco_rounds.sh scripts/eco_derive.py scripts/eco_avoid.py scripts/spare_report.py \
-                    flow/eco_avoid.txt flow/eco_patch.tcl flow/eco_route.tcl flow/settings.tcl
+$(ECO_DIR)/plan.md5: $(SYNTH_V) $(BASE_ODB) $(ECO_DIR)/base_spares.dump FORCE
+	$(call stamp,$(SYNTH_V) $(BASE_SYNTH) $(BASE_NETLIST) $(ECO_DIR)/base_spares.dump \
+	  scripts/eco_derive.py scripts/spare_report.py flow/eco_avoid.txt)
 
-$(ECO_ROUTED).md5: $(SYNTH_V) $(BASE_ODB) $(ECO_DIR)/base_spares.dump FORCE
-	$(call stamp,$(ECO_ROUND_INPUTS))
-
-$(ECO_ROUTED).def: $(ECO_ROUTED).md5
-	ECO_DIR=$(ECO_DIR) BASE_ODB=$(BASE_ODB) BASE_SYNTH=$(BASE_SYNTH) BASE_NETLIST=$(BASE_NETLIST) \
-	  SYNTH_V=$(SYNTH_V) ECO_LIBERTY=$(ECO_LIBERTY) ECO_LEFS="$(ECO_LEFS)" OPENROAD=$(OPENROAD) \
-	  scripts/eco_rounds.sh
-
-$(ECO_PLAN) $(ECO_PATCHED).odb $(ECO_USED): $(ECO_ROUTED).def
+$(ECO_PLAN): $(ECO_DIR)/plan.md5
+	$(PYTHON) scripts/eco_derive.py --base-synth $(BASE_SYNTH) --new-synth $(SYNTH_V) \
+	  --base-netlist $(BASE_NETLIST) --spare-dump $(ECO_DIR)/base_spares.dump \
+	  --avoid flow/eco_avoid.txt --liberty $(ECO_LIBERTY) --plan $@.new > $(ECO_DIR)/logs/eco_derive.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/eco_derive.log; exit 1; }
+	grep "^PASS\|^Plan" $(ECO_DIR)/logs/eco_derive.log
+	mv $@.new $@
 
 # ----------------------------------------------------------------------------
-# Wiring copied back, final database
+# Spares wired into the base and the changed nets routed
 # ----------------------------------------------------------------------------
-ECO_LEFS := $(STREAM_LEFS)
+$(ECO_PATCHED).md5: $(ECO_PLAN) $(BASE_ODB) FORCE
+	$(call stamp,$(ECO_PLAN) $(BASE_ODB) flow/eco_patch.tcl flow/settings.tcl)
 
-$(ECO_ROUTED).wires: $(ECO_ROUTED).def scripts/eco_wires.py
-	$(PYTHON) scripts/eco_wires.py $(ECO_ROUTED).def $(ECO_ROUTED).nets $@
+$(ECO_PATCHED).odb: $(ECO_PATCHED).md5
+	@mkdir -p $(ECO_DIR)/logs
+	ECO_BASE=$(BASE_ODB) ECO_PLAN=$(ECO_PLAN) ECO_OUTPUT=$(ECO_PATCHED) \
+	  $(call ECO_RUN,6_1_patch,flow/eco_patch.tcl)
+	grep "^Patch:" $(ECO_DIR)/logs/6_1_patch.log
+	@echo "patch: $$(grep -c 'violation type' $(ECO_PATCHED).drc.rpt 2>/dev/null || echo 0) router violations left"
 
-$(ECO_WIRED): $(ECO_ROUTED).wires $(ECO_PATCHED).odb flow/eco_wires.tcl
-	ECO_INPUT=$(ECO_PATCHED).odb ECO_WIRES=$(ECO_ROUTED).wires ECO_OUTPUT=$@ \
-	  $(call ECO_RUN,6_2_wires,flow/eco_wires.tcl)
+$(ECO_USED): $(ECO_PATCHED).odb
 
 # The final stage of the full flow writes the DEF, netlist and SPEFs
-$(ECO_ODB): $(ECO_WIRED) flow/final.tcl flow/extract.tcl
+$(ECO_ODB): $(ECO_PATCHED).odb flow/final.tcl flow/extract.tcl
 	@mkdir -p $(ECO_DIR)/reports
 	cp $(BASE_FLOW)/reports/scan_chains.txt $(ECO_DIR)/reports/scan_chains.txt
-	STAGE_INPUT=$(ECO_WIRED) STAGE_OUTPUT=$@ $(call ECO_RUN,6_final,flow/final.tcl)
+	STAGE_INPUT=$(ECO_PATCHED).odb STAGE_OUTPUT=$@ $(call ECO_RUN,6_final,flow/final.tcl)
+
+# ----------------------------------------------------------------------------
+# Slack into the beat register, base and patch
+# ----------------------------------------------------------------------------
+PATCH_TIMING := $(ECO_DIR)/reports/patch_timing.txt
+
+patch-timing: $(PATCH_TIMING)
+
+$(PATCH_TIMING): $(ECO_ODB) $(BASE_ODB) scripts/patch_timing.tcl
+	CHECK_ODB=$(BASE_ODB) CHECK_PARASITICS=$(BASE_SPEF) $(OPENROAD) $(OPENROAD_ARGS) scripts/patch_timing.tcl \
+	  2>&1 | grep -v '^\[' > $@.new
+	CHECK_ODB=$(ECO_ODB) CHECK_PARASITICS=$(ECO_DIR)/6_final $(OPENROAD) $(OPENROAD_ARGS) scripts/patch_timing.tcl \
+	  2>&1 | grep -v '^\[' >> $@.new
+	grep -q "all 112 bits" $@.new
+	mv $@.new $@
+	cat $@
+
+# ----------------------------------------------------------------------------
+# LEF against release 1.2's
+# ----------------------------------------------------------------------------
+.PHONY: lef-compare
+lef-compare: $(VIEWS_DIR)/tbf.lef $(BASE_LEF)
+	@if cmp -s $(VIEWS_DIR)/tbf.lef $(BASE_LEF); then \
+	  echo "lef-compare: $(VIEWS_DIR)/tbf.lef equals release 1.2's $(BASE_LEF)"; \
+	else \
+	  diff $(BASE_LEF) $(VIEWS_DIR)/tbf.lef | head -20; \
+	  echo "lef-compare: $(VIEWS_DIR)/tbf.lef differs from release 1.2's $(BASE_LEF)"; \
+	fi
 
 # The spares that the patch put into use leave the spare report
 ifeq ($(FINAL_DIR),$(ECO_DIR))

@@ -449,14 +449,15 @@ def signature(width, predicate):
 
 
 def find_sum_taps(netlist, library, prefix, width, seed):
-    """Nets that carry the stage-7 sums of each field, ahead of the clamp.
+    """Nets that give the terms of the patch, ahead of the clamp.
 
     Each net of the beat registers' fan-in is simulated against the 17-bit
-    rounded sum v, and a net that equals a sum bit, or its inverse, in every
-    vector is a tap; of several, the one nearest to a register. Synthesis
-    merged some low sum bits into the clamp, where they settle late. Such a
-    bit is rebuilt by a spare XOR of two earlier nets, found below the net
-    that carries the bit while v lies in [-8192, -1].
+    rounded sum v. Bit 16 and the underflow (v < -8192) must match in every
+    vector, of several nets the one nearest to a register. A low bit is read
+    only while v lies in [-8192, -1], where the clamp passes it, so a net
+    that matches there serves. Synthesis merged most low bits into the clamp
+    gates; such a bit is taken from the deepest of them, which settles ahead
+    of the clamp's last gates and, unlike the sum's inputs, loads no carry.
     """
     stimulus = Stimulus(width, seed, {})
     stimulus.steer(prefix, steered_products(width, seed))
@@ -480,14 +481,18 @@ def find_sum_taps(netlist, library, prefix, width, seed):
             return -1
         return 0
 
+    def signed(lane_value):
+        return lane_value - (1 << 17) if lane_value >> 16 else lane_value
+
     taps = {}
     for field in (0, 1):
         region = signature(width, lambda lane: sums[field][lane] >> 13 == 0xF)
         if bin(region).count("1") < width // 8:
             raise DeriveError(f"field {field}: only {bin(region).count('1')} vectors in [-8192, -1]")
-        bits = [signature(width, lambda lane: (sums[field][lane] >> bit) & 1) for bit in range(17)]
+        words = {f"v{bit}": signature(width, lambda lane: (sums[field][lane] >> bit) & 1) for bit in range(17)}
+        words["unf"] = signature(width, lambda lane: signed(sums[field][lane]) < -8192)
         exact = {}
-        inside = {}
+        deepest = {}
         for bit in range(14):
             register = field_register(netlist, prefix, 0, field, bit)
             cone = cone_paths(netlist, d_pin(netlist, register), 10)
@@ -496,51 +501,39 @@ def find_sum_taps(netlist, library, prefix, width, seed):
                     continue
                 value = evaluator.value(net, assign)
                 entry = {"net": net, "register": register, "path": path}
-                for index in range(17):
-                    name = f"v{index}"
-                    key = (len(path), net)
-                    polarity = matches(value, bits[index], mask)
+                key = (len(path), net)
+                for name, word in words.items():
+                    polarity = matches(value, word, mask)
                     if polarity and (name not in exact or key < exact[name][0]):
                         exact[name] = (key, dict(entry, polarity=polarity))
-                    polarity = matches(value, bits[index], region)
-                    if index < 13 and polarity and (name not in inside or key < inside[name][0]):
-                        inside[name] = (key, dict(entry, polarity=polarity))
+                    polarity = matches(value, word, region)
+                    far = (-len(path), net)
+                    if name[1:].isdigit() and int(name[1:]) < 13 and polarity \
+                            and (name not in deepest or far < deepest[name][0]):
+                        deepest[name] = (far, dict(entry, polarity=polarity))
 
         found = {}
-        for index in range(17):
-            name = f"v{index}"
-            if name in exact:
-                found[name] = exact[name][1]
-                continue
-            if name not in inside:
+        for name in ("v16", "unf"):
+            if name not in exact:
                 raise DeriveError(f"field {field}: no net carries {name}")
+            found[name] = exact[name][1]
 
-            # two nets below the late one whose XOR is the bit
-            late = inside[name][1]
-            below = sorted(cone_paths(netlist, late["net"], 3).items(), key=lambda item: (len(item[1]), item[0]))
-            below = [(net, path) for net, path in below if net in netlist.driver and net != late["net"]]
-            pair = None
-            for first in range(len(below)):
-                for second in range(first + 1, len(below)):
-                    value = evaluator.value(below[first][0], assign) ^ evaluator.value(below[second][0], assign)
-                    polarity = matches(value, bits[index], mask)
-                    if polarity:
-                        pair = (below[first], below[second], polarity)
-                        break
-                if pair:
-                    break
-            if pair is None:
-                raise DeriveError(f"field {field}: {name} settles late in {late['net']}, and no XOR of two nets below it gives it")
-            (net_a, path_a), (net_b, path_b), polarity = pair
-            found[name] = {"xor": [f"{name}a", f"{name}b"], "polarity": polarity}
-            found[f"{name}a"] = {"net": net_a, "register": late["register"], "path": late["path"] + path_a, "polarity": 1}
-            found[f"{name}b"] = {"net": net_b, "register": late["register"], "path": late["path"] + path_b, "polarity": 1}
+        # low bits: the zero term of each, z = NOT v, read in [-8192, -1];
+        # where no net carries the bit in every vector, the deepest net that
+        # carries it in the range, ahead of the clamp's last gates
+        for bit in range(1, 13):
+            name = f"z{bit}"
+            source = exact.get(f"v{bit}") or deepest.get(f"v{bit}")
+            if source is None:
+                raise DeriveError(f"field {field}: no net carries v{bit}")
+            entry = source[1]
+            found[name] = dict(entry, polarity=-entry["polarity"], late=f"v{bit}" not in exact)
         taps[field] = found
     return taps
 
 
 def find_bit0(netlist, prefix, field):
-    """Clamped bit 0, shared by the four slots, and the buffer that takes it."""
+    """Clamped bit 0, shared by the four slots, and the slot multiplexers' pins that take it."""
     registers = [field_register(netlist, prefix, slot, field, 0) for slot in range(4)]
     cones = [cone_paths(netlist, d_pin(netlist, register), 4) for register in registers]
     shared = set(cones[0])
@@ -550,11 +543,16 @@ def find_bit0(netlist, prefix, field):
     if not shared:
         raise DeriveError(f"field {field}: no bit 0 net is shared by the four slots")
     net = min(shared, key=lambda n: (len(cones[0][n]), n))
-    loads = netlist.loads[net]
-    if len(loads) != 1 or not BUFFERS.match(netlist.cells[loads[0][0]][0]):
-        raise DeriveError(f"field {field}: bit 0 ({net}) does not reach the slots through one buffer")
-    tap = {"net": net, "polarity": 1, "register": registers[0], "path": cones[0][net]}
-    cut = {"buffer": loads[0][0], "pin": loads[0][1], "net": net, "registers": registers, "path": cones[0][net]}
+    path = cones[0][net]
+    if len(path) != 1:
+        raise DeriveError(f"field {field}: bit 0 ({net}) is {len(path)} gates from the slot registers, not one")
+    muxes = []
+    for register, cone in zip(registers, cones):
+        if cone[net] != path:
+            raise DeriveError(f"field {field}: bit 0 reaches {register} through another pin")
+        muxes.append(netlist.driver[through_buffers(netlist, d_pin(netlist, register))][0])
+    tap = {"net": net, "polarity": 1, "register": registers[0], "path": path}
+    cut = {"pin": path[0], "muxes": muxes, "net": net, "registers": registers, "path": path}
     return tap, cut
 
 
@@ -562,20 +560,21 @@ def find_bit0(netlist, prefix, field):
 # Patch logic
 # ----------------------------------------------------------------------------
 # The new clamp raises exactly the sums v <= -8192 to -8191, whose old field
-# is 0x2000 with bit 0 clear. The new bit 0 is therefore
-#   out = bit0 | (v16 & ~(v15 & v14 & v13 & nz)),  nz = v12 | ... | v0
-# taken from the 17-bit sum v ahead of the clamp. The sum's low bits settle
-# well before the clamped bits, so the late inputs (bit 0, v16) pass two
-# gates only: out = NOT AOI21(v16, NOT (v15 & v14 & v13 & nz), bit0).
+# is 0x2000 with bit 0 clear. With v the 17-bit sum ahead of the clamp and
+# unf the old underflow (v < -8192), the new bit 0 is
+#   out = bit0 | (v16 & unf) | (v16 & zero),  zero = (v12..v1 all clear)
+# where zero is read only for v in [-8192, -1]. The last gate is a NAND of
+# NOR(bit0, v16 & unf) and NOT (v16 & zero), and a spare strong buffer
+# drives the four slot multiplexers in place of the base's bit 0 buffer.
 # Each function lists the spare kinds that can stand for it, with their pins.
 FUNCTIONS = {
     "nor2":  [("nor2", {"A": 0, "B": 1}), ("aoi21", {"A1": 0, "A2": 0, "B1": 1})],
     "nand2": [("nand2", {"A": 0, "B": 1}), ("oai21", {"A1": 0, "A2": 0, "B1": 1})],
     "inv":   [("inv", {"A": 0}), ("nand2", {"A": 0, "B": 0}), ("nor2", {"A": 0, "B": 0})],
     "aoi21": [("aoi21", {"A1": 0, "A2": 1, "B1": 2})],
-    "xor2":  [("xor2", {"A": 0, "B": 1})],
+    "buf":   [("buf", {"A": 0})],
 }
-OUTPUT_OF = {"nor2": "Y", "aoi21": "Y", "nand2": "Y", "oai21": "Y", "mux2": "X", "xor2": "X", "inv": "Y"}
+OUTPUT_OF = {"nor2": "Y", "aoi21": "Y", "nand2": "Y", "oai21": "Y", "mux2": "X", "buf": "X", "inv": "Y"}
 
 
 def clamp_gates(field, taps):
@@ -611,23 +610,25 @@ def clamp_gates(field, taps):
         return terms[0]
 
     def tap(name):
-        entry = taps[field][name]
-        if "xor" in entry:
-            first, second = entry["xor"]
-            return (gate("xor2", [f"tap_{field}_{first}", f"tap_{field}_{second}"]), entry["polarity"])
-        return (f"tap_{field}_{name}", entry["polarity"])
+        return (f"tap_{field}_{name}", taps[field][name]["polarity"])
 
     def sense(term, wanted):
         net, current = term
         return net if current == wanted else gate("inv", [net])
 
     # output first, so that the late gates get the nearest spares
-    out = gate("inv", [], f"out_{field}")
-    late = gate("aoi21", [])
-    nonzero = combine([tap(f"v{bit}") for bit in range(13)], "or")
-    inside = combine([tap("v15"), tap("v14"), tap("v13"), nonzero], "and")
-    gates[1] = (late, "aoi21", [sense(tap("v16"), 1), sense(inside, -1), f"tap_{field}_bit0"], late)
-    gates[0] = (out, "inv", [late], f"out_{field}")
+    out = gate("buf", [], f"out_{field}")
+    late = gate("nand2", [])
+    early = gate("nor2", [])
+
+    # v16 and the zero of v12..v1, an AND of terms
+    terms = [tap("v16")] + [tap(f"z{bit}") for bit in range(1, 13)]
+    bounded = combine(terms, "and")
+    underflow = combine([tap("v16"), tap("unf")], "and")
+
+    gates[2] = (early, "nor2", [f"tap_{field}_bit0", sense(underflow, 1)], early)
+    gates[1] = (late, "nand2", [early, sense(bounded, -1)], late)
+    gates[0] = (out, "buf", [late], f"out_{field}")
     return gates
 
 
@@ -642,36 +643,61 @@ def position(dump, name):
 
 
 def choose_spares(taps, cuts, base, dump, spares):
-    """A free spare for each patch gate, near the nets that it joins.
-
-    Gates are taken output first, each at the mean of the points on its nets
-    that are known by then, so that the late gates sit nearest to the
-    clamp logic and the cut, and the early ones gather around them.
-    """
+    """A free spare for each patch gate, near the nets that it joins."""
     anchors = {}
     for field in (0, 1):
         for name, tap in taps[field].items():
             if "net" in tap:
                 anchors[f"tap_{field}_{name}"] = position(dump, base.driver[tap["net"]][0])
-        anchors[f"out_{field}"] = position(dump, cuts[field]["buffer"])
+        points = [position(dump, mux) for mux in cuts[field]["muxes"]]
+        anchors[f"out_{field}"] = (sum(x for x, y in points) / 4, sum(y for x, y in points) / 4)
     gates = []
     for field in (0, 1):
         gates += clamp_gates(field, taps)
 
+    # Every gate of a field aims at one point, so that its gates gather in
+    # the clusters there and the hops between them stay short: the cluster
+    # with the most free logic spares within 200 um of the field's taps, the
+    # first field taking its pick first. The output gates come first and take
+    # the nearest spares; a strong spare buffer drives the multiplexers.
+    clusters = defaultdict(list)
+    for spare in spares.values():
+        if spare.kind not in ("tie", "flop") and spare.cell.placed:
+            clusters[spare.cluster].append(spare)
+    homes = {}
+    claimed = set()
+    for field in (0, 1):
+        taps_x = [anchors[net][0] for net in anchors if net.startswith(f"tap_{field}_")]
+        taps_y = [anchors[net][1] for net in anchors if net.startswith(f"tap_{field}_")]
+        centre = (sum(taps_x) / len(taps_x), sum(taps_y) / len(taps_y))
+        best = None
+        for cluster, members in clusters.items():
+            x = sum(spare.cell.x for spare in members) / len(members)
+            y = sum(spare.cell.y for spare in members) / len(members)
+            distance = abs(x - centre[0]) + abs(y - centre[1])
+            if distance > 200.0 or cluster in claimed:
+                continue
+            key = (-len(members), distance, cluster)
+            if best is None or key < best[0]:
+                best = (key, cluster, (x, y))
+        if best is None:
+            raise DeriveError(f"field {field}: no spare cluster within 200 um of its taps")
+        claimed.add(best[1])
+        homes[field] = best[2]
+        print(f"  field {field} home {best[1]} at ({best[2][0]:.1f}, {best[2][1]:.1f}) um, {len(clusters[best[1]])} logic spares")
+
+    # the output gates first, then the gates that take a late tap, then the
+    # rest, whose inputs settle early
+    late_taps = {f"tap_{field}_{name}" for field in (0, 1) for name, tap in taps[field].items()
+                 if "net" in tap and tap.get("late")}
+    order = sorted(range(len(gates)), key=lambda index: (
+        0 if index < 3 or gates[index][0].endswith(("_g0", "_g1", "_g2")) else
+        1 if any(net in late_taps for net in gates[index][2]) else 2, index))
     taken = set()
     chosen = []
-    placed = {}
-    for name, function, inputs, output in gates:
-        xs, ys = [], []
-        for net in inputs + [output]:
-            if net in anchors:
-                xs.append(anchors[net][0])
-                ys.append(anchors[net][1])
-            for other, _, other_inputs, other_output in gates:
-                if other != name and other in placed and (net == other_output or net in other_inputs):
-                    xs.append(placed[other][0])
-                    ys.append(placed[other][1])
-        target = (sum(xs) / len(xs), sum(ys) / len(ys))
+    for index in order:
+        name, function, inputs, output = gates[index]
+        target = homes[int(name[1])]
 
         # nearest free spare of a kind that can stand for the function; a kind
         # other than the function's own counts 20 um further away
@@ -686,7 +712,6 @@ def choose_spares(taps, cuts, base, dump, spares):
             raise DeriveError(f"no free spare can stand for patch gate {name} ({function})")
         _, spare, kind, pins, distance = best
         taken.add(spare.cell.name)
-        placed[name] = (spare.cell.x, spare.cell.y)
         connections = {pin: inputs[index] for pin, index in pins.items()}
         connections[OUTPUT_OF[kind]] = output
         chosen.append({"name": name, "function": function, "spare": spare.cell.name, "kind": kind,
@@ -707,9 +732,9 @@ def check_patch(base, new, library, prefix, cells, cuts, width, seed):
     saved_driver = dict(base.driver)
     try:
         for field in (0, 1):
-            buffer = cuts[field]["buffer"]
-            master, connections = patched.cells[buffer]
-            patched.cells[buffer] = (master, dict(connections, A=f"eco_out_{field}"))
+            for mux in cuts[field]["muxes"]:
+                master, connections = patched.cells[mux]
+                patched.cells[mux] = (master, dict(connections, **{cuts[field]["pin"]: f"eco_out_{field}"}))
         for gate in cells:
             pins = {}
             for pin, net in gate["connections"].items():
@@ -765,7 +790,7 @@ def write_plan(path, changed, taps, cuts, cells, dump):
         f"# base database {dump.database}",
         "# tap FIELD NAME REGISTER PATH NET POLARITY: the net reached from the register's D pin",
         "#   through the named input pins of the gates on the way, buffers passed through",
-        "# cut FIELD BUFFER PIN PATH REGISTER...: the buffer that takes bit 0 to the slots",
+        "# cut FIELD PIN REGISTER...: the pin of each slot's bit 0 multiplexer that takes the patch",
         "# gate SPARE MASTER KIND PIN=NET ...: NET is tap_FIELD_NAME, out_FIELD or a patch net",
     ]
     for key, count in changed:
@@ -776,7 +801,7 @@ def write_plan(path, changed, taps, cuts, cells, dump):
                 continue
             lines.append(f"tap {field} {name} {tap['register']} {'/'.join(tap['path']) or '-'} {tap['net']} {tap['polarity']}")
         cut = cuts[field]
-        lines.append(f"cut {field} {cut['buffer']} {cut['pin']} {'/'.join(cut['path'])} {' '.join(cut['registers'])}")
+        lines.append(f"cut {field} {cut['pin']} {' '.join(cut['registers'])}")
     for gate in cells:
         pins = " ".join(f"{pin}={net}" for pin, net in sorted(gate["connections"].items()))
         lines.append(f"gate {gate['spare']} {gate['master']} {gate['kind']} {pins}")
@@ -824,14 +849,15 @@ def main():
     for field in (0, 1):
         taps[field]["bit0"], cuts[field] = find_bit0(base, prefix, field)
         for name, tap in taps[field].items():
-            if "xor" in tap:
-                print(f"  field {field} {name:<4} XOR of {' and '.join(tap['xor'])}, {'+' if tap['polarity'] > 0 else '-'}")
+            if "net" not in tap:
+                form = "and" if "and" in tap else "nand"
+                print(f"  field {field} {name:<4} {form.upper()} of {' and '.join(tap[form])}")
                 continue
             driver = base.driver[tap["net"]]
             print(f"  field {field} {name:<4} {tap['net']:<28} {'+' if tap['polarity'] > 0 else '-'}"
                   f" from {register_key(tap['register'], prefix):<16} {'/'.join(tap['path']):<14}"
                   f" driver {driver[0]} ({base.cells[driver[0]][0]})")
-        print(f"  field {field} cut  {cuts[field]['buffer']}/{cuts[field]['pin']}")
+        print(f"  field {field} cut  {', '.join(mux + '/' + cuts[field]['pin'] for mux in cuts[field]['muxes'])}")
     for field in (0, 1):
         for name, tap in taps[field].items():
             if "net" in tap:

@@ -51,7 +51,7 @@ for {set bit 0} {$bit < 112} {incr bit} {
   }
 }
 
-puts "Feed path stage 7 into the beat register, [file tail $::env(CHECK_ODB)]"
+puts "Feed path stage 7 into the beat register, $::env(CHECK_ODB)"
 foreach {label pins} [list "bit 0 of the 8 fields" $patched "all 112 bits" $all] {
   lassign [worst $pins max slow] setup setup_end
   lassign [worst $pins min fast] hold hold_end

@@ -443,8 +443,18 @@ def report(dump, plan, spares, unnamed, used, used_path):
         result.check(True, "dont_touch", "free spare gates and every tie cell carry it, spare flip-flops do not")
     print()
 
+    # Coverage radii are the base's plan. Once a patch has taken spares, the
+    # remaining distances are reported as figures, without the bar.
+    def coverage(ok, item, text):
+        if used:
+            print(f"info  {item}: {text}{'' if ok else ', beyond the base radius'}")
+        else:
+            result.check(ok, item, text)
+
+    bar = ", reported without the bar, since spares are in use" if used else ""
+
     # Logic coverage
-    print(f"4. Logic coverage (Manhattan, cell centre to cell centre, radius {plan.logic_radius:.1f} um)")
+    print(f"4. Logic coverage (Manhattan, cell centre to cell centre, radius {plan.logic_radius:.1f} um{bar})")
     logic = [cell for cell in dump.cells.values() if cell.role == "logic" and cell.placed]
     print(f"      logic cells: {len(logic)}")
     if not logic:
@@ -463,13 +473,13 @@ def report(dump, plan, spares, unnamed, used, used_path):
         distance, cell, spare = worst
         if cell is None:
             continue
-        result.check(distance <= plan.logic_radius, f"logic {kind}",
+        coverage(distance <= plan.logic_radius, f"logic {kind}",
                      f"worst {distance:.1f} um from {cell.name} {place(cell)} to {spare.name} {place(spare.cell)},"
                      f" {len(candidates)} free")
     print()
 
     # Flip-flop coverage
-    print(f"5. Flip-flop coverage (Manhattan, cell centre to cell centre, radius {plan.flop_radius:.1f} um)")
+    print(f"5. Flip-flop coverage (Manhattan, cell centre to cell centre, radius {plan.flop_radius:.1f} um{bar})")
     for spare in sorted(free, key=lambda spare: spare.name):
         if spare.kind == "flop" and spare.wired_clock != spare.clock:
             nets = {net for pin, direction, net, clock in dump.pins.get(spare.name, []) if pin == "CLK"}
@@ -492,7 +502,7 @@ def report(dump, plan, spares, unnamed, used, used_path):
             if distance > worst[0]:
                 worst = (distance, cell, spare)
         distance, cell, spare = worst
-        result.check(distance <= plan.flop_radius, f"flop {clock}",
+        coverage(distance <= plan.flop_radius, f"flop {clock}",
                      f"worst {distance:.1f} um from {cell.name} {place(cell)} to {spare.name} {place(spare.cell)},"
                      f" {len(flops)} flip-flops, {len(candidates)} free")
     print()
