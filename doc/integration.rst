@@ -14,7 +14,9 @@ RTL freeze) on IHP SG13G2, with five SRAM macros inside. Eight instances
 serve the chip's 128 feeds, 16 each. The ports and registers are given in
 the tbf Interface Description and the function in the tbf Specification.
 Every figure in these notes comes from release run T of release 1.2
-(commit c54fbb7) unless another run is named.
+(commit c54fbb7) unless another run is named. Release 1.2 is the signed-off
+hand-off. Release 1.3 (section 10.1) changes the feed output's lower clamp
+in metal alone and is not signed off.
 
 2. Views
 ========
@@ -256,7 +258,22 @@ A change uses the spares as follows.
    simulation must pass again.
 4. The spares taken are listed one a line in a file given to ``make
    spare-report-final SPARE_USED=<file>``, which then checks the remaining
-   spares and the coverage that they still give.
+   spares and reports the coverage that they still give, without the base's
+   radius as a bar.
+
+10.1 Release 1.3
+----------------
+
+Release 1.3 clamps the feed output symmetrically, so the feed framer sees
+yI and yQ in [-8191, +8191] and never -8192, which it could not negate
+(tbf Specification, section 3.4). The change is made on the base masks of
+release 1.2: the masks from Activ to Cont, every cell and its place, the
+supply grid with TopVia1 and TopMetal1, and the pins are those of release
+1.2, and only Metal1 to Metal5 and Via1 to Via4 change (``make masks``
+compares the GDS layer by layer with release 1.2's). The patch takes 34
+spares (17 a field of I and Q). It is not signed off, because it misses
+setup by 2.79 ns at sign-off, on bit 0 of the feed fields (the record, section 5 of
+``runs/release_1_3.rst``), so the 1.3 views must not be taken for timing.
 
 11. Limits of the Views
 =======================

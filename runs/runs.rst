@@ -43,6 +43,11 @@ R2   7dfef6e   ECO                 0.177     0.000     0.080      --        --  
 S    e46965a   sign-off            0.148     0.000     0.069      0         0      884,983     release_1_2.rst
 S1   c54fbb7   sign-off (timing)   0.151     0.000     0.092      --        --     --          release_1_2.rst
 T    c54fbb7   sign-off            0.151     0.000     0.092      0         0      885,623     release_1_2.rst
+U1   (e)       patch, routed       -2.036    -13.33    --         --        8      885,623     release_1_3.rst
+U2   (e)       patch, routed       -4.680    -192.1    --         --        20     885,623     release_1_3.rst
+U3   (e)       sign-off            -4.280    --        0.096      --        25     885,623     release_1_3.rst
+U4   (e)       patch, routed       -2.750    -23.63    --         --        0      885,623     release_1_3.rst
+U5   8135d71   sign-off            -2.790    -24.62    0.089      --        0      885,623     release_1_3.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -107,3 +112,13 @@ of commit c54fbb7, and ``signoff run --only timing`` judged it. Run T is
 ``make signoff`` in a fresh clone of commit c54fbb7 with an empty build
 folder, the release run of release 1.2. The slack and DRC figures of runs
 S, S1 and T are sign-off's.
+
+Runs U1 to U5 are the release 1.3 patch on the base rebuilt from commit
+c54fbb7 (run U1 on release run T's own database, which the rebuild equals
+byte for byte). Runs marked (e) were made with the patch scripts of this
+work before commit 8135d71, each on the derivation that section 5 of
+``release_1_3.rst`` describes; the held-wire routing of runs U1 to U3 is
+in commit 13af6f1 in an earlier form. Their slack figures are those of the
+flow's extraction except for runs U3 and U5, which are sign-off's. The DRC
+column of runs U1, U2 and U4 is the router's count of violations left; run
+U3's 25 are sign-off's routing check, where the router had left none.

@@ -21,18 +21,55 @@ standard cells coloured by unit, with the spare-cell clusters in black.
 
 ## Status
 
-Release 1.2 is **signed off**. `signoff run signoff/tbf.toml --release` on
-the build of release run T gave SIGNOFF PASS: 30 checks passed, the lock
-and the record among them, and frozen, rebuilt, levels and faults were not
-applicable. Setup and hold are met in both modes at every corner: setup
-+0.151 ns at the slow corner, hold +0.092 ns at the fast corner. DRC, LVS,
-equivalence, gatesim on both netlists, crossings, antennas, slew and
-capacitance, grid, IR drop, clocks, power, coverage, mutants and the goals
-pass. Every target that the project's own scripts measure is met, and
-`signoff/pending` is empty.
+Release 1.3 is **not signed off**. It clamps the feed output symmetrically
+to [-8191, +8191], because the feed framer negates some feeds and -8192 has
+no negation in 14 bits (specification, section 3.4). The RTL, the reference
+model, the bench and the documents carry the change; the layout carries it
+as a metal-only patch of 34 spare cells on release 1.2's final database,
+with only Metal1 to Metal5 and Via1 to Via4 changed. The patch misses setup:
+sign-off reads -2.79 ns into bit 0 of the beat register at the slow corner
+(development run U5), where release 1.2 had +0.93 ns on that path and +0.151
+ns overall. Three attempts were made (`runs/release_1_3.rst`, section 5);
+the spare gates that the patch needs lie in clusters 100 um to 230 um from
+its taps, and each hop between them costs a size-1 spare 0.3 ns to 1 ns.
+One rerouted net also breaks the antenna rule by 0.15 (ratio 200.15 against
+200). Every other sign-off check passed on run U5, equivalence, `rtl`,
+gatesim with the renewed bench, frozen, routing, DRC, LVS and
+IR among them (sections 6 and 7 of the record). Release 1.2 stays the
+signed-off hand-off.
 
-Release 1.2 adds spare cells to the base layers, so that a change after
-the base masks can be made in metal alone. 2,008 spare cells in 90
+The results of run U5 against the release 1.3 issue's figures are given
+below. Run U5 was `make patch gds` at commit 8135d71 on this session's
+build (the base rebuilt there from c54fbb7, equal to run T's byte for byte)
+and `signoff run signoff/tbf.toml` on it.
+
+| Figure | Target | Run U5 | Source |
+|---|---|---|---|
+| Setup, slow corner | >= +0.100 ns (release 1.2: +0.151) | **-2.790 ns**, missed | sign-off |
+| Hold, fast corner | >= +0.070 ns (release 1.2: +0.092) | +0.089 ns | sign-off |
+| Accumulate loop, lanes 0, 1, 2 | positive | +0.208, +0.341, +0.177 ns | `make routed-timing` |
+| Bit 0 of the beat fields, setup | reported (release 1.2: +0.934 ns) | -2.750 ns | `make patch-timing` |
+| Spares used, left | reported | 34 (13 NAND2, 11 NOR2, 3 AOI21, 3 OAI21, 2 inverters, 2 buf_8), 1,974 | `make spare-report-final` |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off `frozen` |
+| Nets rerouted | only the changed ones | 566 (87 changed) | sign-off `frozen` |
+| Masks changed | Metal1 to Metal5, Via1 to Via4 only | Metal1 to Metal5, Via1 to Via4 | `make masks` |
+| LEF | reported | equal to release 1.2's | `make lef-compare` |
+| Power, clock network | reported (release 1.2: 68.1, 25.8 mW) | 68.2, 25.8 mW | sign-off |
+| Static IR drop | <= 2% | 0.12% (1.43 mV) | sign-off |
+| Antenna | no violation | 1 net at ratio 200.15 (limit 200) | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (29 passed; antenna failed; slack and record open) | `signoff run` |
+
+Release 1.3 is rebuilt by `make signoff` at the head: it rebuilds the base
+from commit c54fbb7 into `build/base` (`make base`, checked by `make
+base-check`), synthesizes the head's RTL, derives and applies the patch
+(`make patch`) into `build/eco`, and signs off from there. The full flow at
+the head (`make place`, `make final` into `build/flow`) stays as it is for
+the next all-layer release, and CI runs it through placement.
+
+Release 1.2 is **signed off**: `signoff run signoff/tbf.toml --release` on
+the build of release run T gave SIGNOFF PASS with 30 checks passed. It adds
+spare cells to the base layers, so that a change after the base masks can
+be made in metal alone. 2,008 spare cells in 90
 clusters (24,102 um2, 2.72% of the routed cell area) hold inverters, NAND2,
 NOR2, AOI21, OAI21, multiplexers, XOR2, strong buffers and 80 scan
 flip-flops (73 on `clk_core`, 7 on `clk_fabric`), each input on a tie cell
@@ -47,11 +84,12 @@ model are those of release 1.1. The plan is in the specification (section
 (section 10).
 
 Release 1.2 is rebuilt by `make signoff` at commit c54fbb7, the commit of
-its release run T; the commits after it change only documents and run
-records. Release 1.2's database, rebuilt so on 8 threads, is the base for
-metal-only changes: `build/flow/6_final.odb` with its SPEFs, and `make
-spare-lookup SPARE_ODB=build/flow/6_final.odb SPARE_AT=...` to find the
-spares nearest a cell or a point.
+its release run T, and at the head by `make base` into `build/base`.
+Release 1.2's database, rebuilt so on 8 threads, is the base for
+metal-only changes: `build/base/src/build/flow/6_final.odb` with its SPEFs,
+and `make spare-lookup SPARE_ODB=build/base/src/build/flow/6_final.odb
+SPARE_AT=...` to find the spares nearest a cell or a point. Release 1.3 is
+rebuilt by `make signoff` at commit 8135d71; it is not signed off.
 
 Release 1.1 is rebuilt by `make signoff` at commit 0ed1734, the commit of
 its release run P; commit 203ba1b, its last, changes only documents.
@@ -129,7 +167,11 @@ took 8 minutes (9 steps passed) beside release run S.
 | `make spare-lookup SPARE_AT=<instance or x,y>` | nearest free spare of each kind to a named cell or a point, with its place and distance |
 | `make clock-report` | insertion delay and skew of each clock on the final SPEFs, first-level branches, clock gates, SRAM clock pins and the tree paths of the extreme sinks |
 | `make area-report` | synthesized area by unit and by kind of cell (flip-flops, multipliers and adders with their operand widths, accumulator file multiplexers, reset and enable gates, ABC's buffers) in `build/flow/reports/area_report.txt` |
-| `make signoff` | every stage to GDS and the views, full `signoff run`, then every own check |
+| `make base`, `make base-check` | release 1.2 rebuilt from commit c54fbb7 in `build/base`, and its DEF held to release run T's section by section (`runs/release_1_2_def.md5`) |
+| `make patch` | release 1.3's patch: changed registers, taps and spares from the 1.2 and 1.3 syntheses (`scripts/eco_derive.py`), the spares wired into the base and the changed nets routed (`flow/eco_patch.tcl`), final database, SPEFs and netlist in `build/eco` |
+| `make patch-timing` | setup and hold into the beat register, on the base and on the patch |
+| `make masks`, `make lef-compare` | the patch's GDS against the base's, layer by layer, and its LEF against release 1.2's |
+| `make signoff` | the base, the synthesis and the patch to GDS and the views, full `signoff run`, then every own check |
 
 `make signoff` takes about 75 to 90 minutes on 8 threads. The project needs
 the tools of the machine image: the `signoff` command (the project's
@@ -144,7 +186,7 @@ the IHP SG13G2 PDK at `$PDK_ROOT`. Build outputs go to `build/`.
 | `doc/` | specification, interface description, integration notes, design review table |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model used by the bench |
-| `tb/` | self-checking testbench (11 runs) |
+| `tb/` | self-checking testbench (12 runs) |
 | `constraints/` | `func` and `shift` SDC |
 | `flow/` | ORFS synthesis settings and the OpenROAD stages |
 | `signoff/` | sign-off configuration and the specification's locked limits |
@@ -153,34 +195,32 @@ the IHP SG13G2 PDK at `$PDK_ROOT`. Build outputs go to `build/`.
 
 ## Closed and open items
 
-Closed in release 1.2:
+Closed in release 1.3 (issue items met, with the figures of run U5):
 
-- Spare cells in the base layers: the plan in the specification (section
-  14.3), fixed before the first placement; `flow/spares.tcl`, which creates
-  the clusters after global placement from the plan's pitch and weighting
-  and leaves the other cells' legal places to detailed placement; `make
-  spare-report` in CI and `make spare-report-final` in `make signoff`,
-  with a lookup (`make spare-lookup`) and bad-input cases for a floating
-  input, an input and an output on a functional net, and a missing cluster
-  (`tests/cases/spare_bad.sh`). The floorplan check and the scan shift
-  simulation count the 80 spare flip-flops apart from the chained ones.
-- The ECO's repair after a buffer insertion now has parasitics for the two
-  nets that the buffer splits (`runs/eco_split_nets.rst`), and a second ECO
-  round repairs on a fresh extraction of the first. In run T the estimates
-  held within 2 ps of the fresh extraction after the second round.
-- `scripts/clock_report.tcl` reads the final stage's SPEFs, which the one
-  extraction procedure (`flow/extract.tcl`) writes, and fails on a missing
-  or unreadable one.
-- The cause of the `clk_core` skew rise from 0.286 ns (1.0) to 0.388 ns
-  (1.1) is recorded in `runs/clock_skew.rst`: the accumulator file's clock
-  gates receive the clock in steps of one 0.1 ns delay buffer. Release 1.2
-  reads 0.342 ns; the spare flip-flops' effect on both trees is given in
-  `runs/release_1_2.rst` (section 6).
-- The ECO repairs hold to 0.10 ns on its extraction, since sign-off read
-  11.5 ps less hold than the ECO's fresh extraction on one path of run S.
+- The symmetric output clamp in the specification (section 3.4, with the
+  notation ssat14), the interface description (feed fields in [-8191,
+  +8191]), the integration notes (section 10.1) and the change record
+  `runs/release_1_3.rst`.
+- RTL, model and bench: one comparison and one constant in `saturate14`;
+  the bench run `feed_clamp` drives -8192 and below in I and Q of every slot
+  and checks -8191 at the port, and +8191 and -8191 unchanged; every earlier
+  run stays and passes; the fault `old_lower_bound` fails the bench
+  (sign-off `faults`); the reset runs read back the power sums after the
+  resets; coverage 99.6% of lines and 99.3% of branches, mutants 28 of 30
+  and 18 of 20.
+- The patch from spares by script, with no cell added, removed, moved or
+  resized and nothing on TopVia1 or TopMetal1 changed; equivalence with the
+  1.3 synthesis proved, `rtl` and gatesim on both netlists passed; the used
+  spares left out of the spare report (`SPARE_USED`), whose coverage is
+  then reported without the base's bar; bad-input cases for a lookup of an
+  unknown instance and a used list that names a logic cell
+  (`tests/cases/spare_bad.sh`).
+- The base rebuilt from commit c54fbb7 by a make target, with its DEF
+  checked against run T's; the mask comparison with its bad-input cases;
+  the LEF found equal to release 1.2's.
 
-The items closed in releases 1.0 and 1.1 are given in `runs/release_1_0.rst`
-and `runs/release_1_1.rst`.
+The items closed in releases 1.0 to 1.2 are given in `runs/release_1_0.rst`,
+`runs/release_1_1.rst` and `runs/release_1_2.rst`.
 
 Open and listed:
 
@@ -210,5 +250,15 @@ Open and listed:
   25 ps on the nets that it routes again; the second round closes it.
 - The spare report checks ties, outputs and places, not the spares' supply
   pins; sign-off's grid check covers those.
-- The reset runs of the bench do not enable the power monitor, so the power
-  sums are not read back after a core reset.
+- Release 1.3 misses setup by 2.79 ns at sign-off and one net breaks the
+  antenna rule (ratio 200.15 against 200), both listed in
+  `signoff/pending` after three attempts (`runs/release_1_3.rst`, section
+  5). Release 1.3 is not signed off, and `signoff run --release` and
+  `--record` were not run on it.
+- The patch's router moved the wires of 479 nets that the patch does not
+  change: routing with every other wire held, in a session where the kept
+  nets were special wiring, passed the router but left 25 spacing
+  violations at sign-off (`runs/release_1_3.rst`, section 4).
+- A `make signoff` of release 1.3 in a fresh clone (run U) was started at
+  commit 8135d71 and is recorded in `runs/release_1_3.rst` only as far as
+  it ran in this session.
