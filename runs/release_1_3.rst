@@ -268,8 +268,33 @@ a moved GatPoly shape, a moved cell and a new cell, and pass a moved Metal2
 shape and an added Via1. ``make lef-compare`` found the LEF of run U5
 equal to release 1.2's byte for byte.
 
-9. Not Done
-===========
+9. Release Run U
+================
+
+Run U was ``make signoff VIEWS_RUN_NAME=U`` in a fresh clone of commit
+8135d71 with an empty build folder, 93 minutes on 8 threads beside other
+work. It rebuilt the base from c54fbb7 (``make base-check``: all seven DEF
+sections equal to release 1.2's), synthesized the head's RTL, derived and
+applied the patch, and wrote the views. Its final DEF equals run U5's byte
+for byte, and its 98 sign-off figures equal run U5's but for the
+simulation time. Sign-off ended as run U5's did:
+
+::
+
+    SIGNOFF FAIL tbf (not signed off): 29 passed; failed: antenna; open: slack, record;
+    not applicable: rebuilt, levels
+
+The antenna row was not yet in the pending list of commit 8135d71, so the
+antenna net failed the run rather than leaving it open, and ``make
+signoff`` exited 1 on sign-off's verdict. Every own check passed: the
+floorplan, scan shift, clock report, routed timing, SRAM reset, four-state,
+views, area, spare report, base and mask checks with their bad-input
+cases, ``make patch-timing`` (-2.750 ns) and ``make lef-compare`` (equal
+to release 1.2's). ``signoff run --record`` and ``--release`` were not run
+on the build, because release 1.3 misses setup.
+
+10. Not Done
+============
 
 - Setup is missed by 2.79 ns and one net breaks the antenna rule by 0.15,
   so release 1.3 is not signed off and ``signoff run --release`` was not

@@ -48,6 +48,7 @@ U2   (e)       patch, routed       -4.680    -192.1    --         --        20  
 U3   (e)       sign-off            -4.280    --        0.096      --        25     885,623     release_1_3.rst
 U4   (e)       patch, routed       -2.750    -23.63    --         --        0      885,623     release_1_3.rst
 U5   8135d71   sign-off            -2.790    -24.62    0.089      --        0      885,623     release_1_3.rst
+U    8135d71   sign-off            -2.790    -24.62    0.089      --        0      885,623     release_1_3.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -122,3 +123,5 @@ in commit 13af6f1 in an earlier form. Their slack figures are those of the
 flow's extraction except for runs U3 and U5, which are sign-off's. The DRC
 column of runs U1, U2 and U4 is the router's count of violations left; run
 U3's 25 are sign-off's routing check, where the router had left none.
+Run U is ``make signoff`` in a fresh clone of commit 8135d71 with an empty
+build folder, the release run of release 1.3; it equals run U5.

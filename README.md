@@ -259,6 +259,9 @@ Open and listed:
   change: routing with every other wire held, in a session where the kept
   nets were special wiring, passed the router but left 25 spacing
   violations at sign-off (`runs/release_1_3.rst`, section 4).
-- A `make signoff` of release 1.3 in a fresh clone (run U) was started at
-  commit 8135d71 and is recorded in `runs/release_1_3.rst` only as far as
-  it ran in this session.
+- Release run U (`make signoff` in a fresh clone of commit 8135d71 with an
+  empty build folder, 93 minutes) rebuilt the base, patched and signed off
+  with the same figures as run U5, byte for byte the same final DEF. It
+  ended in SIGNOFF FAIL on the antenna net, whose pending row came after
+  that commit, with slack and the record open; every own check passed, and
+  `make signoff` exited 1 on sign-off's verdict.
