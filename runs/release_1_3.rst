@@ -34,7 +34,7 @@ every cell place stay those of release 1.2.
 
 ``make base`` extracts commit c54fbb7 into ``build/base/src`` and runs its
 own ``make gds`` there on 8 threads, with none of the head's make variables.
-In this session the rebuilt base DEF, database, netlist and LEF were byte
+In the development build the rebuilt base DEF, database, netlist and LEF were byte
 for byte those of release run T, and ``make base-check`` compares every DEF
 section with ``runs/release_1_2_def.md5``, written from run T's DEF.
 
@@ -179,7 +179,7 @@ routed figure.
 6. Sign-off of Run U5
 =====================
 
-Run U5 is ``make patch gds`` at commit 8135d71 on this session's build,
+Run U5 is ``make patch gds`` at commit 8135d71 on the development build,
 with the base rebuilt from c54fbb7, and ``signoff run signoff/tbf.toml``
 on it. It ended in SIGNOFF FAIL with 29 checks passed, slack and the record
 open as listed, and antenna failed:

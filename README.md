@@ -38,10 +38,11 @@ gatesim with the renewed bench, frozen, routing, DRC, LVS and
 IR among them (sections 6 and 7 of the record). Release 1.2 stays the
 signed-off hand-off.
 
-The results of run U5 against the release 1.3 issue's figures are given
-below. Run U5 was `make patch gds` at commit 8135d71 on this session's
-build (the base rebuilt there from c54fbb7, equal to run T's byte for byte)
-and `signoff run signoff/tbf.toml` on it.
+The results of run U5 against release 1.3's figures are given below. Run
+U5 was `make patch gds` at commit 8135d71 on the development build (the base
+rebuilt there from c54fbb7, equal to run T's byte for byte) and `signoff run
+signoff/tbf.toml` on it. Release run U, `make signoff` in a fresh clone of
+8135d71, reproduced every figure and the final DEF.
 
 | Figure | Target | Run U5 | Source |
 |---|---|---|---|
@@ -195,7 +196,7 @@ the IHP SG13G2 PDK at `$PDK_ROOT`. Build outputs go to `build/`.
 
 ## Closed and open items
 
-Closed in release 1.3 (issue items met, with the figures of run U5):
+Closed in release 1.3, with the figures of run U5:
 
 - The symmetric output clamp in the specification (section 3.4, with the
   notation ssat14), the interface description (feed fields in [-8191,
