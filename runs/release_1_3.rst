@@ -304,3 +304,8 @@ on the build, because release 1.3 misses setup.
 - A patch that meets timing would need spares nearer the feed path's clamp
   logic, or larger ones, in the base layers, which only an all-layer
   release can add.
+
+``routed_1_3.png`` shows run U5's routed block, drawn by
+``flow/layout_image.py`` from its final DEF (``make route-image``); at this
+scale it looks as release 1.2's, since the patch changes 87 nets and moves
+479 others in the feed path.
