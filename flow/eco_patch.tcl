@@ -74,6 +74,7 @@ proc follow {register path {last_buffer 0}} {
 # ----------------------------------------------------------------------------
 set taps  {}
 set cuts  {}
+set rewires {}
 set gates {}
 set file [open $::env(ECO_PLAN)]
 foreach line [split [read $file] \n] {
@@ -84,7 +85,10 @@ foreach line [split [read $file] \n] {
   switch -- [lindex $words 0] {
     changed {}
     tap     { lappend taps [lrange $words 1 end] }
+    qreg    { lappend taps [linsert [lrange $words 1 end] 0 qreg] }
+    qgate   { lappend taps [linsert [lrange $words 1 end] 0 qgate] }
     cut     { lappend cuts [lrange $words 1 end] }
+    rewire  { lappend rewires [lrange $words 1 end] }
     gate    { lappend gates [lrange $words 1 end] }
     default { error "eco_patch: unparsed plan line '$line'" }
   }
@@ -95,12 +99,81 @@ puts "Plan: [llength $taps] taps, [llength $cuts] cuts, [llength $gates] gates"
 # ----------------------------------------------------------------------------
 # Taps, found from the beat registers
 # ----------------------------------------------------------------------------
+# Cells that read a net, buffers passed through
+proc loads_of {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      foreach cell [loads_of [pin_net $inst X]] {
+        lappend cells $cell
+      }
+    } else {
+      lappend cells $inst
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "eco_patch: [$inst getName] has no output"
+}
+
+# tap: from a beat register's D pin through the named pins; qreg: a register's
+# output; qgate: the output of the one cell of a master whose inputs are the
+# nets of taps named before it, buffers passed through
 set tap_net [dict create]
 foreach tap $taps {
-  lassign $tap field name register path expected polarity
-  set net [follow $register [expr {$path eq "-" ? "" : $path}]]
+  switch -- [lindex $tap 0] {
+    qreg {
+      lassign $tap kind field name register expected
+      set net [pin_net [find_inst $register] Q]
+    }
+    qgate {
+      set inputs [lassign $tap kind field name master expected]
+      set nets {}
+      foreach input $inputs {
+        if {![dict exists $tap_net "tap_${field}_$input"]} {
+          error "eco_patch: tap $name of field $field reads $input, which is not named before it"
+        }
+        lappend nets [dict get $tap_net "tap_${field}_$input"]
+      }
+      set wanted [lsort [lmap n $nets {$n getName}]]
+      set matches {}
+      foreach inst [loads_of [lindex $nets 0]] {
+        if {[[$inst getMaster] getName] ne $master} {
+          continue
+        }
+        set reads {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend reads [[through_buffers [$iterm getNet]] getName]
+          }
+        }
+        if {[lsort $reads] eq $wanted} {
+          lappend matches $inst
+        }
+      }
+      if {[llength $matches] != 1} {
+        error "eco_patch: tap $name of field $field: [llength $matches] $master cells read $wanted"
+      }
+      set net [output_net [lindex $matches 0]]
+    }
+    default {
+      lassign $tap field name register path expected polarity
+      set net [follow $register [expr {$path eq "-" ? "" : $path}]]
+    }
+  }
   if {[$net getName] ne [db_name $expected]} {
-    error "eco_patch: tap $name of field $field reaches [$net getName] from $register, plan $expected"
+    error "eco_patch: tap $name of field $field reaches [$net getName], plan $expected"
   }
   dict set tap_net "tap_${field}_$name" $net
 }
@@ -173,6 +246,23 @@ foreach cut $cuts {
     $iterm connect $net
     dict set changed [$old getName] $old
   }
+  dict set changed [$net getName] $net
+}
+
+# Rewires: the gate that drives bit 0 takes the patch on the pin that read
+# the net from the plan's source
+foreach rewire $rewires {
+  lassign $rewire field pin source
+  set inst [driver_of [dict get $tap_net "tap_${field}_bit0"]]
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {[[through_buffers $old] getName] ne [db_name $source]} {
+    error "eco_patch: [$inst getName]/$pin is on [$old getName], not on $source"
+  }
+  set net [patch_net out_$field]
+  $iterm disconnect
+  $iterm connect $net
+  dict set changed [$old getName] $old
   dict set changed [$net getName] $net
 }
 

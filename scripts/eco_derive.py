@@ -449,15 +449,15 @@ def signature(width, predicate):
 
 
 def find_sum_taps(netlist, library, prefix, width, seed):
-    """Nets that give the terms of the patch, ahead of the clamp.
+    """Nets that give the late terms of the patch, ahead of the clamp.
 
     Each net of the beat registers' fan-in is simulated against the 17-bit
     rounded sum v. Bit 16 and the underflow (v < -8192) must match in every
-    vector, of several nets the one nearest to a register. A low bit is read
-    only while v lies in [-8192, -1], where the clamp passes it, so a net
-    that matches there serves. Synthesis merged most low bits into the clamp
-    gates; such a bit is taken from the deepest of them, which settles ahead
-    of the clamp's last gates and, unlike the sum's inputs, loads no carry.
+    vector; of several nets, the one nearest to a register in the sense that
+    each sense, the true sense first. Bit 1 is read only while v lies in [-8192, -1], where
+    the clamp passes it, so a net that matches there serves: where no net
+    carries it in every vector, the deepest of the clamp gates that carry it
+    in the range, which settles ahead of the clamp's last gates.
     """
     stimulus = Stimulus(width, seed, {})
     stimulus.steer(prefix, steered_products(width, seed))
@@ -491,6 +491,7 @@ def find_sum_taps(netlist, library, prefix, width, seed):
             raise DeriveError(f"field {field}: only {bin(region).count('1')} vectors in [-8192, -1]")
         words = {f"v{bit}": signature(width, lambda lane: (sums[field][lane] >> bit) & 1) for bit in range(17)}
         words["unf"] = signature(width, lambda lane: signed(sums[field][lane]) < -8192)
+        words["ovf"] = signature(width, lambda lane: signed(sums[field][lane]) > 8191)
         exact = {}
         deepest = {}
         for bit in range(14):
@@ -504,30 +505,219 @@ def find_sum_taps(netlist, library, prefix, width, seed):
                 key = (len(path), net)
                 for name, word in words.items():
                     polarity = matches(value, word, mask)
-                    if polarity and (name not in exact or key < exact[name][0]):
-                        exact[name] = (key, dict(entry, polarity=polarity))
+                    if polarity and ((name, polarity) not in exact or key < exact[(name, polarity)][0]):
+                        exact[(name, polarity)] = (key, dict(entry, polarity=polarity))
                     polarity = matches(value, word, region)
                     far = (-len(path), net)
-                    if name[1:].isdigit() and int(name[1:]) < 13 and polarity \
-                            and (name not in deepest or far < deepest[name][0]):
+                    if name == "v1" and polarity and (name not in deepest or far < deepest[name][0]):
                         deepest[name] = (far, dict(entry, polarity=polarity))
 
         found = {}
-        for name in ("v16", "unf"):
-            if name not in exact:
+        # each in both senses where nets carry them, the second named with n
+        for name in ("v16", "unf", "ovf"):
+            sources = [exact[(name, sense)][1] for sense in (1, -1) if (name, sense) in exact]
+            if not sources:
                 raise DeriveError(f"field {field}: no net carries {name}")
-            found[name] = exact[name][1]
+            found[name] = sources[0]
+            if len(sources) > 1:
+                found[name + "n"] = sources[1]
 
-        # low bits: the zero term of each, z = NOT v, read in [-8192, -1];
-        # where no net carries the bit in every vector, the deepest net that
-        # carries it in the range, ahead of the clamp's last gates
-        for bit in range(1, 13):
-            name = f"z{bit}"
-            source = exact.get(f"v{bit}") or deepest.get(f"v{bit}")
-            if source is None:
-                raise DeriveError(f"field {field}: no net carries v{bit}")
-            entry = source[1]
-            found[name] = dict(entry, polarity=-entry["polarity"], late=f"v{bit}" not in exact)
+        # bit 1 as its zero term z1 = NOT v1, read in [-8192, -1]: early where
+        # a net carries it in every vector, else late, from the clamp gates
+        source = exact.get(("v1", -1)) or exact.get(("v1", 1))
+        late = source is None
+        source = source or deepest.get("v1")
+        if source is None:
+            raise DeriveError(f"field {field}: no net carries v1")
+        found["z1"] = dict(source[1], polarity=-source[1]["polarity"], late=late)
+        taps[field] = found
+    return taps
+
+
+# ----------------------------------------------------------------------------
+# Early taps: the operands of the stage-7 adder at bits 17 to 28
+# ----------------------------------------------------------------------------
+# With a and b the stage-7 operands (for I, b is the inverse of partial_qq)
+# and K the rounding constant, the sum is A + B + K = X + Y + K with
+# X = A ^ B and Y = (A & B) << 1, the form that the adder's first gates
+# take. The carry of X + Y + K into bit 17 is 0 or 1 (that of A + B + K can
+# be 2, where a16 = b16 = 1). With P = X ^ Y and O = X | Y at each bit,
+# where sum bits 17 to i are all clear the carry into bit i + 1 is O(i), so
+# sum bits 17 to 28 (v1 to v12) are all clear exactly when v1 is clear and
+# P(i+1) = O(i) for each i in 17..27. X(i) and Y(i) depend on the operand
+# bits i and i - 1 alone, so these terms come from the registers and the
+# adder's first gates, settle early and load no carry.
+OPERANDS = {0: ("partial_ii", "partial_qq", True), 1: ("partial_iq", "partial_qi", False)}
+ZERO_BITS = range(17, 29)
+CANDIDATE_DEPTH = 4
+
+
+def find_register(netlist, prefix, name, bit):
+    key = f"{prefix}{name}[{bit}]"
+    for cell in netlist.cells:
+        if register_key(cell) == key and is_flop(netlist.cells[cell][0]):
+            return cell
+    raise DeriveError(f"no register {key} in {netlist.path}")
+
+
+def gates_loading(netlist, net):
+    """Cells that read a net, buffers passed through."""
+    cells = set()
+    stack = [netlist.resolve(net)]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for cell, pin in netlist.loads.get(current, []):
+            master, connections = netlist.cells[cell]
+            if BUFFERS.match(master):
+                stack.append(netlist.resolve(connections["X"]))
+            else:
+                cells.add(cell)
+    return cells
+
+
+def gate_output(netlist, cell):
+    master, connections = netlist.cells[cell]
+    outputs = [pin for pin in connections if pin in OUTPUT_PINS]
+    if is_flop(master) or len(outputs) != 1:
+        return None
+    return netlist.resolve(connections[outputs[0]])
+
+
+def gate_inputs(netlist, cell):
+    master, connections = netlist.cells[cell]
+    return [through_buffers(netlist, net) for pin, net in sorted(connections.items()) if pin not in OUTPUT_PINS]
+
+
+def find_early_taps(netlist, library, prefix, width, seed):
+    """Nets of the adder's first gates that give P(i) and, by one NOR2 or NAND2, O(i).
+
+    The nets within a few gates of the operand registers of bits i and i - 1
+    are simulated; a net whose value follows from those four bits alone has
+    a truth table over them. P is a net whose table is X ^ Y in either sense,
+    O the NOR2 or NAND2 of two such nets whose table is X | Y in either sense.
+    Each tap is described by its structure from the registers, so that the
+    patch finds it by name.
+    """
+    stimulus = Stimulus(width, seed, {})
+    stimulus.steer(prefix, steered_products(width, seed))
+
+    def assign(source):
+        return stimulus(re.sub(r"/Q$", "", source))
+
+    evaluator = Evaluator(netlist, library, width)
+    mask = (1 << width) - 1
+    taps = {}
+    for field, (first, second, subtract) in OPERANDS.items():
+        found = {}
+        names = {}
+
+        def describe(net, registers):
+            """Tap name of a net, with the taps of the nets that it is built of."""
+            if net in names:
+                return names[net]
+            name = "n" + re.sub(r"\W", "", net.split("/")[-1])
+            for register in registers:
+                if netlist.resolve(netlist.cells[register][1]["Q"]) == net:
+                    names[net] = name
+                    found[name] = {"net": net, "kind": "qreg", "register": register, "polarity": 1}
+                    return name
+            cell = netlist.driver[net][0]
+            inputs = [describe(source, registers) for source in gate_inputs(netlist, cell)]
+            names[net] = name
+            found[name] = {"net": net, "kind": "qgate", "master": netlist.cells[cell][0], "inputs": inputs,
+                           "polarity": 1}
+            return name
+
+        per_bit = {}
+        for bit in [ZERO_BITS[0] - 1] + list(ZERO_BITS):
+            registers = [find_register(netlist, prefix, name, bit) for name in (first, second)]
+            words = [evaluator.value(netlist.resolve(netlist.cells[register][1]["Q"]), assign) for register in registers]
+            if subtract:
+                words[1] ^= mask
+            per_bit[bit] = (registers, words)
+
+        for bit in ZERO_BITS:
+            registers = per_bit[bit][0] + per_bit[bit - 1][0]
+            a, b = per_bit[bit][1]
+            a_low, b_low = per_bit[bit - 1][1]
+            x_word = a ^ b
+            y_word = a_low & b_low
+            sources = [netlist.resolve(netlist.cells[register][1]["Q"]) for register in registers]
+            selects = []
+            for combo in range(16):
+                select = mask
+                for index, word in enumerate((a, b, a_low, b_low)):
+                    select &= word if (combo >> index) & 1 else word ^ mask
+                if not select:
+                    raise DeriveError(f"field {field} bit {bit}: operand combination {combo} never simulated")
+                selects.append(select)
+
+            def table(value):
+                result = 0
+                for combo, select in enumerate(selects):
+                    if value & select == select:
+                        result |= 1 << combo
+                    elif value & select:
+                        return None
+                return result
+
+            def word_table(word):
+                return table(word)
+
+            # nets within a few gates of the four registers whose value follows from them
+            candidates = {net: {"net": net, "depth": 0} for net in sources}
+            frontier = list(sources)
+            for depth in range(1, CANDIDATE_DEPTH + 1):
+                following = []
+                for net in frontier:
+                    for cell in sorted(gates_loading(netlist, net)):
+                        output = gate_output(netlist, cell)
+                        if output is None or output in candidates:
+                            continue
+                        candidates[output] = {"net": output, "depth": depth}
+                        following.append(output)
+                frontier = following
+            usable = []
+            for net, candidate in candidates.items():
+                value = table(evaluator.value(net, assign))
+                if value is not None:
+                    usable.append(dict(candidate, table=value))
+            usable.sort(key=lambda candidate: (candidate["depth"], candidate["net"]))
+
+            table_p = word_table(x_word ^ y_word)
+            table_o = word_table(x_word | y_word)
+            if table_p is None or table_o is None:
+                raise DeriveError(f"field {field} bit {bit}: X and Y do not follow from the operand bits")
+
+            for candidate in usable:
+                if candidate["table"] in (table_p, table_p ^ 0xFFFF):
+                    name = describe(candidate["net"], registers)
+                    found[f"P{bit}"] = dict(found[name], polarity=1 if candidate["table"] == table_p else -1)
+                    break
+            else:
+                raise DeriveError(f"field {field}: no net of the adder gives P at bit {bit}")
+
+            best = None
+            for i, x in enumerate(usable):
+                for y in usable[i + 1:]:
+                    for function in ("nor2", "nand2"):
+                        value = (x["table"] | y["table"]) if function == "nor2" else (x["table"] & y["table"])
+                        value ^= 0xFFFF
+                        if value not in (table_o, table_o ^ 0xFFFF):
+                            continue
+                        rank = (x["depth"] == 0) + (y["depth"] == 0)
+                        key = (rank, x["depth"] + y["depth"])
+                        if best is None or key < best[0]:
+                            best = (key, function, x, y, 1 if value == table_o else -1)
+            if best is None:
+                raise DeriveError(f"field {field}: no NOR2 or NAND2 of the adder's nets gives O at bit {bit}")
+            _, function, x, y, polarity = best
+            inputs = [describe(x["net"], registers), describe(y["net"], registers)]
+            found[f"O{bit}"] = {"function": function, "inputs": inputs, "polarity": polarity}
         taps[field] = found
     return taps
 
@@ -556,80 +746,132 @@ def find_bit0(netlist, prefix, field):
     return tap, cut
 
 
+def find_rewire(netlist, library, prefix, width, seed, taps, cuts, field):
+    """The pin of bit 0's gate that reads NOT ovf, where bit 0 = NAND(.., NOT ovf).
+
+    Bit 0 is ovf | (v0 & NOT unf), so a NAND2 of NOT ovf and a term that does
+    not read ovf gives it. Where the new term NOT (ovf | s) replaces NOT ovf
+    on that pin, bit 0 becomes ovf | s | (v0 & NOT unf), the new clamp for
+    s = unf | (v16 & zero), and bit 0's own path keeps its gates.
+    """
+    cell, _ = netlist.driver[cuts[field]["net"]]
+    master, connections = netlist.cells[cell]
+    if not master.startswith("sg13g2_nand2_"):
+        return None
+    ovf = taps[field].get("ovfn") if taps[field]["ovf"]["polarity"] > 0 else taps[field]["ovf"]
+    if ovf is None:
+        return None
+    for pin in ("A", "B"):
+        if through_buffers(netlist, connections[pin]) == ovf["net"]:
+            return {"cell": cell, "pin": pin, "net": netlist.resolve(connections[pin]), "source": ovf["net"]}
+    return None
+
+
 # ----------------------------------------------------------------------------
 # Patch logic
 # ----------------------------------------------------------------------------
 # The new clamp raises exactly the sums v <= -8192 to -8191, whose old field
-# is 0x2000 with bit 0 clear. With v the 17-bit sum ahead of the clamp and
-# unf the old underflow (v < -8192), the new bit 0 is
-#   out = bit0 | (v16 & unf) | (v16 & zero),  zero = (v12..v1 all clear)
-# where zero is read only for v in [-8192, -1]. The last gate is a NAND of
-# NOR(bit0, v16 & unf) and NOT (v16 & zero), and a spare strong buffer
-# drives the four slot multiplexers in place of the base's bit 0 buffer.
-# Each function lists the spare kinds that can stand for it, with their pins.
+# is 0x2000 with bit 0 clear. With v the 17-bit sum ahead of the clamp, unf
+# the old underflow (v < -8192, which implies v16) and zero = (v12..v1 all
+# clear), read only for v in [-8192, -1], the new bit 0 is
+#   out = bit0 | (v16 & (unf | zero))
+# zero is the AND of NOT v1 and the early terms P(i+1) = O(i), so that only
+# bit 0, v16, the underflow and, where synthesis merged it into the clamp,
+# v1 are late (late_gates gives the late gates of each form). Where bit 0's
+# gate is a NAND2 with NOT ovf on one pin, that pin takes NOT (ovf | s) with
+# s = unf | (v16 & zero) and no slot multiplexer changes; elsewhere a spare
+# strong buffer drives the four slot multiplexers in place of the base's
+# bit 0 buffer. Each function lists the spare kinds that can stand for it,
+# with their pins; a pin left out stays on its tie net.
 FUNCTIONS = {
     "nor2":  [("nor2", {"A": 0, "B": 1}), ("aoi21", {"A1": 0, "A2": 0, "B1": 1})],
     "nand2": [("nand2", {"A": 0, "B": 1}), ("oai21", {"A1": 0, "A2": 0, "B1": 1})],
     "inv":   [("inv", {"A": 0}), ("nand2", {"A": 0, "B": 0}), ("nor2", {"A": 0, "B": 0})],
     "aoi21": [("aoi21", {"A1": 0, "A2": 1, "B1": 2})],
+    "oai21": [("oai21", {"A1": 0, "A2": 1, "B1": 2})],
+    # x AND NOT y: a multiplexer that selects its tied input A1 where y is true
+    "andn":  [("mux2", {"A0": 0, "S": 1})],
+    "xor2":  [("xor2", {"A": 0, "B": 1})],
     "buf":   [("buf", {"A": 0})],
 }
-OUTPUT_OF = {"nor2": "Y", "aoi21": "Y", "nand2": "Y", "oai21": "Y", "mux2": "X", "buf": "X", "inv": "Y"}
+OUTPUT_OF = {"nor2": "Y", "aoi21": "Y", "nand2": "Y", "oai21": "Y", "mux2": "X", "buf": "X", "inv": "Y",
+             "xor2": "X"}
+
+# An XOR2 whose nearest free spare lies further than this from its inputs is
+# made of a NOR2 and an AOI21: AOI21(x, y, NOR(x, y)) = x ^ y
+XOR_REACH = 150.0
 
 
-def clamp_gates(field, taps):
-    """Gates of one field, output first: (name, function, input nets, output net)."""
+def early_leaves(field, taps):
+    """Leaf gates of the zero term, (name, function, inputs, output), and the leaf terms.
+
+    A term is a net with its sense: +1 where the net is the term, -1 where it
+    is the inverse. The leaves are p(i+1) = o(i) for i in 17..27, each the
+    XOR of O(i), made by one NOR2 or NAND2, and P(i+1), and NOT v1 where it
+    settles early; the XOR of O and P in their senses is the mismatch,
+    inverted once for each of the two taken in the inverse sense.
+    """
+    gates = []
+    terms = []
+    for bit in list(ZERO_BITS)[:-1]:
+        o = taps[field][f"O{bit}"]
+        o_net = f"f{field}_o{bit}"
+        gates.append((o_net, o["function"], [f"tap_{field}_{name}" for name in o["inputs"]], o_net))
+        p_net = f"tap_{field}_P{bit + 1}"
+        flips = (o["polarity"] < 0) + (taps[field][f"P{bit + 1}"]["polarity"] < 0)
+        x_net = f"f{field}_x{bit}"
+        gates.append((x_net, "xor2", [o_net, p_net], x_net))
+        terms.append((x_net, 1 if flips % 2 else -1))
+    if not taps[field]["z1"].get("late"):
+        terms.append((f"tap_{field}_z1", taps[field]["z1"]["polarity"]))
+    return gates, terms
+
+
+# Fields whose bit 0 gate takes the patch on its NOT ovf pin, with that pin
+REWIRES = {}
+
+
+def late_gates(field, taps):
+    """Late gates of one field, output first, and the sense in which they take the zero term.
+
+    They read the zero term as the net zero_FIELD, and put the latest tap
+    nearest to the output:
+      m = NAND(v16, zero) where v1 is early, else NAND(NOT v1, NOR(NOT v16, NOT zero))
+      q = NOR(bit0, unf);  out = NAND(q, m) = bit0 | unf | (v16 & NOT v1 & Z)
+    A tap is taken in the sense that a gate needs where a net carries it so,
+    else through a spare inverter.
+    """
     gates = []
 
-    def gate(function, inputs, output=None):
-        name = f"f{field}_g{len(gates)}"
-        gates.append((name, function, inputs, output or name))
-        return name
+    def gate(name, function, inputs, output=None):
+        gates.append((f"f{field}_{name}", function, inputs, output or f"f{field}_{name}"))
+        return output or f"f{field}_{name}"
 
-    # A term is a net with its sense: +1 where the net is the term, -1 where
-    # it is the inverse. Two terms of one sense combine in one gate, NOR or
-    # NAND, into the other sense; a term left without a partner is inverted.
-    def combine(terms, operation):
-        while len(terms) > 1:
-            positive = [net for net, sense in terms if sense > 0]
-            negative = [net for net, sense in terms if sense < 0]
-            following = []
-            for group, sense in ((positive, 1), (negative, -1)):
-                for index in range(0, len(group) - 1, 2):
-                    if operation == "or":
-                        function = "nor2" if sense > 0 else "nand2"
-                    else:
-                        function = "nand2" if sense > 0 else "nor2"
-                    following.append((gate(function, [group[index], group[index + 1]]), -sense))
-            odd = [(group[-1], sense) for group, sense in ((positive, 1), (negative, -1)) if len(group) % 2]
-            if len(odd) == 2:
-                net, sense = odd[1]
-                odd[1] = (gate("inv", [net]), -sense)
-            following += odd
-            terms = following
-        return terms[0]
+    def tap(name, wanted):
+        for key in (name, name + "n"):
+            if key in taps[field] and taps[field][key]["polarity"] == wanted:
+                return f"tap_{field}_{key}"
+        return gate(f"i{name}", "inv", [f"tap_{field}_{name}"])
 
-    def tap(name):
-        return (f"tap_{field}_{name}", taps[field][name]["polarity"])
-
-    def sense(term, wanted):
-        net, current = term
-        return net if current == wanted else gate("inv", [net])
-
-    # output first, so that the late gates get the nearest spares
-    out = gate("buf", [], f"out_{field}")
-    late = gate("nand2", [])
-    early = gate("nor2", [])
-
-    # v16 and the zero of v12..v1, an AND of terms
-    terms = [tap("v16")] + [tap(f"z{bit}") for bit in range(1, 13)]
-    bounded = combine(terms, "and")
-    underflow = combine([tap("v16"), tap("unf")], "and")
-
-    gates[2] = (early, "nor2", [f"tap_{field}_bit0", sense(underflow, 1)], early)
-    gates[1] = (late, "nand2", [early, sense(bounded, -1)], late)
-    gates[0] = (out, "buf", [late], f"out_{field}")
-    return gates
+    zero = f"zero_{field}"
+    late_v1 = taps[field]["z1"].get("late")
+    if field in REWIRES:
+        # NOT (ovf | s) on the pin of bit 0's gate that read NOT ovf, with
+        # s = unf | (v16 & zero) = OAI(NOT v16, NOT zero, NOT unf)
+        gate("out", "andn", [tap("ovf", -1), f"f{field}_s"], f"out_{field}")
+        gate("s", "oai21", [tap("v16", -1), zero, tap("unf", -1)])
+        return gates, -1
+    gate("out", "buf", [f"f{field}_new"], f"out_{field}")
+    gate("new", "nand2", [f"f{field}_q", f"f{field}_m"])
+    if late_v1:
+        gate("m", "nand2", [tap("z1", 1), f"f{field}_vz"])
+        gate("vz", "nor2", [tap("v16", -1), zero])
+        sense = -1
+    else:
+        gate("m", "nand2", [tap("v16", 1), zero])
+        sense = 1
+    gate("q", "nor2", [tap("bit0", 1), tap("unf", 1)])
+    return gates, sense
 
 
 # ----------------------------------------------------------------------------
@@ -642,6 +884,35 @@ def position(dump, name):
     return cell.x, cell.y
 
 
+def centroid(points):
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def nearest_spare(spares, taken, function, target):
+    """Nearest free spare that can stand for a function; another kind counts 20 um further."""
+    best = None
+    for rank, (kind, pins) in enumerate(FUNCTIONS[function]):
+        free = [spare for spare in spares.values()
+                if spare.kind == kind and spare.cell.placed and spare.cell.name not in taken]
+        spare, distance = spare_report.Nearest(free).query(*target)
+        if spare is not None and (best is None or distance + 20.0 * rank < best[0]):
+            best = (distance + 20.0 * rank, spare, kind, pins, distance)
+    return best
+
+
+# A wire from a late tap loads a weak gate on the path of bit 0 itself, while
+# the spare buffer drives the wire to the multiplexers: a micrometre from a
+# late tap counts this many times one to the multiplexers
+LATE_TAP_WEIGHT = 4.0
+
+# A term of the zero tree that travels further than this is driven by a spare buf_8
+BUFFER_REACH = 150.0
+
+
 def choose_spares(taps, cuts, base, dump, spares):
     """A free spare for each patch gate, near the nets that it joins."""
     anchors = {}
@@ -649,76 +920,238 @@ def choose_spares(taps, cuts, base, dump, spares):
         for name, tap in taps[field].items():
             if "net" in tap:
                 anchors[f"tap_{field}_{name}"] = position(dump, base.driver[tap["net"]][0])
-        points = [position(dump, mux) for mux in cuts[field]["muxes"]]
-        anchors[f"out_{field}"] = (sum(x for x, y in points) / 4, sum(y for x, y in points) / 4)
-    gates = []
-    for field in (0, 1):
-        gates += clamp_gates(field, taps)
+    muxes = {field: [position(dump, REWIRES[field]["cell"])] if field in REWIRES else
+             [position(dump, mux) for mux in cuts[field]["muxes"]] for field in (0, 1)}
+    late = {field: late_gates(field, taps) for field in (0, 1)}
 
-    # Every gate of a field aims at one point, so that its gates gather in
-    # the clusters there and the hops between them stay short: the cluster
-    # with the most free logic spares within 200 um of the field's taps, the
-    # first field taking its pick first. The output gates come first and take
-    # the nearest spares; a strong spare buffer drives the multiplexers.
+    # Home of each field's late gates: the cluster nearest to its late taps,
+    # counting the wires to its slot multiplexers less, as the strong buffer
+    # drives them. Both homes are chosen together, each field in a cluster of
+    # its own, counting the distance of every late gate that its home cannot
+    # hold.
     clusters = defaultdict(list)
     for spare in spares.values():
         if spare.kind not in ("tie", "flop") and spare.cell.placed:
             clusters[spare.cluster].append(spare)
-    homes = {}
-    claimed = set()
+    centres = {cluster: centroid([(spare.cell.x, spare.cell.y) for spare in members])
+               for cluster, members in clusters.items()}
+    late_taps = {}
     for field in (0, 1):
-        taps_x = [anchors[net][0] for net in anchors if net.startswith(f"tap_{field}_")]
-        taps_y = [anchors[net][1] for net in anchors if net.startswith(f"tap_{field}_")]
-        centre = (sum(taps_x) / len(taps_x), sum(taps_y) / len(taps_y))
-        best = None
-        for cluster, members in clusters.items():
-            x = sum(spare.cell.x for spare in members) / len(members)
-            y = sum(spare.cell.y for spare in members) / len(members)
-            distance = abs(x - centre[0]) + abs(y - centre[1])
-            if distance > 200.0 or cluster in claimed:
-                continue
-            key = (-len(members), distance, cluster)
-            if best is None or key < best[0]:
-                best = (key, cluster, (x, y))
-        if best is None:
-            raise DeriveError(f"field {field}: no spare cluster within 200 um of its taps")
-        claimed.add(best[1])
-        homes[field] = best[2]
-        print(f"  field {field} home {best[1]} at ({best[2][0]:.1f}, {best[2][1]:.1f}) um, {len(clusters[best[1]])} logic spares")
+        names = ["v16", "unf", "bit0"] + (["z1"] if taps[field]["z1"].get("late") else [])
+        late_taps[field] = [anchors[f"tap_{field}_{name}"] for name in names]
 
-    # the output gates first, then the gates that take a late tap, then the
-    # rest, whose inputs settle early
-    late_taps = {f"tap_{field}_{name}" for field in (0, 1) for name, tap in taps[field].items()
-                 if "net" in tap and tap.get("late")}
-    order = sorted(range(len(gates)), key=lambda index: (
-        0 if index < 3 or gates[index][0].endswith(("_g0", "_g1", "_g2")) else
-        1 if any(net in late_taps for net in gates[index][2]) else 2, index))
+    def late_cost(field, cluster, taken):
+        centre = centres[cluster]
+        cost = LATE_TAP_WEIGHT * sum(manhattan(centre, point) for point in late_taps[field]) / len(late_taps[field]) \
+            + sum(manhattan(centre, point) for point in muxes[field]) / len(muxes[field])
+        taken = set(taken)
+        for name, function, inputs, output in late[field][0]:
+            best = nearest_spare(spares, taken, function, centre)
+            if best is None:
+                return None, taken
+            taken.add(best[1].cell.name)
+            cost += LATE_TAP_WEIGHT * best[4]
+        return cost, taken
+
+    ranked = {}
+    for field in (0, 1):
+        scores = []
+        for cluster in clusters:
+            cost, _ = late_cost(field, cluster, set())
+            if cost is not None:
+                scores.append((cost, cluster))
+        ranked[field] = [cluster for _, cluster in sorted(scores)[:8]]
+    best = None
+    for first in ranked[0]:
+        for second in ranked[1]:
+            if first == second:
+                continue
+            for order in ((0, first, 1, second), (1, second, 0, first)):
+                cost_a, taken = late_cost(order[0], order[1], set())
+                cost_b, _ = late_cost(order[2], order[3], taken)
+                if cost_a is None or cost_b is None:
+                    continue
+                if best is None or cost_a + cost_b < best[0]:
+                    best = (cost_a + cost_b, {order[0]: order[1], order[2]: order[3]}, order[0])
+    if best is None:
+        raise DeriveError("no pair of spare clusters can hold the late gates")
+    homes = best[1]
+    for field in (0, 1):
+        x, y = centres[homes[field]]
+        tap_centre = centroid(late_taps[field])
+        mux_centre = centroid(muxes[field])
+        print(f"  field {field} home {homes[field]} at ({x:.1f}, {y:.1f}) um, late taps about"
+              f" ({tap_centre[0]:.1f}, {tap_centre[1]:.1f}), multiplexers about ({mux_centre[0]:.1f}, {mux_centre[1]:.1f})")
+
     taken = set()
     chosen = []
-    for index in order:
-        name, function, inputs, output = gates[index]
-        target = homes[int(name[1])]
+    places = dict(anchors)
 
-        # nearest free spare of a kind that can stand for the function; a kind
-        # other than the function's own counts 20 um further away
-        best = None
-        for rank, (kind, pins) in enumerate(FUNCTIONS[function]):
-            free = [spare for spare in spares.values()
-                    if spare.kind == kind and spare.cell.placed and spare.cell.name not in taken]
-            spare, distance = spare_report.Nearest(free).query(*target)
-            if spare is not None and (best is None or distance + 20.0 * rank < best[0]):
-                best = (distance + 20.0 * rank, spare, kind, pins, distance)
-        if best is None:
+    def take(name, function, inputs, output, target):
+        found = nearest_spare(spares, taken, function, target)
+        if found is None:
             raise DeriveError(f"no free spare can stand for patch gate {name} ({function})")
-        _, spare, kind, pins, distance = best
+        _, spare, kind, pins, distance = found
         taken.add(spare.cell.name)
         connections = {pin: inputs[index] for pin, index in pins.items()}
         connections[OUTPUT_OF[kind]] = output
         chosen.append({"name": name, "function": function, "spare": spare.cell.name, "kind": kind,
                        "master": spare.cell.master, "connections": connections, "distance": distance,
                        "place": (spare.cell.x, spare.cell.y)})
-        print(f"  {name:<7} {function:<6} {kind:<6} {spare.cell.name:<30} at ({spare.cell.x:6.1f}, {spare.cell.y:6.1f}),"
+        places[output] = (spare.cell.x, spare.cell.y)
+        print(f"  {name:<9} {function:<6} {kind:<6} {spare.cell.name:<30} at ({spare.cell.x:6.1f}, {spare.cell.y:6.1f}),"
               f" {distance:6.1f} um from ({target[0]:6.1f}, {target[1]:6.1f})")
+        return output
+
+    # the late gates first, at their homes, the output first, so that the
+    # gates nearest to the multiplexers get the spares of their own kind
+    field_order = [best[2], 1 - best[2]]
+    for field in field_order:
+        for name, function, inputs, output in late[field][0]:
+            take(name, function, inputs, output, centres[homes[field]])
+
+    # Then the leaves of the zero terms, both fields in turn, each leaf (its
+    # O gate and its XOR) in one cluster, the nearest to its taps that holds
+    # both; an XOR2 that the cluster lacks is made of a NOR2 and an AOI21
+    # there.
+    def cluster_spare(cluster, function):
+        for rank, (kind, pins) in enumerate(FUNCTIONS[function]):
+            for spare in sorted(clusters[cluster], key=lambda spare: spare.cell.name):
+                if spare.kind == kind and spare.cell.name not in taken:
+                    return spare, kind, pins
+        return None
+
+    def take_in(cluster, name, function, inputs, output):
+        found = cluster_spare(cluster, function)
+        if found is None:
+            raise DeriveError(f"cluster {cluster} holds no free spare for {name} ({function})")
+        spare, kind, pins = found
+        taken.add(spare.cell.name)
+        connections = {pin: inputs[index] for pin, index in pins.items()}
+        connections[OUTPUT_OF[kind]] = output
+        distance = manhattan(centroid([places[net] for net in inputs]), (spare.cell.x, spare.cell.y)) if inputs else 0.0
+        chosen.append({"name": name, "function": function, "spare": spare.cell.name, "kind": kind,
+                       "master": spare.cell.master, "connections": connections, "distance": distance,
+                       "place": (spare.cell.x, spare.cell.y)})
+        places[output] = (spare.cell.x, spare.cell.y)
+        homes_of[output] = cluster
+        print(f"  {name:<9} {function:<6} {kind:<6} {spare.cell.name:<30} at ({spare.cell.x:6.1f}, {spare.cell.y:6.1f}),"
+              f" {distance:6.1f} um from its inputs")
+        return output
+
+    def holds(cluster, functions):
+        saved = set(taken)
+        try:
+            for function in functions:
+                found = cluster_spare(cluster, function)
+                if found is None:
+                    return False
+                taken.add(found[0].cell.name)
+            return True
+        finally:
+            taken.clear()
+            taken.update(saved)
+
+    homes_of = {}
+    leaves = {field: early_leaves(field, taps) for field in (0, 1)}
+    pending = {field: list(leaves[field][0]) for field in (0, 1)}
+    while pending[0] or pending[1]:
+        for field in field_order:
+            if not pending[field]:
+                continue
+            o_gate, x_gate = pending[field][0], pending[field][1]
+            del pending[field][:2]
+            target = centroid([places[net] for net in o_gate[2]] + [places[x_gate[2][1]]])
+            options = []
+            for cluster in clusters:
+                distance = manhattan(centres[cluster], target)
+                if holds(cluster, [o_gate[1], "xor2"]):
+                    options.append((distance, 0, cluster))
+                elif holds(cluster, [o_gate[1], "nor2", "aoi21"]):
+                    options.append((distance + 20.0, 1, cluster))
+            if not options:
+                raise DeriveError(f"no spare cluster holds the leaf {x_gate[0]}")
+            _, split, cluster = min(options)
+            take_in(cluster, *o_gate)
+            name, function, inputs, output = x_gate
+            if split:
+                take_in(cluster, name + "n", "nor2", inputs, output + "n")
+                take_in(cluster, name, "aoi21", [inputs[0], inputs[1], output + "n"], output)
+            else:
+                take_in(cluster, *x_gate)
+
+    # The AND of the leaves: first within each cluster, so that the hops stay
+    # short, then the clusters' terms, the nearest two first. Two terms of one
+    # sense meet in a NAND2 (true terms) or a NOR2 (inverse terms), a term of
+    # the other sense is inverted first. A term that travels further than
+    # BUFFER_REACH to meet the other leaves through a spare buf_8 of its own
+    # cluster where one is free.
+    def nearest_cluster_with(point, functions):
+        options = [(manhattan(centres[cluster], point), cluster) for cluster in clusters if holds(cluster, functions)]
+        if not options:
+            raise DeriveError(f"no spare cluster holds {functions}")
+        return min(options)[1]
+
+    def take_near(cluster, name, function, inputs, output):
+        if not holds(cluster, [function]):
+            cluster = nearest_cluster_with(centres[cluster], [function])
+        return take_in(cluster, name, function, inputs, output)
+
+    def combine(first, second, cluster, label):
+        (net_a, sense_a), (net_b, sense_b) = first, second
+        if sense_a != sense_b:
+            net_b = take_near(homes_of.get(net_b) or cluster, f"{label}i", "inv", [net_b], f"{label}i")
+            sense_b = -sense_b
+        output = take_near(cluster, label, "nand2" if sense_a > 0 else "nor2", [net_a, net_b], label)
+        return (output, -sense_a)
+
+    for field in field_order:
+        groups = defaultdict(list)
+        for net, sense in leaves[field][1]:
+            groups[homes_of.get(net)].append((net, sense))
+        terms = []
+        count = 0
+        for cluster, members in sorted(groups.items(), key=lambda item: str(item[0])):
+            while cluster is not None and len(members) > 1:
+                members.sort(key=lambda term: term[1], reverse=True)
+                same = [term for term in members if term[1] == members[0][1]]
+                if len(same) < 2:
+                    same = [term for term in members if term[1] == members[-1][1]]
+                pair = same[:2] if len(same) > 1 else members[:2]
+                for term in pair:
+                    members.remove(term)
+                members.append(combine(pair[0], pair[1], cluster, f"f{field}_c{count}"))
+                count += 1
+            terms += members
+        # then the nearest two terms first, meeting in the cluster of the one
+        # nearer to the home, a long wire driven by a spare buf_8
+        home_point = centres[homes[field]]
+        while len(terms) > 1:
+            pair = min(((a, b) for i, a in enumerate(terms) for b in terms[i + 1:]),
+                       key=lambda ab: (manhattan(places[ab[0][0]], places[ab[1][0]]), ab))
+            for term in pair:
+                terms.remove(term)
+            near, far = sorted(pair, key=lambda term: manhattan(places[term[0]], home_point))
+            cluster = homes_of.get(near[0]) or nearest_cluster_with(places[near[0]], ["nand2"])
+            members = []
+            for index, term in enumerate((near, far)):
+                if manhattan(places[term[0]], centres[cluster]) > BUFFER_REACH and homes_of.get(term[0]) \
+                        and holds(homes_of[term[0]], ["buf"]):
+                    label = f"f{field}_c{count}b{index}"
+                    term = (take_in(homes_of[term[0]], label, "buf", [term[0]], label), term[1])
+                members.append(term)
+            terms.append(combine(members[0], members[1], cluster, f"f{field}_c{count}"))
+            count += 1
+        net, sense = terms[0]
+        zero = f"zero_{field}"
+        if sense != late[field][1]:
+            take_in(homes[field] if holds(homes[field], ["inv"]) else nearest_cluster_with(places[net], ["inv"]),
+                    zero, "inv", [net], zero)
+        else:
+            for gate in chosen:
+                for pin, value in gate["connections"].items():
+                    if value == zero:
+                        gate["connections"][pin] = net
     return chosen
 
 
@@ -732,6 +1165,11 @@ def check_patch(base, new, library, prefix, cells, cuts, width, seed):
     saved_driver = dict(base.driver)
     try:
         for field in (0, 1):
+            if field in REWIRES:
+                cell, pin = REWIRES[field]["cell"], REWIRES[field]["pin"]
+                master, connections = patched.cells[cell]
+                patched.cells[cell] = (master, dict(connections, **{pin: f"eco_out_{field}"}))
+                continue
             for mux in cuts[field]["muxes"]:
                 master, connections = patched.cells[mux]
                 patched.cells[mux] = (master, dict(connections, **{cuts[field]["pin"]: f"eco_out_{field}"}))
@@ -739,6 +1177,9 @@ def check_patch(base, new, library, prefix, cells, cuts, width, seed):
             pins = {}
             for pin, net in gate["connections"].items():
                 pins[pin] = patch_net(net)
+            for pin in library[gate["master"]][1]:
+                if pin not in pins:
+                    pins[pin] = "1'b0"
             patched.cells[gate["spare"]] = (gate["master"], pins)
             output = [pin for pin in pins if pin in OUTPUT_PINS][0]
             patched.driver[pins[output]] = (gate["spare"], output)
@@ -790,18 +1231,38 @@ def write_plan(path, changed, taps, cuts, cells, dump):
         f"# base database {dump.database}",
         "# tap FIELD NAME REGISTER PATH NET POLARITY: the net reached from the register's D pin",
         "#   through the named input pins of the gates on the way, buffers passed through",
+        "# qreg FIELD NAME REGISTER NET: the register's output net",
+        "# qgate FIELD NAME MASTER NET INPUT...: the output of the one MASTER cell whose inputs are the",
+        "#   named taps' nets, buffers passed through",
         "# cut FIELD PIN REGISTER...: the pin of each slot's bit 0 multiplexer that takes the patch",
+        "# rewire FIELD PIN SOURCE: the pin of the gate that drives bit 0 (tap bit0) that takes the",
+        "#   patch in place of the net from SOURCE, buffers passed through",
         "# gate SPARE MASTER KIND PIN=NET ...: NET is tap_FIELD_NAME, out_FIELD or a patch net",
     ]
     for key, count in changed:
         lines.append(f"changed {key}")
+    read = {net for gate in cells for net in gate["connections"].values() if net.startswith("tap_")}
+    read |= {f"tap_{field}_bit0" for field in (0, 1)}
+    for field in (0, 1):
+        for name in reversed(list(taps[field])):
+            tap = taps[field][name]
+            if f"tap_{field}_{name}" in read and tap.get("kind") == "qgate":
+                read |= {f"tap_{field}_{source}" for source in tap["inputs"]}
     for field in (0, 1):
         for name, tap in taps[field].items():
-            if "net" not in tap:
+            if "net" not in tap or f"tap_{field}_{name}" not in read:
                 continue
-            lines.append(f"tap {field} {name} {tap['register']} {'/'.join(tap['path']) or '-'} {tap['net']} {tap['polarity']}")
+            if tap.get("kind") == "qreg":
+                lines.append(f"qreg {field} {name} {tap['register']} {tap['net']}")
+            elif tap.get("kind") == "qgate":
+                lines.append(f"qgate {field} {name} {tap['master']} {tap['net']} {' '.join(tap['inputs'])}")
+            else:
+                lines.append(f"tap {field} {name} {tap['register']} {'/'.join(tap['path']) or '-'} {tap['net']} {tap['polarity']}")
         cut = cuts[field]
-        lines.append(f"cut {field} {cut['pin']} {' '.join(cut['registers'])}")
+        if field in REWIRES:
+            lines.append(f"rewire {field} {REWIRES[field]['pin']} {REWIRES[field]['source']}")
+        else:
+            lines.append(f"cut {field} {cut['pin']} {' '.join(cut['registers'])}")
     for gate in cells:
         pins = " ".join(f"{pin}={net}" for pin, net in sorted(gate["connections"].items()))
         lines.append(f"gate {gate['spare']} {gate['master']} {gate['kind']} {pins}")
@@ -845,19 +1306,33 @@ def main():
     # taps in the base: the sum bits ahead of the clamp, and bit 0 after it
     base = Netlist(args.base_netlist)
     taps = find_sum_taps(base, library, prefix, args.width, args.seed)
+    early = find_early_taps(base, library, prefix, args.width, args.seed)
+    for field in (0, 1):
+        taps[field].update(early[field])
     cuts = {}
     for field in (0, 1):
         taps[field]["bit0"], cuts[field] = find_bit0(base, prefix, field)
         for name, tap in taps[field].items():
             if "net" not in tap:
-                form = "and" if "and" in tap else "nand"
-                print(f"  field {field} {name:<4} {form.upper()} of {' and '.join(tap[form])}")
+                print(f"  field {field} {name:<4} {tap['function'].upper()} of {' and '.join(tap['inputs'])}"
+                      f" {'+' if tap['polarity'] > 0 else '-'}")
                 continue
             driver = base.driver[tap["net"]]
+            if tap.get("kind") in ("qreg", "qgate"):
+                source = "output of " + register_key(tap["register"], prefix) if tap["kind"] == "qreg" else \
+                    tap["master"] + " of " + " and ".join(tap["inputs"])
+                print(f"  field {field} {name:<6} {tap['net']:<28} {'+' if tap['polarity'] > 0 else '-'}"
+                      f" {source:<46} driver {driver[0]}")
+                continue
             print(f"  field {field} {name:<4} {tap['net']:<28} {'+' if tap['polarity'] > 0 else '-'}"
                   f" from {register_key(tap['register'], prefix):<16} {'/'.join(tap['path']):<14}"
-                  f" driver {driver[0]} ({base.cells[driver[0]][0]})")
+                  f" driver {driver[0]} ({base.cells[driver[0]][0]}){' late' if tap.get('late') else ''}")
         print(f"  field {field} cut  {', '.join(mux + '/' + cuts[field]['pin'] for mux in cuts[field]['muxes'])}")
+    for field in (0, 1):
+        rewire = find_rewire(base, library, prefix, args.width, args.seed, taps, cuts, field)
+        if rewire is not None and not taps[field]["z1"].get("late"):
+            REWIRES[field] = rewire
+            print(f"  field {field} rewire {rewire['cell']}/{rewire['pin']} from {rewire['net']} (NOT ovf)")
     for field in (0, 1):
         for name, tap in taps[field].items():
             if "net" in tap:
@@ -871,10 +1346,14 @@ def main():
             if not name or name in avoided:
                 continue
             avoided.add(name)
-            if name not in spares:
+            # a name ending in * stands for every spare whose name starts so
+            matched = [spare for spare in spares if spare == name or
+                       (name.endswith("*") and spare.startswith(name[:-1]))]
+            if not matched:
                 raise DeriveError(f"{path}: {name} is no spare of the base")
-            print(f"  avoided: {name}")
-            spares.pop(name)
+            print(f"  avoided: {name} ({len(matched)} spares)")
+            for spare in matched:
+                spares.pop(spare)
 
     # patch logic
     cells = choose_spares(taps, cuts, base, dump, spares)
