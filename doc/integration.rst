@@ -270,10 +270,14 @@ yI and yQ in [-8191, +8191] and never -8192, which it could not negate
 release 1.2: the masks from Activ to Cont, every cell and its place, the
 supply grid with TopVia1 and TopMetal1, and the pins are those of release
 1.2, and only Metal1 to Metal5 and Via1 to Via4 change (``make masks``
-compares the GDS layer by layer with release 1.2's). The patch takes 34
-spares (17 a field of I and Q). It is not signed off, because it misses
-setup by 2.79 ns at sign-off, on bit 0 of the feed fields (the record, section 5 of
-``runs/release_1_3.rst``), so the 1.3 views must not be taken for timing.
+compares the GDS layer by layer with release 1.2's). The patch takes 102
+spares in 14 clusters (34 NOR2, 16 NAND2, 14 XOR2, 13 inverters, 12 AOI21,
+10 buf_8, 2 OAI21, 1 multiplexer), listed in ``build/eco/6_1_patch.spares_used``;
+``make spare-report-final`` leaves them out of the spare report. It meets
+setup on the patched paths (+0.209 ns on bit 0 of the feed fields, the
+record's section 5), but is not signed off, because two nets break the
+cumulative antenna rule on Metal4 (``runs/release_1_3.rst``, section 10), so
+the 1.3 views must not be taken for hand-off.
 
 11. Limits of the Views
 =======================

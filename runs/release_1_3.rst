@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. release_1_3.rst: symmetric output clamp in metal, runs U1 to U4
+.. release_1_3.rst: symmetric output clamp in metal, runs U1 to U11 and V
 .. ===========================================================================
 
-=====================================================================
-Runs U1 to U4: Symmetric Output Clamp as a Metal-Only Change
-=====================================================================
+==========================================================================
+Runs U1 to U11 and V: Symmetric Output Clamp as a Metal-Only Change
+==========================================================================
 
 1. Change
 =========
@@ -54,41 +54,86 @@ value that the new clamp raises is 0x2000.
 3.2 Logic
 ---------
 
-With v the 17-bit sum ahead of the clamp and unf the old underflow
-(v < -8192), the new bit 0 is
+With v the 17-bit sum ahead of the clamp, unf the old underflow (v <
+-8192, which implies v16) and ovf the overflow (v > 8191), the base's bit 0
+is ``ovf | (v0 & NOT unf)`` and the new bit 0 is
 
 ::
 
-    bit0' = bit0 | (v16 & unf) | (v16 & zero),   zero = (v12..v1 all clear)
+    bit0' = bit0 | (v16 & (unf | zero)),   zero = (v12..v1 all clear)
 
 where zero is read only while v lies in [-8192, -1], where the old clamp
-passes the low bits unchanged. The taps are found by simulating every net
-of the beat registers' fan-in against v: v16 and unf by their match in
-every vector, each low bit by its match in [-8192, -1]. Synthesis merged
-v2 to v8 and v12 of I, and v1 to v8 of Q, into the clamp gates, so these
-are taken from the deepest such gate, whose inputs would load the carry
-chain. A first form that rebuilt those bits with spare XOR2 cells from
-the sum's inputs (run U2) loaded the carry chain by 69 fF a stage and is
-not used.
+passes the low bits unchanged. v16, unf, ovf and bit 0 settle at the end of
+the stage-7 adder's carry chain, about 8.3 ns after the clock edge at the
+slow corner, with 0.93 ns of slack left on bit 0. Synthesis merged most
+low sum bits into the clamp gates, so they too settle that late. The
+patch therefore reads zero from the adder's first gates, which settle
+early, and puts only v16, unf, ovf, bit 0 and, for Q, v1 on its late
+gates.
 
-The last gate is a NAND of NOR(bit0, v16 & unf) and NOT (v16 & zero). A
-spare ``sg13g2_buf_8`` drives the four slot multiplexers of the field,
-whose A0 pins are cut from the base's bit 0 buffer. That buffer keeps its
-input and drives nothing. Each field takes 17 spares. The derivation checks
-the patched base against the release 1.3 synthesis by simulation on another
-2,048 vectors, and sign-off's equivalence check proves it.
+*Zero term.* The stage-7 sum is A + B + K, A and B the two product
+registers (for I, B is the inverse of ``partial_qq``) and K the rounding
+constant. The adder's first gates compute, at each bit, X = a ^ b and Y,
+the AND of the bits one place lower, so that A + B = X + Y. The carry of X
++ Y + K into bit 17 is 0 or 1 (that of A + B + K reaches 2 where a16 = b16
+= 1, which a first form of the check missed: the derivation's own
+simulation failed it in 4 beat bits). With P = X ^ Y and O = X | Y, where
+sum bits 17 to i are clear the carry into bit i + 1 is O(i), so
+
+::
+
+    zero = NOT v1 & AND over i = 17..27 of (P(i+1) = O(i))
+
+without any carry. Each term is one XOR2 of P(i+1), a net of the adder
+(in either sense), and O(i), one NOR2 or NAND2 of two nets of the adder;
+where a cluster has no free XOR2, a NOR2 and an AOI21 make it. The taps
+are found by simulating every net within four gates of the operand
+registers of bits i and i - 1 and reading its truth table over those four
+bits. For I, v1 is an early net of its own and joins the AND; for Q it is
+merged into the clamp and joins the late gates.
+
+*Late gates.* The latest tap is put nearest the output:
+
+- I: the base's bit 0 gate is a NAND2 with NOT ovf on pin B. That pin
+  takes ``NOT (ovf | s)`` with ``s = unf | (v16 & zero)``, one OAI21 of NOT
+  v16, NOT zero and NOT unf and one spare multiplexer whose input A1 stays
+  on its tie net. Bit 0's own path and the slot multiplexers are left as
+  they are.
+- Q: ``bit0' = NAND(NOR(bit0, unf), NAND(NOT v1, NOR(NOT v16, NOT Z)))``,
+  with an inverter for unf, and a spare ``sg13g2_buf_8`` drives the four
+  slot multiplexers, whose A0 pins are cut from the base's bit 0 buffer.
+  That buffer keeps its input and drives nothing.
+
+The derivation checks the patched base against the release 1.3 synthesis
+by simulation on another 2,048 vectors (the same steered vectors, half of
+them on the clamp limits), and sign-off's equivalence check proves it.
 
 3.3 Spares and script
 ---------------------
 
-The spare of each gate is the nearest free one of its kind (or of a kind
-that stands for it, an AOI21 for a NOR2, an OAI21 for a NAND2) to the
-spare cluster with the most free logic spares within 200 um of the field's
-taps, found with the spare report's lookup. ``flow/eco_patch.tcl`` opens
-release 1.2's final database, finds each tap by following pin names from
-the beat register it belongs to, cuts the used spares' inputs from their
-tie nets, connects them, and cuts the slot multiplexers' pins. No cell is
-added, removed, moved or resized.
+The late gates of each field sit in one home cluster, chosen with the
+other field's so that the wires from the late taps, which load gates on bit
+0's own path, count four times those to the slot multiplexers, which the
+strong buffer drives: I in ``spare_x0550_y1271``, Q in
+``spare_x0670_y1391``. Each term of the zero AND sits in the nearest cluster
+to its taps that holds its two or three gates; the terms are ANDed first
+within each cluster, then the nearest two at a time, and a term that
+travels more than 150 um is driven by a spare buf_8 of its own cluster. A
+gate takes the nearest free spare of its kind, or of a kind that stands
+for it (an AOI21 for a NOR2, an OAI21 for a NAND2). ``flow/eco_avoid.txt``
+leaves out four spares with their reasons: three whose pins had no access
+point for the detailed router, which stopped with DRT-1231 (runs U6, U8
+and U9), and one from the held-wire routing of run 2.
+
+``flow/eco_patch.tcl`` opens release 1.2's final database and finds each
+tap by name: a late tap by following pin names from the beat register it
+belongs to, an early tap as a register's output or as the output of the one
+gate of a named master that reads named taps. It cuts the used spares'
+inputs from their tie nets, connects them, cuts the Q field's slot
+multiplexer pins and rewires the I field's bit 0 gate. No cell is added,
+removed, moved or resized. The patch takes 102 spares: 34 NOR2, 16 NAND2,
+14 XOR2, 13 inverters, 12 AOI21, 10 buf_8, 2 OAI21 and 1 multiplexer, in
+14 clusters, with 102 new nets and 226 changed nets.
 
 3.4 Routing
 -----------
@@ -129,38 +174,58 @@ where they are in the way. The frozen check counts the nets whose wires
 changed. This departs from holding every other wire, and is listed in the
 README.
 
+The antenna repair in the patch session may insert jumpers only, since no
+diode may be added. After detailed routing, ``repair_antennas
+-jumper_only`` reports the violations but changes no wire (GRT-0121: one
+iteration only when the source is detailed routing), so its three rounds
+leave every violation as it was; in runs U4 to U11 the count after the
+first detailed route was the count at the end. Long patch nets into a
+size-1 input (0.24 um2 of gate) reach the cumulative limit of 200 at about
+240 um of Metal3 or Metal4, and nets that the router moves near an SRAM
+pin (0.20 um2) do so sooner.
+
 5. Attempts and Timing
 ======================
 
 Bit 0 of a field had 0.93 ns of setup slack in release 1.2, and the whole
 beat register 0.84 ns (both at the slow corner on release run T's SPEF).
 The patch adds gates on the path of bit 0, so it must fit in that slack.
-Three attempts were made, each on another cut point, other taps and
-another choice of spares. The slack figures are those of
-``make patch-timing`` on the flow's extraction, which sign-off matched
-within 0.1 ns where both were run.
+The slack figures below are those of ``make patch-timing`` on the flow's
+extraction, which sign-off matched within 0.1 ns where both were run. The
+antenna column counts the nets that the patch session's own check left
+above the rule.
 
-===  ===========================================  ======  ========  =====================  ==========
-Run  Attempt                                      Spares  Changed   Routing                Setup (ns)
-===  ===========================================  ======  ========  =====================  ==========
-U1   clamped bits 13 to 1 as taps, cut at the     26      67 nets   held wires, 8          -2.04
+===  ===========================================  ======  ========  =====================  ==========  =======
+Run  Attempt                                      Spares  Changed   Routing                Setup (ns)  Antenna
+===  ===========================================  ======  ========  =====================  ==========  =======
+U1   clamped bits 13 to 1 as taps, cut at the     26      67 nets   held wires, 8          -2.04       --
      base's bit 0 buffer                                            violations left
-U2   sum bits as taps, low bits rebuilt by spare  56      139 nets  held wires, rounds     -4.68
+U2   sum bits as taps, low bits rebuilt by spare  56      139 nets  held wires, rounds     -4.68       --
      XOR2 from the sum's inputs                                     diverged (30 to 20)
-U3   sum bits off the carry chain, spare buf_8    34      88 nets   held wires, 4 rounds,  -4.24
+U3   sum bits off the carry chain, spare buf_8    34      88 nets   held wires, 4 rounds,  -4.24       --
      at the slot multiplexers, clusters near                        25 spacing at sign-off
      the taps
-U4   as U3, routed in the patch session           34      87 nets   0 violations           -2.75
-U5   as U4, antenna jumpers with a 50% margin     34      87 nets   0 violations           -2.75
-===  ===========================================  ======  ========  =====================  ==========
+U4   as U3, routed in the patch session           34      87 nets   0 violations           -2.75       1
+U5   as U4, antenna jumpers with a 50% margin     34      87 nets   0 violations           -2.75       1
+U6   zero from the adder's first gates, carry-    94      213 nets  0 violations           -1.15       5
+     free; gates placed one by one
+U7   as U6, terms gathered by cluster, buf_8 on   103     225 nets  0 violations           -0.03       3
+     long hops
+U8   as U7, latest tap nearest the output         99      223 nets  0 violations           -0.14       4
+U9   as U8, I rewired on its NOT ovf pin; east    97      220 nets  0 violations           -2.23       24
+     clusters out; pin access pass
+U10  as U9 with a multiplexer for the rewire,     98      217 nets  0 violations           +0.28       6
+     no pin access pass
+U11  as U10 with the east clusters                102     226 nets  0 violations           +0.21       2
+===  ===========================================  ======  ========  =====================  ==========  =======
 
-In run U1 the clamped bits settle at about 8.3 ns, so the 13-input NOR and
-the OR with bit 0 came after the last clamp gate. In run U2 the XOR2 taps
-loaded the carry chain of the stage-7 adder: a ``sg13g2_nand2_1`` of the
-chain drove 69 fF and took 0.65 ns, and the chain passes eight such nodes.
-In runs U3 and U4 every tap loads no carry, but the path from the sum bits
-that synthesis merged into the clamp gates (8.3 ns) crosses spares in
-several clusters:
+*Runs U1 to U5.* In run U1 the clamped bits settle at about 8.3 ns, so the
+13-input NOR and the OR with bit 0 came after the last clamp gate. In run
+U2 the XOR2 taps loaded the carry chain of the stage-7 adder: a
+``sg13g2_nand2_1`` of the chain drove 69 fF and took 0.65 ns, and the chain
+passes eight such nodes. In runs U3 to U5 every tap loads no carry, but the
+path from the sum bits that synthesis merged into the clamp gates (8.3 ns)
+crosses spares in several clusters:
 
 ::
 
@@ -169,30 +234,65 @@ several clusters:
     spare_x0550_y1031_nor2_1/Y (sg13g2_nor2_1)    0.919   9.803
     spare_x0550_y1511_nand2_0/Y (sg13g2_nand2_1)  0.750  10.552
 
-The spares nearest the taps lie in clusters 100 um to 230 um away, and the
-cluster with the most free spares near the taps holds 22 logic spares, so a
-field's 17 gates cannot all sit in one place. Each hop between clusters
-drives 40 fF to 100 fF from a size-1 spare, 0.3 ns to 1 ns. The patch
-therefore misses setup with spares alone, and is listed with its best
-routed figure.
+Each hop between clusters drives 40 fF to 100 fF from a size-1 spare, 0.3
+ns to 1 ns, and the zero term took four such hops after 8.3 ns.
 
-6. Sign-off of Run U5
-=====================
+*Runs U6 to U11* read the zero term from the adder's first gates (section
+3.2), which settle between 2.3 and 4.5 ns, so that only the last gates see
+a late tap. The zero AND needs about 90 spares, more than the clusters
+within 250 um hold, so its terms spread to 350 um. In run U6 its gates were
+placed one by one near their inputs and the Q field's tree crossed five
+clusters at 0.6 ns to 0.9 ns a hop (-1.15 ns). Run U7 builds each term and
+its first ANDs in one cluster and drives hops over 150 um with a spare
+buf_8; the worst path then came from Q's late v1 tap, four gates before the
+output (-0.03 ns). Run U8 puts the latest tap nearest the output, which
+gave Q +0.38 ns, but its NOR2 on I's bit 0 took -0.14 ns, with the v16 and
+underflow taps loading gates on bit 0's own path. Run U9 leaves I's bit 0
+path as it is and rewires the NOT ovf pin of its last gate; an inverter on
+ovf and a long NOR2 wire back made it -0.03 ns, and a pin access pass
+before routing, added to name every pin without access point at once,
+changed the access points of the whole block, so that the router moved
+many kept nets (24 antenna violations), and its Q tree, held to end at the
+home cluster, took a 600 um hop (-2.23 ns); both were taken out. Run U10
+uses a spare multiplexer with its tied input for the rewire (+0.28 ns).
+Run U10 also left out the ten spare clusters beside the table SRAM's pins,
+after run U8's router had moved two nets at those pins beyond the antenna
+rule; that left 6 nets above the rule against 2 in run U11, which uses
+those clusters, so run U11 is the patch of commit ae845ff.
 
-Run U5 is ``make patch gds`` at commit 8135d71 on the development build,
-with the base rebuilt from c54fbb7, and ``signoff run signoff/tbf.toml``
-on it. It ended in SIGNOFF FAIL with 29 checks passed, slack and the record
-open as listed, and antenna failed:
+The worst patched path of run U11 is Q's bit 0 in slot 1 (+0.209 ns), from
+the underflow through the base's bit 0 gate to the spare NOR2, NAND2 and
+buf_8; I's bit 0 has +0.337 ns through the rewired gate:
 
 ::
 
-    FAIL  antenna      0 of 1 items passed
-          fail nets: 1 nets break an antenna rule: u_feed_path/_03327_ on Metal4
-          at spare_x0430_y1151_nand2_2/A (ratio 200.15, at most 200.00)
-    OPEN  slack        38 of 39 items passed
-          fail setup/func/slow_1p08V_125C: -2.7905 ns (at least 0),
-          u_feed_path/partial_iq[2]$_DFF_PN0_/Q to u_feed_path/beat_data[42]$_DFFE_PN0P_/D;
-          39 of 10742 endpoints miss, by 24.62 ns in all
+    u_feed_path/_25413_/Y (sg13g2_nand2_1)        0.271   8.672
+    spare_x0670_y1391_nor2_0/Y (sg13g2_nor2_1)    0.186   8.858
+    spare_x0670_y1391_nand2_0/Y (sg13g2_nand2_1)  0.152   9.010
+    spare_x0670_y1391_buf_0/X (sg13g2_buf_8)      0.192   9.202
+    u_feed_path/_25414_/X (sg13g2_mux2_1)         0.220   9.422
+    data required 9.631, slack +0.209
+
+6. Sign-off
+===========
+
+6.1 Run U11
+-----------
+
+Run U11 is ``make patch gds`` at commit ae845ff on the development build,
+with the base rebuilt from c54fbb7, and ``signoff run signoff/tbf.toml`` on
+it. Its final DEF equals that of the exploratory run of the same plan byte
+for byte. Sign-off passed 30 checks, left the antenna row open and failed
+the record, because the pending list of ae845ff still held a row for it
+that nothing failed under:
+
+::
+
+    OPEN  antenna      0 of 1 items passed
+          fail nets: 2 nets break an antenna rule: table_bus_rdata[10] on Metal4
+          at u_regs/_2108_/A2 (ratio 237.26, at most 200.00), eco_f0_c9i on Metal4
+          at spare_x0550_y1511_nand2_0/B (ratio 204.73, at most 200.00)
+    PASS  slack        39 of 39 items passed
     PASS  equiv        6 of 6 items passed
     PASS  rtl          7 of 7 items passed
     PASS  gatesim      24 of 24 items passed
@@ -200,112 +300,138 @@ open as listed, and antenna failed:
     PASS  routing      6 of 6 items passed
     PASS  drc          3 of 3 items passed
     PASS  lvs          12 of 12 items passed
-    PASS  faults       1 of 1 items passed
-    SIGNOFF FAIL tbf (not signed off): 29 passed; failed: antenna; open: slack, record
+    FAIL  record       18 of 19 items passed
+          fail pending/*: nothing fails under the pending row tbf:record: remove the row
+    SIGNOFF FAIL tbf (not signed off): 30 passed; failed: record; open: antenna
 
-The antenna row was added to ``signoff/pending`` after run U5. Equivalence
-proved every register of the patched netlist against the release 1.3
-synthesis, and gatesim ran the renewed bench, ``feed_clamp`` among its
-runs, on both netlists. The frozen figures are 0 cells added, removed,
-resized and moved, and 566 nets rerouted: the 87 changed nets and 479 nets
-whose wires the router moved. Of the 39 setup misses, the worst is bit 0
-of the Q field in slot 1; the others were not listed one by one.
+The record's other 18 items passed: every figure of run U11 is within the
+record's bounds of release 1.2's. The row was removed from the pending
+list after this run. A second ``signoff run`` on run U11's build, with
+the pending list of the head, gave:
+
+::
+
+    SIGNOFF OPEN tbf (not signed off): 31 passed; open: antenna; not applicable: rebuilt, levels
+
+Equivalence proved every register of the patched netlist against the
+release 1.3 synthesis, and gatesim ran the renewed bench, ``feed_clamp``
+among its runs, on both netlists. The frozen figures are 0 cells added,
+removed, resized and moved, and 1,120 nets rerouted: the 226 changed nets
+and 894 nets whose wires the router moved.
+
+6.2 Run U5
+----------
+
+Run U5, the first form of the patch (commit 8135d71), ended in SIGNOFF FAIL
+with 29 checks passed, setup -2.79 ns into bit 0 of the Q field in slot 1,
+one antenna net at ratio 200.15, and the record open.
 
 7. Before and After
 ===================
 
-The table compares release 1.2 (release run T) with run U5. Slack and
-power figures are sign-off's unless the source says otherwise.
+The table compares release 1.2 (release run T), the first form of the patch
+(run U5) and the fourth (run U11). Slack and power figures are sign-off's
+unless the source says otherwise.
 
-=========================================  ==================  ==================
-Figure                                     Release 1.2 (T)     Release 1.3 (U5)
-=========================================  ==================  ==================
-spares used, left                          0, 2,008            34, 1,974
-spares used by kind                        --                  13 NAND2, 11 NOR2, 3 AOI21, 3 OAI21, 2 inverters, 2 buf_8
-cells added, removed, resized, moved       --                  0, 0, 0, 0
-nets rerouted                              --                  566 (87 changed)
-masks changed                              --                  Metal1 to Metal5, Via1 to Via4
-LEF                                        --                  equal to release 1.2's
-setup, slow corner (ns)                    +0.151              -2.790
-hold, fast corner (ns)                     +0.092              +0.089
-bit 0 of the beat fields, setup (ns)       +0.934              -2.750 (patch-timing)
-beat register, all bits, setup (ns)        +0.836              -2.750 (patch-timing)
-beat register, hold (ns)                   +0.215              +0.222 (patch-timing)
-accumulate loop, lanes 0, 1, 2 (ns)        +0.208, +0.344,     +0.208, +0.341,
-                                           +0.177              +0.177 (routed-timing)
-power, ``workload`` (mW)                   68.1                68.2
-clock network power (mW)                   25.8                25.8
-IR drop                                    0.12% (1.43 mV)     0.12% (1.43 mV)
-=========================================  ==================  ==================
+=========================================  ==================  ==================  ==================
+Figure                                     Release 1.2 (T)     First form (U5)     Release 1.3 (U11)
+=========================================  ==================  ==================  ==================
+spares used, left                          0, 2,008            34, 1,974           102, 1,906
+cells added, removed, resized, moved       --                  0, 0, 0, 0          0, 0, 0, 0
+nets rerouted                              --                  566 (87 changed)    1,120 (226 changed)
+masks changed                              --                  Metal1 to Metal5,   Metal1 to Metal5,
+                                                               Via1 to Via4        Via1 to Via4
+LEF                                        --                  equal to 1.2's      not compared
+setup, slow corner (ns)                    +0.151              -2.790              +0.153
+hold, fast corner (ns)                     +0.092              +0.089              +0.093
+bit 0 of the beat fields, setup (ns)       +0.934              -2.750              +0.209 (Q), +0.337 (I)
+beat register, all bits, setup (ns)        +0.836              -2.750              +0.209
+beat register, hold (ns)                   +0.215              +0.222              +0.220
+accumulate loop, lanes 0, 1, 2 (ns)        +0.208, +0.344,     +0.208, +0.341,     +0.208, +0.334,
+                                           +0.177              +0.177              +0.179
+power, ``workload`` (mW)                   68.1                68.2                68.3
+clock network power (mW)                   25.8                25.8                25.8
+IR drop                                    0.12% (1.43 mV)     0.12% (1.43 mV)     0.12% (1.43 mV)
+antenna                                    clean               1 net (200.15)      2 nets (204.73,
+                                                                                   237.26)
+=========================================  ==================  ==================  ==================
 
-The spare names, by kind, are listed by ``make spare-report-final`` in
-section 6 of its report, from ``build/eco/6_1_patch.spares_used``. With
-the spares in use, the worst distance from a logic cell to a free spare
-stays 124.9 um for inverters, 125.7 um for multiplexers and 124.8 um for
-XOR2, but rises to 229.7 um to 237.8 um for NAND2, NOR2, AOI21, OAI21 and
-buffers around the feed path, whose nearest clusters the patch took. The
-flip-flop distances are unchanged (144.8 um on ``clk_core``, 124.1 um on
-``clk_fabric``). The report gives these without a bar, since the radii
-were release 1.2's plan.
+The beat register figures are ``make patch-timing``'s and the loop slacks
+``make routed-timing``'s, both on the flow's extraction. Setup at the slow
+corner is limited elsewhere than in the patch, as in release 1.2.
+
+``make spare-report-final`` on run U11 lists the spares in use by kind
+and by name (section 6 of its report, from
+``build/eco/6_1_patch.spares_used``): 34 NOR2, 16 NAND2, 14 XOR2, 13
+inverters, 12 AOI21, 10 buf_8, 2 OAI21 and 1 multiplexer; 1,430 logic
+spares and flip-flops stay free. With them in use, the worst distance from
+a logic cell to a free spare around the feed path rises to 229.1 um
+(multiplexers) to 353.9 um (XOR2): inverters 229.3, NAND2 238.6, NOR2
+347.3, AOI21 331.0, OAI21 235.4, buffers 233.3 um. The flip-flop distances
+are unchanged (144.8 um on ``clk_core``, 124.1 um on ``clk_fabric``). The
+neighbourhood of the feed path now falls short of release 1.2's 150 um
+radius for every logic kind; the report gives these without a bar, since
+the radii were release 1.2's plan.
 
 8. Masks
 ========
 
-``make masks`` compares the GDS of run U5 with the base's cell by cell.
+``make masks`` compares the GDS of run U11 with the base's cell by cell.
 Only the top cell differs, on the metal-only layers, and three via cells
 that the router had not used before are new:
 
 ::
 
-    Metal2.drawing   10/0   1   2471   2265   1805   1450
-    Metal3.drawing   30/0   1   1688   1159   1885   1321
-    Metal4.drawing   50/0   1    576    171    557    207
-    Cells only in the new GDS, metal-only layers: VIA_Via1_XX VIA_Via2_XX VIA_Via3_XX
+    layer                 gds       cells  shapes added  removed  vias added  removed
+    Metal1.drawing        8/0           1             0        0         603      503
+    Metal2.drawing        10/0          1          4295     3989        3271     2536
+    Via1.drawing          19/0          1             0        0         603      503
+    Via2.drawing          29/0          1             0        0        2668     2033
+    Metal3.drawing        30/0          1          3219     2082        3561     2459
+    Via3.drawing          49/0          1             0        0         893      426
+    Metal4.drawing        50/0          1          1235      436        1180      475
+    Via4.drawing          66/0          1             0        0         287       49
+    Metal5.drawing        67/0          1           398       40         287       49
+    Cells only in the new GDS, metal-only layers: VIA_Via2_XX VIA_Via3_XX VIA_Via4_XX
     PASS  masks: 9 layers differ, all of them within Metal1 to Metal5 and Via1 to Via4
 
 Its bad-input cases (``make test-masks``) reject an added TopMetal1 shape,
 a moved GatPoly shape, a moved cell and a new cell, and pass a moved Metal2
-shape and an added Via1. ``make lef-compare`` found the LEF of run U5
-equal to release 1.2's byte for byte.
+shape and an added Via1.
 
-9. Release Run U
-================
+9. Release Runs
+===============
+
+Release run V, ``make signoff`` in a fresh clone of commit ae845ff, had not
+ended when this was written.
 
 Run U was ``make signoff VIEWS_RUN_NAME=U`` in a fresh clone of commit
-8135d71 with an empty build folder, 93 minutes on 8 threads beside other
-work. It rebuilt the base from c54fbb7 (``make base-check``: all seven DEF
-sections equal to release 1.2's), synthesized the head's RTL, derived and
-applied the patch, and wrote the views. Its final DEF equals run U5's byte
-for byte, and its 98 sign-off figures equal run U5's but for the
-simulation time. Sign-off ended as run U5's did:
-
-::
-
-    SIGNOFF FAIL tbf (not signed off): 29 passed; failed: antenna; open: slack, record;
-    not applicable: rebuilt, levels
-
-The antenna row was not yet in the pending list of commit 8135d71, so the
-antenna net failed the run rather than leaving it open, and ``make
-signoff`` exited 1 on sign-off's verdict. Every own check passed: the
-floorplan, scan shift, clock report, routed timing, SRAM reset, four-state,
-views, area, spare report, base and mask checks with their bad-input
-cases, ``make patch-timing`` (-2.750 ns) and ``make lef-compare`` (equal
-to release 1.2's). ``signoff run --record`` and ``--release`` were not run
-on the build, because release 1.3 misses setup.
+8135d71, the first form: it equalled run U5, byte for byte in its final
+DEF, and ended in SIGNOFF FAIL on the antenna net, whose pending row came
+after that commit.
 
 10. Not Done
 ============
 
-- Setup is missed by 2.79 ns and one net breaks the antenna rule by 0.15,
-  so release 1.3 is not signed off and ``signoff run --release`` was not
-  run on it. ``runs/signoff.csv`` keeps release 1.2's figures.
-- The patch moves the wires of 479 nets that it does not change, since
+- Two nets break the cumulative antenna rule on Metal4, so release 1.3 is
+  not signed off and ``signoff run --release`` and ``--record`` were not
+  run on it; ``runs/signoff.csv`` keeps release 1.2's figures. One is a
+  net of the patch's zero tree, about 240 um from a buffer-less size-1
+  spare to a size-1 input (204.73); the other, ``table_bus_rdata[10]``,
+  is not changed by the patch but was moved by its router (237.26). The
+  router's jumper repair changes no wire after detailed routing, and no
+  diode may be added. Not tried: an own post-route step that reroutes such
+  a net with a jumper near its gate, or that adds gate area by tying an
+  idle spare's input to it; a patch with fewer long nets, which needs more
+  spares near the stage-7 adder than release 1.2 placed there.
+- The patch moves the wires of 894 nets that it does not change, since
   routing with every other wire held left spacing violations (section 4).
-- A patch that meets timing would need spares nearer the feed path's clamp
-  logic, or larger ones, in the base layers, which only an all-layer
-  release can add.
+- A pin access pass run before the router, to name every pin without an
+  access point at once, changed the whole block's access points (run U9),
+  so the spares without access were found one a run and are listed in
+  ``flow/eco_avoid.txt``.
 
-``routed_1_3.png`` shows run U5's routed block, drawn by
+``routed_1_3.png`` shows run U11's routed block, drawn by
 ``flow/layout_image.py`` from its final DEF (``make route-image``); at this
-scale it looks as release 1.2's, since the patch changes 87 nets and moves
-479 others in the feed path.
+scale it is the same picture as run U5's and release 1.2's, since the patch
+changes only wires.

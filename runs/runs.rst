@@ -49,6 +49,12 @@ U3   (e)       sign-off            -4.280    --        0.096      --        25  
 U4   (e)       patch, routed       -2.750    -23.63    --         --        0      885,623     release_1_3.rst
 U5   8135d71   sign-off            -2.790    -24.62    0.089      --        0      885,623     release_1_3.rst
 U    8135d71   sign-off            -2.790    -24.62    0.089      --        0      885,623     release_1_3.rst
+U6   (f)       patch, routed       -1.148    --        --         --        0      885,623     release_1_3.rst
+U7   (f)       patch, routed       -0.029    --        --         --        0      885,623     release_1_3.rst
+U8   (f)       patch, routed       -0.135    --        --         --        0      885,623     release_1_3.rst
+U9   (f)       patch, routed       -2.226    --        --         --        0      885,623     release_1_3.rst
+U10  (f)       patch, routed       0.284     --        --         --        0      885,623     release_1_3.rst
+U11  ae845ff   sign-off            0.153     0.000     0.093      --        0      885,623     release_1_3.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -124,4 +130,14 @@ flow's extraction except for runs U3 and U5, which are sign-off's. The DRC
 column of runs U1, U2 and U4 is the router's count of violations left; run
 U3's 25 are sign-off's routing check, where the router had left none.
 Run U is ``make signoff`` in a fresh clone of commit 8135d71 with an empty
-build folder, the release run of release 1.3; it equals run U5.
+build folder, the release run of release 1.3's first form; it equals run
+U5.
+
+Runs U6 to U11 are the fourth attempt of the release 1.3 patch, the zero
+term read from the adder's first gates (section 5 of ``release_1_3.rst``).
+Runs marked (f) were made with the patch scripts of this work between
+commits a6a7b63 and ae845ff; run U11 was made with the scripts of commit
+ae845ff. The WNS of runs U6 to U10 is that of ``make patch-timing`` on the
+flow's extraction, the worst of bit 0 of the eight beat fields, and their
+DRC column is the router's count of violations left; run U11's figures are
+sign-off's (bit 0 of the beat fields +0.209 ns by ``make patch-timing``).

@@ -25,40 +25,42 @@ Release 1.3 is **not signed off**. It clamps the feed output symmetrically
 to [-8191, +8191], because the feed framer negates some feeds and -8192 has
 no negation in 14 bits (specification, section 3.4). The RTL, the reference
 model, the bench and the documents carry the change; the layout carries it
-as a metal-only patch of 34 spare cells on release 1.2's final database,
-with only Metal1 to Metal5 and Via1 to Via4 changed. The patch misses setup:
-sign-off reads -2.79 ns into bit 0 of the beat register at the slow corner
-(development run U5), where release 1.2 had +0.93 ns on that path and +0.151
-ns overall. Three attempts were made (`runs/release_1_3.rst`, section 5);
-the spare gates that the patch needs lie in clusters 100 um to 230 um from
-its taps, and each hop between them costs a size-1 spare 0.3 ns to 1 ns.
-One rerouted net also breaks the antenna rule by 0.15 (ratio 200.15 against
-200). Every other sign-off check passed on run U5, equivalence, `rtl`,
-gatesim with the renewed bench, frozen, routing, DRC, LVS and
-IR among them (sections 6 and 7 of the record). Release 1.2 stays the
-signed-off hand-off.
+as a metal-only patch of 102 spare cells on release 1.2's final database,
+with only Metal1 to Metal5 and Via1 to Via4 changed. The fourth form of the
+patch (commit ae845ff) meets setup: it reads the test for -8192 from the
+stage-7 adder's first gates, which settle early, so that only the last two
+or three spare gates lie on bit 0's path, and bit 0 of the beat fields has
++0.209 ns where release 1.2 had +0.934 ns and the first form -2.750 ns
+(`runs/release_1_3.rst`, sections 3 and 5). It is not signed off because
+two nets break the cumulative antenna rule on Metal4: one of the patch's
+own (ratio 204.73) and one that the patch does not change but whose wires
+its router moved (237.26), against 200. No diode may be added, and the
+router's jumper repair changes no wire after detailed routing. Release 1.2
+stays the signed-off hand-off.
 
-The results of run U5 against release 1.3's figures are given below. Run
-U5 was `make patch gds` at commit 8135d71 on the development build (the base
-rebuilt there from c54fbb7, equal to run T's byte for byte) and `signoff run
-signoff/tbf.toml` on it. Release run U, `make signoff` in a fresh clone of
-8135d71, reproduced every figure and the final DEF.
+The results of run U11 against release 1.3's figures are given below. Run
+U11 was `make patch gds` at commit ae845ff on the development build (the
+base rebuilt there from c54fbb7) and `signoff run signoff/tbf.toml` on it.
+It passed 30 checks, left antenna open and failed the record only on that
+commit's pending row for the record, which nothing failed under and which
+was then removed; a second `signoff run` on the same build with the head's
+pending list gave SIGNOFF OPEN with 31 checks passed and antenna open
+(`runs/release_1_3.rst`, section 6). Release run V, `make signoff` in a fresh clone of commit ae845ff, had not ended when this was written.
 
-| Figure | Target | Run U5 | Source |
+| Figure | Target | Run U11 | Source |
 |---|---|---|---|
-| Setup, slow corner | >= +0.100 ns (release 1.2: +0.151) | **-2.790 ns**, missed | sign-off |
-| Hold, fast corner | >= +0.070 ns (release 1.2: +0.092) | +0.089 ns | sign-off |
-| Accumulate loop, lanes 0, 1, 2 | positive | +0.208, +0.341, +0.177 ns | `make routed-timing` |
-| Bit 0 of the beat fields, setup | reported (release 1.2: +0.934 ns) | -2.750 ns | `make patch-timing` |
-| Spares used, left | reported | 34 (13 NAND2, 11 NOR2, 3 AOI21, 3 OAI21, 2 inverters, 2 buf_8), 1,974 | `make spare-report-final` |
+| Setup, slow corner | >= +0.100 ns (release 1.2: +0.151) | +0.153 ns | sign-off |
+| Hold, fast corner | >= +0.070 ns (release 1.2: +0.092) | +0.093 ns | sign-off |
+| Accumulate loop, lanes 0, 1, 2 | positive | +0.208, +0.334, +0.179 ns | `make routed-timing` |
+| Bit 0 of the beat fields, setup | reported (release 1.2: +0.934 ns) | +0.209 ns (Q), +0.337 ns (I) | `make patch-timing` |
+| Spares used, left | reported | 102 (34 NOR2, 16 NAND2, 14 XOR2, 13 inverters, 12 AOI21, 10 buf_8, 2 OAI21, 1 multiplexer), 1,906 | `make spare-report-final` |
 | Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off `frozen` |
-| Nets rerouted | only the changed ones | 566 (87 changed) | sign-off `frozen` |
+| Nets rerouted | only the changed ones | 1,120 (226 changed) | sign-off `frozen` |
 | Masks changed | Metal1 to Metal5, Via1 to Via4 only | Metal1 to Metal5, Via1 to Via4 | `make masks` |
-| LEF | reported | equal to release 1.2's | `make lef-compare` |
-| Power, clock network | reported (release 1.2: 68.1, 25.8 mW) | 68.2, 25.8 mW | sign-off |
+| Power, clock network | reported (release 1.2: 68.1, 25.8 mW) | 68.3, 25.8 mW | sign-off |
 | Static IR drop | <= 2% | 0.12% (1.43 mV) | sign-off |
-| Antenna | no violation | 1 net at ratio 200.15 (limit 200) | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (29 passed; antenna failed; slack and record open) | `signoff run` |
+| Antenna | no violation | **2 nets** at ratios 204.73 and 237.26 (limit 200) | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (31 passed; open: antenna) with the head's pending list | `signoff run` |
 
 Release 1.3 is rebuilt by `make signoff` at the head: it rebuilds the base
 from commit c54fbb7 into `build/base` (`make base`, checked by `make
@@ -90,7 +92,8 @@ Release 1.2's database, rebuilt so on 8 threads, is the base for
 metal-only changes: `build/base/src/build/flow/6_final.odb` with its SPEFs,
 and `make spare-lookup SPARE_ODB=build/base/src/build/flow/6_final.odb
 SPARE_AT=...` to find the spares nearest a cell or a point. Release 1.3 is
-rebuilt by `make signoff` at commit 8135d71; it is not signed off.
+rebuilt by `make signoff` at commit ae845ff (its first form at 8135d71);
+it is not signed off.
 
 Release 1.1 is rebuilt by `make signoff` at commit 0ed1734, the commit of
 its release run P; commit 203ba1b, its last, changes only documents.
@@ -196,7 +199,7 @@ the IHP SG13G2 PDK at `$PDK_ROOT`. Build outputs go to `build/`.
 
 ## Closed and open items
 
-Closed in release 1.3, with the figures of run U5:
+Closed in release 1.3, with the figures of run U11:
 
 - The symmetric output clamp in the specification (section 3.4, with the
   notation ssat14), the interface description (feed fields in [-8191,
@@ -217,8 +220,14 @@ Closed in release 1.3, with the figures of run U5:
   unknown instance and a used list that names a logic cell
   (`tests/cases/spare_bad.sh`).
 - The base rebuilt from commit c54fbb7 by a make target, with its DEF
-  checked against run T's; the mask comparison with its bad-input cases;
-  the LEF found equal to release 1.2's.
+  checked against run T's; the mask comparison with its bad-input cases.
+- Timing of the patch: setup +0.153 ns and hold +0.093 ns at sign-off, bit
+  0 of the beat fields +0.209 ns, the loops of the three lanes positive.
+  The fourth form reads the test for -8192 carry-free from the stage-7
+  adder's first gates and rewires the I field's bit 0 gate on its NOT ovf
+  pin (`runs/release_1_3.rst`, sections 3.2 and 5); the derivation's own
+  simulation check failed a first form of it, whose carry into bit 17 could
+  be 2, in 4 beat bits.
 
 The items closed in releases 1.0 to 1.2 are given in `runs/release_1_0.rst`,
 `runs/release_1_1.rst` and `runs/release_1_2.rst`.
@@ -251,18 +260,18 @@ Open and listed:
   25 ps on the nets that it routes again; the second round closes it.
 - The spare report checks ties, outputs and places, not the spares' supply
   pins; sign-off's grid check covers those.
-- Release 1.3 misses setup by 2.79 ns at sign-off and one net breaks the
-  antenna rule (ratio 200.15 against 200), both listed in
-  `signoff/pending` after three attempts (`runs/release_1_3.rst`, section
-  5). Release 1.3 is not signed off, and `signoff run --release` and
-  `--record` were not run on it.
-- The patch's router moved the wires of 479 nets that the patch does not
+- Release 1.3 is not signed off: two nets break the cumulative antenna
+  rule on Metal4 (ratios 204.73 and 237.26 against 200), one of the
+  patch's zero tree and one that the patch does not change but whose
+  wires its router moved; listed in `signoff/pending`. No diode may be
+  added, and the router's jumper repair changes no wire after detailed
+  routing (`runs/release_1_3.rst`, sections 4 and 10). `signoff run
+  --release` and `--record` were not run on release 1.3, and
+  `runs/signoff.csv` keeps release 1.2's figures.
+- The patch's router moved the wires of 894 nets that the patch does not
   change: routing with every other wire held, in a session where the kept
   nets were special wiring, passed the router but left 25 spacing
   violations at sign-off (`runs/release_1_3.rst`, section 4).
-- Release run U (`make signoff` in a fresh clone of commit 8135d71 with an
-  empty build folder, 93 minutes) rebuilt the base, patched and signed off
-  with the same figures as run U5, byte for byte the same final DEF. It
-  ended in SIGNOFF FAIL on the antenna net, whose pending row came after
-  that commit, with slack and the record open; every own check passed, and
-  `make signoff` exited 1 on sign-off's verdict.
+- With the 102 spares in use, the feed path's neighbourhood falls short of
+  release 1.2's 150 um spare radius for every logic kind (229 um to 354
+  um), which a later metal-only change there would meet.
