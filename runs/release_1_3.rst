@@ -341,7 +341,7 @@ cells added, removed, resized, moved       --                  0, 0, 0, 0       
 nets rerouted                              --                  566 (87 changed)    1,120 (226 changed)
 masks changed                              --                  Metal1 to Metal5,   Metal1 to Metal5,
                                                                Via1 to Via4        Via1 to Via4
-LEF                                        --                  equal to 1.2's      not compared
+LEF                                        --                  equal to 1.2's      equal to 1.2's
 setup, slow corner (ns)                    +0.151              -2.790              +0.153
 hold, fast corner (ns)                     +0.092              +0.089              +0.093
 bit 0 of the beat fields, setup (ns)       +0.934              -2.750              +0.209 (Q), +0.337 (I)
@@ -402,8 +402,26 @@ shape and an added Via1.
 9. Release Runs
 ===============
 
-Release run V, ``make signoff`` in a fresh clone of commit ae845ff, had not
-ended when this was written.
+Run V was ``make signoff VIEWS_RUN_NAME=V`` in a fresh clone of commit
+ae845ff with an empty build folder, 114 minutes on 8 threads beside other
+work. It rebuilt the base from c54fbb7 (``make base-check``: all seven DEF
+sections equal to release 1.2's), synthesized the head's RTL, derived and
+applied the patch, and wrote the views. Its final DEF equals run U11's
+byte for byte. Sign-off ended as run U11's first sign-off did:
+
+::
+
+    SIGNOFF FAIL tbf (not signed off): 30 passed; failed: record; open: antenna;
+    not applicable: rebuilt, levels
+
+The record failed only on the pending row for the record, which the commit
+after ae845ff removed, and ``make signoff`` exited 1 on sign-off's verdict.
+Every own check passed: the floorplan, scan shift, clock report, routed
+timing, SRAM reset, four-state, views, area, spare report, base and mask
+checks with their bad-input cases, ``make patch-timing`` (+0.209 ns on bit
+0) and ``make lef-compare`` (the LEF of run V equals release 1.2's).
+``signoff run --record`` and ``--release`` were not run on the build,
+because the antenna row is open. The views were written in run V's build.
 
 Run U was ``make signoff VIEWS_RUN_NAME=U`` in a fresh clone of commit
 8135d71, the first form: it equalled run U5, byte for byte in its final

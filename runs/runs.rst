@@ -55,6 +55,7 @@ U8   (f)       patch, routed       -0.135    --        --         --        0   
 U9   (f)       patch, routed       -2.226    --        --         --        0      885,623     release_1_3.rst
 U10  (f)       patch, routed       0.284     --        --         --        0      885,623     release_1_3.rst
 U11  ae845ff   sign-off            0.153     0.000     0.093      --        0      885,623     release_1_3.rst
+V    ae845ff   sign-off            0.153     0.000     0.093      --        0      885,623     release_1_3.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -141,3 +142,6 @@ ae845ff. The WNS of runs U6 to U10 is that of ``make patch-timing`` on the
 flow's extraction, the worst of bit 0 of the eight beat fields, and their
 DRC column is the router's count of violations left; run U11's figures are
 sign-off's (bit 0 of the beat fields +0.209 ns by ``make patch-timing``).
+Run V is ``make signoff`` in a fresh clone of commit ae845ff with an empty
+build folder, the release run of release 1.3's fourth form; it equals run
+U11, byte for byte in its final DEF.

@@ -45,7 +45,7 @@ It passed 30 checks, left antenna open and failed the record only on that
 commit's pending row for the record, which nothing failed under and which
 was then removed; a second `signoff run` on the same build with the head's
 pending list gave SIGNOFF OPEN with 31 checks passed and antenna open
-(`runs/release_1_3.rst`, section 6). Release run V, `make signoff` in a fresh clone of commit ae845ff, had not ended when this was written.
+(`runs/release_1_3.rst`, section 6). Release run V, `make signoff` in a fresh clone of ae845ff with an empty build folder (114 minutes), reproduced run U11's final DEF byte for byte and its sign-off verdict; every own check passed, the LEF equals release 1.2's, and `make signoff` exited 1 on sign-off's verdict.
 
 | Figure | Target | Run U11 | Source |
 |---|---|---|---|
@@ -57,6 +57,7 @@ pending list gave SIGNOFF OPEN with 31 checks passed and antenna open
 | Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off `frozen` |
 | Nets rerouted | only the changed ones | 1,120 (226 changed) | sign-off `frozen` |
 | Masks changed | Metal1 to Metal5, Via1 to Via4 only | Metal1 to Metal5, Via1 to Via4 | `make masks` |
+| LEF | reported | equal to release 1.2's (release run V) | `make lef-compare` |
 | Power, clock network | reported (release 1.2: 68.1, 25.8 mW) | 68.3, 25.8 mW | sign-off |
 | Static IR drop | <= 2% | 0.12% (1.43 mV) | sign-off |
 | Antenna | no violation | **2 nets** at ratios 204.73 and 237.26 (limit 200) | sign-off |
@@ -275,3 +276,8 @@ Open and listed:
 - With the 102 spares in use, the feed path's neighbourhood falls short of
   release 1.2's 150 um spare radius for every logic kind (229 um to 354
   um), which a later metal-only change there would meet.
+- Release run V (`make signoff` in a fresh clone of commit ae845ff) ended
+  in SIGNOFF FAIL on the record, whose superfluous pending row that commit
+  still held, with antenna open; the head's pending list gives SIGNOFF OPEN
+  on the same layout (run U11's second sign-off). `--record` and
+  `--release` were not run.
