@@ -203,7 +203,7 @@ U1   clamped bits 13 to 1 as taps, cut at the     26      67 nets   held wires, 
 U2   sum bits as taps, low bits rebuilt by spare  56      139 nets  held wires, rounds     -4.68       --
      XOR2 from the sum's inputs                                     diverged (30 to 20)
 U3   sum bits off the carry chain, spare buf_8    34      88 nets   held wires, 4 rounds,  -4.24       --
-     at the slot multiplexers, clusters near                        25 spacing at sign-off
+     at the slot multiplexers, clusters near                        25 spacing (sign-off)
      the taps
 U4   as U3, routed in the patch session           34      87 nets   0 violations           -2.75       1
 U5   as U4, antenna jumpers with a 50% margin     34      87 nets   0 violations           -2.75       1
