@@ -285,11 +285,42 @@ dict for {name net} $new_nets {
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
-set list [open $stem.changed_nets w]
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+puts "Patch: [llength $used] spares used, [dict size $new_nets] new nets, [dict size $changed] changed nets"
+
+global_route -end_incremental
+
+# The router keeps every other wire unless one is in the way of a changed
+# net; the frozen check counts the nets whose wires changed
+set_thread_count $threads
+set route_args [list -droute_end_iter $route_iterations -output_drc $stem.drc.rpt -verbose 1]
+
+# Jumper-only antenna repair with a wider margin than the flow's 30%, and up
+# to three more routes while check_antennas finds a violation. The global
+# router inserts jumpers only where no net has a detailed route, so on this
+# database each repair_antennas call finds the violations and changes
+# nothing (GRT-0121); each detailed_route call does reroute wires near them.
+# Runs U4 to U11 routed so, and two nets stayed above the limit in run U11.
+set eco_antenna_margin 50
+repair_antennas -jumper_only -iterations $antenna_iterations -ratio_margin $eco_antenna_margin
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas -jumper_only -iterations $antenna_iterations -ratio_margin $eco_antenna_margin
+  detailed_route {*}$route_args
+  incr round
+}
+
+# Nets still above the limit get idle spares' inputs as gate area
+source flow/eco_antenna.tcl
+check_antennas -report_file $stem.antenna.rpt
+
+set list [open $stem.changed_nets w]
+dict for {name net} $changed {
   puts $list [string map {\\ {}} $name]
 }
 close $list
@@ -299,29 +330,6 @@ foreach spare $used {
   puts $list $spare
 }
 close $list
-puts "Patch: [llength $used] spares used, [dict size $new_nets] new nets, [dict size $changed] changed nets"
-
-global_route -end_incremental
-
-# Long new nets can break the antenna rule, and no diode may be added, so
-# the global router hops them to a higher layer near the gate instead. The
-# margin is wider than the flow's, because the detailed route of such a net
-# came out at a ratio of 200.15 against 200 with the flow's 30% (run U4).
-set eco_antenna_margin 50
-repair_antennas -jumper_only -iterations $antenna_iterations -ratio_margin $eco_antenna_margin
-
-# The router keeps every other wire unless one is in the way of a changed
-# net; the frozen check counts the nets whose wires changed
-set_thread_count $threads
-set route_args [list -droute_end_iter $route_iterations -output_drc $stem.drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas -jumper_only -iterations $antenna_iterations -ratio_margin $eco_antenna_margin
-  detailed_route {*}$route_args
-  incr round
-}
-check_antennas -report_file $stem.antenna.rpt
 
 write_db $stem.odb
 write_def $stem.def

@@ -40,16 +40,22 @@ $(ECO_PLAN): $(ECO_DIR)/plan.md5
 # Spares wired into the base and the changed nets routed
 # ----------------------------------------------------------------------------
 $(ECO_PATCHED).md5: $(ECO_PLAN) $(BASE_ODB) FORCE
-	$(call stamp,$(ECO_PLAN) $(BASE_ODB) flow/eco_patch.tcl flow/settings.tcl)
+	$(call stamp,$(ECO_PLAN) $(BASE_ODB) flow/eco_patch.tcl flow/eco_antenna.tcl \
+	  flow/eco_avoid.txt flow/settings.tcl)
 
 $(ECO_PATCHED).odb: $(ECO_PATCHED).md5
 	@mkdir -p $(ECO_DIR)/logs
 	ECO_BASE=$(BASE_ODB) ECO_PLAN=$(ECO_PLAN) ECO_OUTPUT=$(ECO_PATCHED) \
 	  $(call ECO_RUN,6_1_patch,flow/eco_patch.tcl)
-	grep "^Patch:" $(ECO_DIR)/logs/6_1_patch.log
+	grep "^Patch:\|^Antenna:" $(ECO_DIR)/logs/6_1_patch.log
 	@echo "patch: $$(grep -c 'violation type' $(ECO_PATCHED).drc.rpt 2>/dev/null || echo 0) router violations left"
 
 $(ECO_USED): $(ECO_PATCHED).odb
+
+# The antenna repair's report parser on good and bad reports
+.PHONY: test-eco-antenna
+test-eco-antenna:
+	$(OPENROAD) -no_init -no_splash -exit tests/cases/eco_antenna_bad.tcl
 
 # The final stage of the full flow writes the DEF, netlist and SPEFs
 $(ECO_ODB): $(ECO_PATCHED).odb flow/final.tcl flow/extract.tcl
