@@ -13,10 +13,14 @@ tbf Integration Notes
 RTL freeze) on IHP SG13G2, with five SRAM macros inside. Eight instances
 serve the chip's 128 feeds, 16 each. The ports and registers are given in
 the tbf Interface Description and the function in the tbf Specification.
-Every figure in these notes comes from release run T of release 1.2
-(commit c54fbb7) unless another run is named. Release 1.2 is the signed-off
-hand-off. Release 1.3 (section 10.1) changes the feed output's lower clamp
-in metal alone and is not signed off.
+Release 1.3 is the signed-off hand-off (release run W, commit ddc7ce9).
+It changes the feed output's lower clamp in metal alone (section 10.1), so
+its outline, pins, cells and their places, clock trees and supply grid are
+those of release 1.2. Every figure in these notes comes from release run T
+of release 1.2 (commit c54fbb7) unless another run is named; where the
+patch changes a figure, run W's stands beside it (power and IR drop in
+section 9, slack in section 10.1). Run W's ``clk_core`` mean arrival is
+1.948 ns against run T's 1.944 ns, with the same skew of 0.342 ns.
 
 2. Views
 ========
@@ -201,15 +205,15 @@ crossing with a block strap of the same net (``scripts/power_sources.tcl``
 writes these points into ``signoff/tbf.power.toml``). The results at the
 activity of the bench's ``workload`` run are given below.
 
-==================================  ==========
-Figure                              Value
-==================================  ==========
-total power, typical corner         68.1 mW
-clock network                       25.8 mW
-SRAM macros                         5.6 mW
-leakage                             0.013 mW
-static IR drop, worst rail          0.12% (1.43 mV)
-==================================  ==========
+==================================  ==================  ==================
+Figure                              Release 1.2 (T)     Release 1.3 (W)
+==================================  ==================  ==================
+total power, typical corner         68.1 mW             68.3 mW
+clock network                       25.8 mW             25.8 mW
+SRAM macros                         5.6 mW              5.6 mW
+leakage                             0.013 mW            0.013 mW
+static IR drop, worst rail          0.12% (1.43 mV)     0.12% (1.43 mV)
+==================================  ==================  ==================
 
 The specification's limit of 2% per rail covers the block alone. The chip's
 own drop down to its TopMetal2 straps adds to it and must be budgeted at the
@@ -270,14 +274,18 @@ yI and yQ in [-8191, +8191] and never -8192, which it could not negate
 release 1.2: the masks from Activ to Cont, every cell and its place, the
 supply grid with TopVia1 and TopMetal1, and the pins are those of release
 1.2, and only Metal1 to Metal5 and Via1 to Via4 change (``make masks``
-compares the GDS layer by layer with release 1.2's). The patch takes 102
-spares in 14 clusters (34 NOR2, 16 NAND2, 14 XOR2, 13 inverters, 12 AOI21,
-10 buf_8, 2 OAI21, 1 multiplexer), listed in ``build/eco/6_1_patch.spares_used``;
-``make spare-report-final`` leaves them out of the spare report. It meets
-setup on the patched paths (+0.209 ns on bit 0 of the feed fields, the
-record's section 5), but is not signed off, because two nets break the
-cumulative antenna rule on Metal4 (``runs/release_1_3.rst``, section 10), so
-the 1.3 views must not be taken for hand-off.
+compares the GDS layer by layer with release 1.2's; the masks that change
+are Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5). The
+LEF equals release 1.2's. The patch takes 104 spares (35 NOR2, 16 NAND2,
+14 XOR2, 13 inverters, 12 AOI21, 11 buf_8, 2 OAI21, 1 multiplexer), listed
+in ``build/eco/6_1_patch.spares_used``; two of them, a NOR2 and a buf_8,
+have their inputs on two nets that needed gate area for the antenna rule,
+and their outputs open. ``make spare-report-final`` leaves them out of the
+spare report; with them in use, the feed path's neighbourhood is 229 um to
+354 um from the nearest free spare of each logic kind, beyond release 1.2's
+150 um. Release run W signed it off with setup +0.133 ns (bit 0 of a feed
+field, the block's worst path), hold +0.093 ns, power 68.3 mW and IR drop
+0.12% (``runs/release_1_3.rst``, section 7).
 
 11. Limits of the Views
 =======================

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. release_1_3.rst: symmetric output clamp in metal, runs U1 to U11 and V
+.. release_1_3.rst: symmetric output clamp in metal, runs U1 to U12, V and W
 .. ===========================================================================
 
 ==========================================================================
-Runs U1 to U11 and V: Symmetric Output Clamp as a Metal-Only Change
+Runs U1 to U12, V and W: Symmetric Output Clamp as a Metal-Only Change
 ==========================================================================
 
 1. Change
@@ -131,17 +131,20 @@ belongs to, an early tap as a register's output or as the output of the one
 gate of a named master that reads named taps. It cuts the used spares'
 inputs from their tie nets, connects them, cuts the Q field's slot
 multiplexer pins and rewires the I field's bit 0 gate. No cell is added,
-removed, moved or resized. The patch takes 102 spares: 34 NOR2, 16 NAND2,
-14 XOR2, 13 inverters, 12 AOI21, 10 buf_8, 2 OAI21 and 1 multiplexer, in
-14 clusters, with 102 new nets and 226 changed nets.
+removed, moved or resized. The logic of the patch takes 102 spares: 34
+NOR2, 16 NAND2, 14 XOR2, 13 inverters, 12 AOI21, 10 buf_8, 2 OAI21 and 1
+multiplexer, in 14 clusters, with 102 new nets and 226 changed nets. The
+antenna repair (section 4) takes two more, a NOR2 and a buf_8, so 104
+spares are in use and 228 nets changed.
 
 3.4 Routing
 -----------
 
 The changed nets are routed in the patch session itself, as described in
-section 4: the global router follows the edits, repairs antennas by
-jumpers only, and the detailed router routes the nets without wires among
-the kept ones.
+section 4: the global router follows the edits and the detailed router
+routes the nets without wires among the kept ones. A net that then breaks
+the antenna rule gets idle spares' inputs as gate area and is routed again
+(``flow/eco_antenna.tcl``).
 
 4. Routing
 ==========
@@ -184,6 +187,38 @@ size-1 input (0.24 um2 of gate) reach the cumulative limit of 200 at about
 240 um of Metal3 or Metal4, and nets that the router moves near an SRAM
 pin (0.20 um2) do so sooner.
 
+From run U12 on (commit ddc7ce9), ``flow/eco_antenna.tcl`` repairs such a
+net with more gate area, since no cell may be added. It reads
+``check_antennas``'s report, and for each pin above the rule it takes the
+idle spares nearest that pin (not in use, not on the avoid list, every
+input on a tie net), cuts all their inputs from their tie nets and joins
+them to the net, nearest first, until the estimated ratio, the net's metal
+and the new branches' (0.2 um2 per um) over the gate area, is 100 or less.
+The spares' outputs stay open, as an idle spare's do, so the logic is
+unchanged; they count as used and leave the spare report. The changed nets
+and tie nets lose their wires, the global router follows the edit, and
+the detailed router routes them again; up to three rounds run while a
+violation is left. Its report parser stops on a violation without a net,
+pin or ratio and on a violation line of another form (``make
+test-eco-antenna``, in CI and the own checks). In run U12 one round
+repaired both nets, and the router left no violation:
+
+::
+
+    Antenna: round 1, net table_bus_rdata[10] at u_regs/_2108_/A2 (ratio 237.26):
+      spare_x0910_y0911_nor2_3 (A,B) joined, 37 um away, estimate 96.6
+    Antenna: round 1, net eco_f0_c9i at spare_x0550_y1511_nand2_0/B (ratio 204.73):
+      spare_x0550_y1511_buf_0 (A) joined, 4 um away, estimate 52.0
+    Antenna: 2 spares used for gate area in 1 rounds
+
+The first form of this step, in the development build only, took out the
+jumper-only rounds ahead of it, since they insert no jumper; the route
+then came out different, so those rounds do change wires (through their
+detailed routes or otherwise; which was not traced), and a net of the zero
+tree into an AOI21 reached 359.51, which no single spare input near it
+could take below the target. The rounds were put back, as runs U4 to U11
+had them, and each spare now joins with all its inputs.
+
 5. Attempts and Timing
 ======================
 
@@ -217,6 +252,8 @@ U9   as U8, I rewired on its NOT ovf pin; east    97      220 nets  0 violations
 U10  as U9 with a multiplexer for the rewire,     98      217 nets  0 violations           +0.28       6
      no pin access pass
 U11  as U10 with the east clusters                102     226 nets  0 violations           +0.21       2
+U12  as U11, antenna repair with idle spares'     104     228 nets  0 violations           +0.16       0
+     gate area
 ===  ===========================================  ======  ========  =====================  ==========  =======
 
 *Runs U1 to U5.* In run U1 the clamped bits settle at about 8.3 ns, so the
@@ -273,10 +310,50 @@ buf_8; I's bit 0 has +0.337 ns through the rewired gate:
     u_feed_path/_25414_/X (sg13g2_mux2_1)         0.220   9.422
     data required 9.631, slack +0.209
 
+Run U12 (commit ddc7ce9) is run U11 with the antenna repair of section 4.
+Its second route moved the wire of ``u_feed_path/_03200_``, a net of the
+stage-7 adder that three spares of the zero term read: its driver, an
+``sg13g2_xnor2_1``, drives 97 fF in place of 92 fF and takes 1.445 ns in
+place of 1.399 ns, so Q's bit 0 in slot 1 (``beat_data[42]``) has +0.156
+ns by ``make patch-timing`` and +0.133 ns at sign-off, the block's worst
+setup path; I's bit 0 has +0.330 ns. Both stay above the release's +0.100
+ns.
+
 6. Sign-off
 ===========
 
-6.1 Run U11
+6.1 Release run W
+-----------------
+
+Release run W (section 9) ended in SIGNOFF PASS:
+
+::
+
+    SIGNOFF PASS tbf: 32 passed; not applicable: rebuilt, levels
+
+``signoff run signoff/tbf.toml --record`` on its build then wrote 16
+figures to ``runs/signoff.csv`` (SIGNOFF PASS, 31 passed, the record not
+compared), and ``signoff run signoff/tbf.toml --release`` on the same build
+gave:
+
+::
+
+    SIGNOFF PASS tbf: 32 passed; not applicable: rebuilt, levels
+
+The record now holds release 1.3's figures: setup +0.1334 ns, hold
++0.0928 ns, power 68.27 mW, 52,345 synthesized cells (release 1.2:
++0.1507 ns, +0.0922 ns, 68.15 mW, 52,246). Equivalence proved every
+register of the patched netlist against the release 1.3 synthesis, ``rtl``
+compared it with the 1.3 RTL (with the Booth multipliers' 440 compare
+points on random cycles, as in release 1.2), and gatesim ran the renewed
+bench, ``feed_clamp`` among its runs, on both netlists. The frozen figures
+are 0 cells added, removed, resized and moved, and 1,121 nets rerouted: the
+228 changed nets and 893 nets whose wires the router moved. Every check
+passed at every corner in both modes; the worst setup path is Q's bit 0 in
+slot 1 (+0.133 ns, section 5) and the worst hold +0.093 ns at the fast
+corner.
+
+6.2 Run U11
 -----------
 
 Run U11 is ``make patch gds`` at commit ae845ff on the development build,
@@ -319,7 +396,7 @@ among its runs, on both netlists. The frozen figures are 0 cells added,
 removed, resized and moved, and 1,120 nets rerouted: the 226 changed nets
 and 894 nets whose wires the router moved.
 
-6.2 Run U5
+6.3 Run U5
 ----------
 
 Run U5, the first form of the patch (commit 8135d71), ended in SIGNOFF FAIL
@@ -330,44 +407,46 @@ one antenna net at ratio 200.15, and the record open.
 ===================
 
 The table compares release 1.2 (release run T), the first form of the patch
-(run U5) and the fourth (run U11). Slack and power figures are sign-off's
-unless the source says otherwise.
+(run U5) and release 1.3 (release run W, the fourth form with the antenna
+repair). Slack and power figures are sign-off's unless the source says
+otherwise.
 
 =========================================  ==================  ==================  ==================
-Figure                                     Release 1.2 (T)     First form (U5)     Release 1.3 (U11)
+Figure                                     Release 1.2 (T)     First form (U5)     Release 1.3 (W)
 =========================================  ==================  ==================  ==================
-spares used, left                          0, 2,008            34, 1,974           102, 1,906
+spares used, left                          0, 2,008            34, 1,974           104, 1,904
 cells added, removed, resized, moved       --                  0, 0, 0, 0          0, 0, 0, 0
-nets rerouted                              --                  566 (87 changed)    1,120 (226 changed)
+nets rerouted                              --                  566 (87 changed)    1,121 (228 changed)
 masks changed                              --                  Metal1 to Metal5,   Metal1 to Metal5,
                                                                Via1 to Via4        Via1 to Via4
 LEF                                        --                  equal to 1.2's      equal to 1.2's
-setup, slow corner (ns)                    +0.151              -2.790              +0.153
+setup, slow corner (ns)                    +0.151              -2.790              +0.133
 hold, fast corner (ns)                     +0.092              +0.089              +0.093
-bit 0 of the beat fields, setup (ns)       +0.934              -2.750              +0.209 (Q), +0.337 (I)
-beat register, all bits, setup (ns)        +0.836              -2.750              +0.209
+bit 0 of the beat fields, setup (ns)       +0.934              -2.750              +0.156 (Q), +0.330 (I)
+beat register, all bits, setup (ns)        +0.836              -2.750              +0.156
 beat register, hold (ns)                   +0.215              +0.222              +0.220
 accumulate loop, lanes 0, 1, 2 (ns)        +0.208, +0.344,     +0.208, +0.341,     +0.208, +0.334,
                                            +0.177              +0.177              +0.179
 power, ``workload`` (mW)                   68.1                68.2                68.3
 clock network power (mW)                   25.8                25.8                25.8
 IR drop                                    0.12% (1.43 mV)     0.12% (1.43 mV)     0.12% (1.43 mV)
-antenna                                    clean               1 net (200.15)      2 nets (204.73,
-                                                                                   237.26)
+antenna                                    clean               1 net (200.15)      clean
 =========================================  ==================  ==================  ==================
 
 The beat register figures are ``make patch-timing``'s and the loop slacks
-``make routed-timing``'s, both on the flow's extraction. Setup at the slow
-corner is limited elsewhere than in the patch, as in release 1.2.
+``make routed-timing``'s, both on the flow's extraction. Run U11, the
+fourth form before the antenna repair, had setup +0.153 ns, bit 0 +0.209
+ns, 102 spares and 1,120 nets rerouted, and two nets above the antenna
+rule (204.73 and 237.26).
 
-``make spare-report-final`` on run U11 lists the spares in use by kind
+``make spare-report-final`` on run W lists the spares in use by kind
 and by name (section 6 of its report, from
-``build/eco/6_1_patch.spares_used``): 34 NOR2, 16 NAND2, 14 XOR2, 13
-inverters, 12 AOI21, 10 buf_8, 2 OAI21 and 1 multiplexer; 1,430 logic
+``build/eco/6_1_patch.spares_used``): 35 NOR2, 16 NAND2, 14 XOR2, 13
+inverters, 12 AOI21, 11 buf_8, 2 OAI21 and 1 multiplexer; 1,428 logic
 spares and flip-flops stay free. With them in use, the worst distance from
 a logic cell to a free spare around the feed path rises to 229.1 um
 (multiplexers) to 353.9 um (XOR2): inverters 229.3, NAND2 238.6, NOR2
-347.3, AOI21 331.0, OAI21 235.4, buffers 233.3 um. The flip-flop distances
+347.3, AOI21 331.0, OAI21 235.4, buffers 236.6 um. The flip-flop distances
 are unchanged (144.8 um on ``clk_core``, 124.1 um on ``clk_fabric``). The
 neighbourhood of the feed path now falls short of release 1.2's 150 um
 radius for every logic kind; the report gives these without a bar, since
@@ -376,22 +455,22 @@ the radii were release 1.2's plan.
 8. Masks
 ========
 
-``make masks`` compares the GDS of run U11 with the base's cell by cell.
+``make masks`` compares the GDS of run W with the base's cell by cell.
 Only the top cell differs, on the metal-only layers, and three via cells
 that the router had not used before are new:
 
 ::
 
     layer                 gds       cells  shapes added  removed  vias added  removed
-    Metal1.drawing        8/0           1             0        0         603      503
-    Metal2.drawing        10/0          1          4295     3989        3271     2536
-    Via1.drawing          19/0          1             0        0         603      503
-    Via2.drawing          29/0          1             0        0        2668     2033
-    Metal3.drawing        30/0          1          3219     2082        3561     2459
-    Via3.drawing          49/0          1             0        0         893      426
-    Metal4.drawing        50/0          1          1235      436        1180      475
-    Via4.drawing          66/0          1             0        0         287       49
-    Metal5.drawing        67/0          1           398       40         287       49
+    Metal1.drawing        8/0           1             0        0         604      504
+    Metal2.drawing        10/0          1          4301     3995        3273     2540
+    Via1.drawing          19/0          1             0        0         604      504
+    Via2.drawing          29/0          1             0        0        2669     2036
+    Metal3.drawing        30/0          1          3230     2083        3563     2463
+    Via3.drawing          49/0          1             0        0         894      427
+    Metal4.drawing        50/0          1          1233      436        1177      476
+    Via4.drawing          66/0          1             0        0         283       49
+    Metal5.drawing        67/0          1           362       40         283       49
     Cells only in the new GDS, metal-only layers: VIA_Via2_XX VIA_Via3_XX VIA_Via4_XX
     PASS  masks: 9 layers differ, all of them within Metal1 to Metal5 and Via1 to Via4
 
@@ -401,6 +480,21 @@ shape and an added Via1.
 
 9. Release Runs
 ===============
+
+Run W was ``make signoff VIEWS_RUN_NAME=W`` in a fresh clone of commit
+ddc7ce9 with an empty build folder, 110 minutes on 8 threads. It rebuilt
+the base from c54fbb7 (``make base-check``: all seven DEF sections equal to
+release 1.2's), synthesized the head's RTL, derived and applied the patch
+with the antenna repair, and wrote the views. Its final DEF equals run
+U12's byte for byte. Sign-off ended in SIGNOFF PASS (section 6.1), every
+own check passed, among them ``make patch-timing`` (+0.156 ns on bit 0),
+``make masks``, ``make lef-compare`` (the LEF of run W equals release
+1.2's) and ``make test-eco-antenna``, and ``make signoff`` exited 0.
+``signoff run --record`` and ``--release`` followed on its build. The
+hand-off views of release 1.3 are those written in run W's build.
+
+Release 1.3 is rebuilt by ``make signoff`` at commit ddc7ce9; release 1.2
+at c54fbb7, release 1.1 at 0ed1734 and release 1.0 at 8aa5eac.
 
 Run V was ``make signoff VIEWS_RUN_NAME=V`` in a fresh clone of commit
 ae845ff with an empty build folder, 114 minutes on 8 threads beside other
@@ -431,25 +525,22 @@ after that commit.
 10. Not Done
 ============
 
-- Two nets break the cumulative antenna rule on Metal4, so release 1.3 is
-  not signed off and ``signoff run --release`` and ``--record`` were not
-  run on it; ``runs/signoff.csv`` keeps release 1.2's figures. One is a
-  net of the patch's zero tree, about 240 um from a buffer-less size-1
-  spare to a size-1 input (204.73); the other, ``table_bus_rdata[10]``,
-  is not changed by the patch but was moved by its router (237.26). The
-  router's jumper repair changes no wire after detailed routing, and no
-  diode may be added. Not tried: an own post-route step that reroutes such
-  a net with a jumper near its gate, or that adds gate area by tying an
-  idle spare's input to it; a patch with fewer long nets, which needs more
-  spares near the stage-7 adder than release 1.2 placed there.
-- The patch moves the wires of 894 nets that it does not change, since
+- The patch moves the wires of 893 nets that it does not change, since
   routing with every other wire held left spacing violations (section 4).
 - A pin access pass run before the router, to name every pin without an
   access point at once, changed the whole block's access points (run U9),
   so the spares without access were found one a run and are listed in
   ``flow/eco_avoid.txt``.
+- The antenna repair chooses spares by an estimate (0.2 um2 of metal per
+  um of new branch); the routed branches' area was not measured, only the
+  repaired ratios, which ``check_antennas`` and sign-off find within the
+  rule. Why taking out the jumper-only rounds changed the route was not
+  traced (section 4).
+- The antenna repair's second route lengthened a tap net of the zero term
+  and cost Q's bit 0 53 ps (section 5); a route that holds the patch's own
+  nets in that round was not tried.
 
-``routed_1_3.png`` shows run U11's routed block, drawn by
+``routed_1_3.png`` shows run W's routed block, drawn by
 ``flow/layout_image.py`` from its final DEF (``make route-image``); at this
-scale it is the same picture as run U5's and release 1.2's, since the patch
-changes only wires.
+scale it is the same picture as release 1.2's, since the patch changes only
+wires.

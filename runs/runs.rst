@@ -56,6 +56,8 @@ U9   (f)       patch, routed       -2.226    --        --         --        0   
 U10  (f)       patch, routed       0.284     --        --         --        0      885,623     release_1_3.rst
 U11  ae845ff   sign-off            0.153     0.000     0.093      --        0      885,623     release_1_3.rst
 V    ae845ff   sign-off            0.153     0.000     0.093      --        0      885,623     release_1_3.rst
+U12  ddc7ce9   sign-off            0.133     0.000     0.093      --        0      885,623     release_1_3.rst
+W    ddc7ce9   sign-off            0.133     0.000     0.093      --        0      885,623     release_1_3.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -145,3 +147,12 @@ sign-off's (bit 0 of the beat fields +0.209 ns by ``make patch-timing``).
 Run V is ``make signoff`` in a fresh clone of commit ae845ff with an empty
 build folder, the release run of release 1.3's fourth form; it equals run
 U11, byte for byte in its final DEF.
+
+Run U12 is ``make signoff`` at commit ddc7ce9 on the development build
+(the patch stage onward; the base and the synthesis were those of run
+U11): run U11 with the antenna repair by idle spares' gate area. Its
+figures are sign-off's; the antenna check failed only on the pending row,
+which that commit removed. Run W is ``make signoff`` in a fresh clone of commit
+ddc7ce9 with an empty build folder, the release run of release 1.3: 110
+minutes on 8 threads, SIGNOFF PASS with 32 checks, every own check passed,
+and its final DEF equal to run U12's byte for byte.

@@ -14,54 +14,52 @@ with five SRAM macros.
 ![Routed tbf, release run T](runs/routed_small.png)
 
 The picture shows the routed block of release run T (1,155.36 x 1,840.86
-um die): the three weight lists in the west column, the predistortion table
+um die), which release 1.3 changes only in its wires (`runs/routed_1_3.png`
+is run W's): the three weight lists in the west column, the predistortion table
 and the power-sum SRAM in the east column, keep-outs in orange and the
 TopMetal1 supply straps in blue. `runs/placed_spares.png` shows the placed
 standard cells coloured by unit, with the spare-cell clusters in black.
 
 ## Status
 
-Release 1.3 is **not signed off**. It clamps the feed output symmetrically
-to [-8191, +8191], because the feed framer negates some feeds and -8192 has
-no negation in 14 bits (specification, section 3.4). The RTL, the reference
-model, the bench and the documents carry the change; the layout carries it
-as a metal-only patch of 102 spare cells on release 1.2's final database,
-with only Metal1 to Metal5 and Via1 to Via4 changed. The fourth form of the
-patch (commit ae845ff) meets setup: it reads the test for -8192 from the
-stage-7 adder's first gates, which settle early, so that only the last two
-or three spare gates lie on bit 0's path, and bit 0 of the beat fields has
-+0.209 ns where release 1.2 had +0.934 ns and the first form -2.750 ns
-(`runs/release_1_3.rst`, sections 3 and 5). It is not signed off because
-two nets break the cumulative antenna rule on Metal4: one of the patch's
-own (ratio 204.73) and one that the patch does not change but whose wires
-its router moved (237.26), against 200. No diode may be added, and the
-router's jumper repair changes no wire after detailed routing. Release 1.2
-stays the signed-off hand-off.
+Release 1.3 is **signed off**: `signoff run signoff/tbf.toml --release` on
+the build of release run W (commit ddc7ce9) gave SIGNOFF PASS. It clamps
+the feed output symmetrically to [-8191, +8191], because the feed framer
+negates some feeds and -8192 has no negation in 14 bits (specification,
+section 3.4). The RTL, the reference model, the bench and the documents
+carry the change; the layout carries it as a metal-only patch of 104 spare
+cells on release 1.2's final database, with only Metal1 to Metal5 and Via1
+to Via4 changed. The patch reads the test for -8192 from the stage-7
+adder's first gates, which settle early, so that only the last two or three
+spare gates lie on bit 0's path (`runs/release_1_3.rst`, sections 3 and 5).
+Two nets that broke the antenna rule after the patch's route get idle
+spares' inputs as gate area, since no diode may be added (section 4 of the
+record). Release 1.3 is the hand-off; release 1.2 stays buildable at its
+own commit.
 
-The results of run U11 against release 1.3's figures are given below. Run
-U11 was `make patch gds` at commit ae845ff on the development build (the
-base rebuilt there from c54fbb7) and `signoff run signoff/tbf.toml` on it.
-It passed 30 checks, left antenna open and failed the record only on that
-commit's pending row for the record, which nothing failed under and which
-was then removed; a second `signoff run` on the same build with the head's
-pending list gave SIGNOFF OPEN with 31 checks passed and antenna open
-(`runs/release_1_3.rst`, section 6). Release run V, `make signoff` in a fresh clone of ae845ff with an empty build folder (114 minutes), reproduced run U11's final DEF byte for byte and its sign-off verdict; every own check passed, the LEF equals release 1.2's, and `make signoff` exited 1 on sign-off's verdict.
+Release run W was `make signoff VIEWS_RUN_NAME=W` in a fresh clone of
+commit ddc7ce9 with an empty build folder, 110 minutes on 8 threads.
+It rebuilt the base from commit c54fbb7, synthesized the head's RTL, derived
+and applied the patch, and ended in SIGNOFF PASS with 32 checks
+passed; every own check passed and the command exited 0. `signoff run
+--record` and `--release` followed on its build. Its final DEF equals that
+of development run U12 byte for byte. The figures below are run W's.
 
-| Figure | Target | Run U11 | Source |
+| Figure | Target | Run W | Source |
 |---|---|---|---|
-| Setup, slow corner | >= +0.100 ns (release 1.2: +0.151) | +0.153 ns | sign-off |
+| Setup, slow corner | >= +0.100 ns (release 1.2: +0.151) | +0.133 ns | sign-off |
 | Hold, fast corner | >= +0.070 ns (release 1.2: +0.092) | +0.093 ns | sign-off |
 | Accumulate loop, lanes 0, 1, 2 | positive | +0.208, +0.334, +0.179 ns | `make routed-timing` |
-| Bit 0 of the beat fields, setup | reported (release 1.2: +0.934 ns) | +0.209 ns (Q), +0.337 ns (I) | `make patch-timing` |
-| Spares used, left | reported | 102 (34 NOR2, 16 NAND2, 14 XOR2, 13 inverters, 12 AOI21, 10 buf_8, 2 OAI21, 1 multiplexer), 1,906 | `make spare-report-final` |
+| Bit 0 of the beat fields, setup | reported (release 1.2: +0.934 ns) | +0.156 ns (Q), +0.330 ns (I) | `make patch-timing` |
+| Spares used, left | reported | 104 (35 NOR2, 16 NAND2, 14 XOR2, 13 inverters, 12 AOI21, 11 buf_8, 2 OAI21, 1 multiplexer), 1,904 | `make spare-report-final` |
 | Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off `frozen` |
-| Nets rerouted | only the changed ones | 1,120 (226 changed) | sign-off `frozen` |
+| Nets rerouted | only the changed ones | 1,121 (228 changed) | sign-off `frozen` |
 | Masks changed | Metal1 to Metal5, Via1 to Via4 only | Metal1 to Metal5, Via1 to Via4 | `make masks` |
-| LEF | reported | equal to release 1.2's (release run V) | `make lef-compare` |
+| LEF | reported | equal to release 1.2's | `make lef-compare` |
 | Power, clock network | reported (release 1.2: 68.1, 25.8 mW) | 68.3, 25.8 mW | sign-off |
 | Static IR drop | <= 2% | 0.12% (1.43 mV) | sign-off |
-| Antenna | no violation | **2 nets** at ratios 204.73 and 237.26 (limit 200) | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (31 passed; open: antenna) with the head's pending list | `signoff run` |
+| Antenna | no violation | none | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run --release` on run W |
 
 Release 1.3 is rebuilt by `make signoff` at the head: it rebuilds the base
 from commit c54fbb7 into `build/base` (`make base`, checked by `make
@@ -93,8 +91,8 @@ Release 1.2's database, rebuilt so on 8 threads, is the base for
 metal-only changes: `build/base/src/build/flow/6_final.odb` with its SPEFs,
 and `make spare-lookup SPARE_ODB=build/base/src/build/flow/6_final.odb
 SPARE_AT=...` to find the spares nearest a cell or a point. Release 1.3 is
-rebuilt by `make signoff` at commit ae845ff (its first form at 8135d71);
-it is not signed off.
+rebuilt by `make signoff` at commit ddc7ce9, the commit of its release run
+W (its first form, not signed off, at 8135d71).
 
 Release 1.1 is rebuilt by `make signoff` at commit 0ed1734, the commit of
 its release run P; commit 203ba1b, its last, changes only documents.
@@ -112,36 +110,35 @@ specification's goal at most 2,126,860 um2) with a core of 1,135.20 x
 1,818.18 um. `flow/settings.tcl` holds these numbers and the floorplan check
 holds the database to them.
 
-The targets and the results of release run T are given below. Run T was
-`make signoff VIEWS_RUN_NAME=T` in a fresh clone of commit c54fbb7 with an
-empty build folder, 87 minutes on 8 threads. It ended in SIGNOFF PASS with
-30 checks passed, every own check passed, and the command exited 0. The
-commits after c54fbb7 change only documents and run records, so `make
-signoff` at the head rebuilds the same design.
+The targets and the results of release run W (release 1.3, commit
+ddc7ce9) are given below; the spare figures are release 1.2's (run T),
+whose cells and places release 1.3 keeps. The commits after ddc7ce9 change
+only documents and run records, so `make signoff` at the head rebuilds the
+same design.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner, OCV, extracted | 8.333 ns, slack >= 0 (release: +0.100 ns) | +0.151 ns | sign-off |
-| Hold, every corner, both modes | slack >= 0 (release: +0.070 ns) | +0.092 ns (fast) | sign-off |
+| Core clock, setup, slow corner, OCV, extracted | 8.333 ns, slack >= 0 (release: +0.100 ns) | +0.133 ns | sign-off |
+| Hold, every corner, both modes | slack >= 0 (release: +0.070 ns) | +0.093 ns (fast) | sign-off |
 | Fabric clock and scan shift setup | 20 ns and 40 ns | met (shift +20.26 ns) | sign-off |
 | Throughput | <= 20 core cycles per instant | 20.0 | bench `workload` |
 | Throughput under the backpressure budget | 20 core cycles per instant | 20.0 | bench `backpressure` |
 | Bus writes to one SRAM at full stream rate | 4 per instant | 4.0 | bench `bus_load` |
-| Accumulate loop | one cycle | met; lanes 0, 1, 2 at +0.208, +0.344, +0.177 ns | `make routed-timing` |
+| Accumulate loop | one cycle | met; lanes 0, 1, 2 at +0.208, +0.334, +0.179 ns | `make routed-timing` |
 | Feed path, accumulator read to output register | <= 14 cycles | 11 cycles with the output buffer empty | RTL assertion, bench |
 | Outline height over width | about 1.6 | 1.593 (die), 1.602 (core) | frozen outline |
 | Starting utilization | 53% | 52.05% with the spares in the frozen outline (62.0% routed) | `make check-floorplan`, sign-off |
-| Spare cells | 1% to 3% of the cell area | 24,102 um2, 2.72% of the routed cell area | `make spare-report-final` |
-| Spare coverage | 150 um (logic), 250 um (flip-flops) | 128.7 um, 144.8 um (`clk_core`), 124.1 um (`clk_fabric`) | `make spare-report-final` |
+| Spare cells | 1% to 3% of the cell area | 24,102 um2, 2.72% of the routed cell area (release 1.3 uses 104 of 2,008) | `make spare-report-final` |
+| Spare coverage | 150 um (logic), 250 um (flip-flops) | release 1.2: 128.7 um, 144.8 um (`clk_core`), 124.1 um (`clk_fabric`); release 1.3: logic up to 353.9 um near the feed path, no bar | `make spare-report-final` |
 | Placed cells | about 33,000 (estimate) | 60,759 routed, 47,954 logic cells synthesized | sign-off, `runs/sizing.rst` |
 | Accumulator file cell area | reported | 118,921 um2 | `make routed-timing` |
 | Static IR drop | <= 2% per rail | 0.12% (1.43 mV) | sign-off |
-| Power, `workload` activity | reported | 68.1 mW, clock network 25.8 mW (1.1: 67.7 and 25.8 mW) | sign-off |
-| Clock skew, insertion delay (`clk_core`, slow) | reported | 0.342 ns, 1.944 ns | sign-off |
+| Power, `workload` activity | reported | 68.3 mW, clock network 25.8 mW (1.2: 68.1 and 25.8 mW) | sign-off |
+| Clock skew, insertion delay (`clk_core`, slow) | reported | 0.342 ns, 1.948 ns | sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off |
-| SRAM pins after a core reset, clear arcs timed | no path from the reset | none; worst pin +0.991 ns setup, +0.105 ns hold | `make reset-sram-timing` |
+| SRAM pins after a core reset, clear arcs timed | no path from the reset | none; worst pin +0.994 ns setup, +0.105 ns hold | `make reset-sram-timing` |
 | DRC, LVS | clean | 0 markers, pass | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run --release` on run T |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run --release` on run W |
 
 ## Building and testing
 
@@ -151,9 +148,11 @@ lock,design,bench,coverage,mutants`, the flow from synthesis through detailed
 placement (`make place`, spare cells included), the floorplan check and its
 bad-input case, the spare report on the placed database with its bad-input
 cases, `signoff run --early` on the placed database, the four-state reset
-check of the synthesized netlist and the area report with its bad-input
-case, and ends with a line of passed and failed steps. On commit e46965a it
-took 8 minutes (9 steps passed) beside release run S.
+check of the synthesized netlist, the area report with its bad-input case
+and the patch's antenna report parser on good and bad reports (`make
+test-eco-antenna`), and ends with a line of passed and failed steps. On a
+fresh clone of commit ddc7ce9 with an empty HOME it took 8 minutes (10
+steps passed) beside release run W.
 
 | Target | Function |
 |---|---|
@@ -173,12 +172,14 @@ took 8 minutes (9 steps passed) beside release run S.
 | `make clock-report` | insertion delay and skew of each clock on the final SPEFs, first-level branches, clock gates, SRAM clock pins and the tree paths of the extreme sinks |
 | `make area-report` | synthesized area by unit and by kind of cell (flip-flops, multipliers and adders with their operand widths, accumulator file multiplexers, reset and enable gates, ABC's buffers) in `build/flow/reports/area_report.txt` |
 | `make base`, `make base-check` | release 1.2 rebuilt from commit c54fbb7 in `build/base`, and its DEF held to release run T's section by section (`runs/release_1_2_def.md5`) |
-| `make patch` | release 1.3's patch: changed registers, taps and spares from the 1.2 and 1.3 syntheses (`scripts/eco_derive.py`), the spares wired into the base and the changed nets routed (`flow/eco_patch.tcl`), final database, SPEFs and netlist in `build/eco` |
+| `make patch` | release 1.3's patch: changed registers, taps and spares from the 1.2 and 1.3 syntheses (`scripts/eco_derive.py`), the spares wired into the base and the changed nets routed (`flow/eco_patch.tcl`), nets above the antenna rule given idle spares' inputs as gate area (`flow/eco_antenna.tcl`), final database, SPEFs and netlist in `build/eco` |
 | `make patch-timing` | setup and hold into the beat register, on the base and on the patch |
+| `make test-eco-antenna` | the patch's antenna repair reads `check_antennas`'s report: a good report gives its violations, and a violation without a net, pin or ratio, or on a line of another form, stops it |
 | `make masks`, `make lef-compare` | the patch's GDS against the base's, layer by layer, and its LEF against release 1.2's |
 | `make signoff` | the base, the synthesis and the patch to GDS and the views, full `signoff run`, then every own check |
 
-`make signoff` takes about 75 to 90 minutes on 8 threads. The project needs
+`make signoff` takes about 110 minutes on 8 threads (run W), of which the
+base's rebuild takes about 45. The project needs
 the tools of the machine image: the `signoff` command (the project's
 sign-off, never modified), Yosys with `read_slang`, OpenROAD,
 OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout and
@@ -200,7 +201,7 @@ the IHP SG13G2 PDK at `$PDK_ROOT`. Build outputs go to `build/`.
 
 ## Closed and open items
 
-Closed in release 1.3, with the figures of run U11:
+Closed in release 1.3, with the figures of release run W:
 
 - The symmetric output clamp in the specification (section 3.4, with the
   notation ssat14), the interface description (feed fields in [-8191,
@@ -222,13 +223,20 @@ Closed in release 1.3, with the figures of run U11:
   (`tests/cases/spare_bad.sh`).
 - The base rebuilt from commit c54fbb7 by a make target, with its DEF
   checked against run T's; the mask comparison with its bad-input cases.
-- Timing of the patch: setup +0.153 ns and hold +0.093 ns at sign-off, bit
-  0 of the beat fields +0.209 ns, the loops of the three lanes positive.
+- Timing of the patch: setup +0.133 ns and hold +0.093 ns at sign-off, bit
+  0 of the beat fields +0.156 ns, the loops of the three lanes positive.
   The fourth form reads the test for -8192 carry-free from the stage-7
   adder's first gates and rewires the I field's bit 0 gate on its NOT ovf
   pin (`runs/release_1_3.rst`, sections 3.2 and 5); the derivation's own
   simulation check failed a first form of it, whose carry into bit 17 could
   be 2, in 4 beat bits.
+- Antenna: the two nets above the rule after the patch's route get idle
+  spares' inputs as gate area (`flow/eco_antenna.tcl`, with its report
+  parser's bad-input cases in `make test-eco-antenna`); no violation is
+  left, and `signoff/pending` is empty.
+- Release from a clean checkout: release run W, SIGNOFF PASS, every own
+  check passed, `--record` and `--release` on its build; views written in
+  its build; rebuild commits of releases 1.0 to 1.3 named above.
 
 The items closed in releases 1.0 to 1.2 are given in `runs/release_1_0.rst`,
 `runs/release_1_1.rst` and `runs/release_1_2.rst`.
@@ -261,23 +269,18 @@ Open and listed:
   25 ps on the nets that it routes again; the second round closes it.
 - The spare report checks ties, outputs and places, not the spares' supply
   pins; sign-off's grid check covers those.
-- Release 1.3 is not signed off: two nets break the cumulative antenna
-  rule on Metal4 (ratios 204.73 and 237.26 against 200), one of the
-  patch's zero tree and one that the patch does not change but whose
-  wires its router moved; listed in `signoff/pending`. No diode may be
-  added, and the router's jumper repair changes no wire after detailed
-  routing (`runs/release_1_3.rst`, sections 4 and 10). `signoff run
-  --release` and `--record` were not run on release 1.3, and
-  `runs/signoff.csv` keeps release 1.2's figures.
-- The patch's router moved the wires of 894 nets that the patch does not
+- The patch's router moved the wires of 893 nets that the patch does not
   change: routing with every other wire held, in a session where the kept
   nets were special wiring, passed the router but left 25 spacing
   violations at sign-off (`runs/release_1_3.rst`, section 4).
-- With the 102 spares in use, the feed path's neighbourhood falls short of
+- Two spares, a NOR2 and a buf_8, serve only as gate area for the antenna
+  rule, their outputs open; the estimate that chose them counts 0.2 um2 of
+  metal per um of new branch and was not checked against the routed
+  branches, only the repaired ratios (`check_antennas` and sign-off: no
+  violation).
+- With the 104 spares in use, the feed path's neighbourhood falls short of
   release 1.2's 150 um spare radius for every logic kind (229 um to 354
   um), which a later metal-only change there would meet.
-- Release run V (`make signoff` in a fresh clone of commit ae845ff) ended
-  in SIGNOFF FAIL on the record, whose superfluous pending row that commit
-  still held, with antenna open; the head's pending list gives SIGNOFF OPEN
-  on the same layout (run U11's second sign-off). `--record` and
-  `--release` were not run.
+- Release runs U and V (fresh clones of commits 8135d71 and ae845ff) ended
+  in SIGNOFF FAIL, on antenna and on a stale pending row; they are kept in
+  the run table.
