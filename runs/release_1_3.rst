@@ -211,6 +211,19 @@ repaired both nets, and the router left no violation:
       spare_x0550_y1511_buf_0 (A) joined, 4 um away, estimate 52.0
     Antenna: 2 spares used for gate area in 1 rounds
 
+``check_antennas -verbose`` on the two nets of run U12's final database,
+whose DEF equals run W's, puts the worst partial ratio of each on Metal4,
+below its estimate. The second route moved most of the Metal4 of
+``eco_f0_c9i`` away, so its ratio fell well below the estimate, which
+assumes that the net's wires stay.
+
+=========================  ===============  ==========  ===============
+Net                        Before (Metal4)  Estimate    Routed (Metal4)
+=========================  ===============  ==========  ===============
+``table_bus_rdata[10]``    237.26           96.6        76.85
+``eco_f0_c9i``             204.73           52.0        5.79
+=========================  ===============  ==========  ===============
+
 The first form of this step, in the development build only, took out the
 jumper-only rounds ahead of it, since they insert no jumper; the route
 then came out different, so those rounds do change wires (through their
@@ -532,10 +545,10 @@ after that commit.
   so the spares without access were found one a run and are listed in
   ``flow/eco_avoid.txt``.
 - The antenna repair chooses spares by an estimate (0.2 um2 of metal per
-  um of new branch); the routed branches' area was not measured, only the
-  repaired ratios, which ``check_antennas`` and sign-off find within the
-  rule. Why taking out the jumper-only rounds changed the route was not
-  traced (section 4).
+  um of new branch). The routed ratios lie below the estimates on both
+  nets (section 4), but the area of the new branches alone was not
+  measured. Why taking out the jumper-only rounds changed the route was
+  not traced (section 4).
 - The antenna repair's second route lengthened a tap net of the zero term
   and cost Q's bit 0 53 ps (section 5); a route that holds the patch's own
   nets in that round was not tried.

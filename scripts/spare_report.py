@@ -31,7 +31,7 @@ class Cell:
 class Dump:
     fields = {
         "spare_dump": 2, "database": 2, "die": 3, "cell": 8, "flop": 3,
-        "master": 5, "pin": 6, "driver": 6, "net": 4, "end": 2,
+        "master": 5, "pin": 6, "supply": 6, "driver": 6, "net": 4, "end": 2,
     }
 
     def __init__(self, path):
@@ -41,6 +41,7 @@ class Dump:
         self.flop_clock = {}
         self.masters = []
         self.pins = defaultdict(list)
+        self.supplies = defaultdict(list)
         self.drivers = defaultdict(list)
         self.nets = {}
         self.database = None
@@ -57,8 +58,8 @@ class Dump:
                 if ended:
                     raise InputError(f"{path}:{number}: text after the end record")
                 record = words[0]
-                if number == 1 and words != ["spare_dump", "1"]:
-                    raise InputError(f"{path}: not a spare dump of format 1")
+                if number == 1 and words != ["spare_dump", "2"]:
+                    raise InputError(f"{path}: not a spare dump of format 2")
                 if record == "setting":
                     if len(words) < 2:
                         raise InputError(f"{path}:{number}: unparsed line '{line.strip()}'")
@@ -94,6 +95,11 @@ class Dump:
             if direction not in ("in", "out", "inout"):
                 raise ValueError
             self.pins[instance].append((pin, direction, net, clock))
+        elif record == "supply":
+            instance, pin, pin_type, net, net_type = words[1:]
+            if pin_type not in ("POWER", "GROUND"):
+                raise ValueError
+            self.supplies[instance].append((pin, pin_type, net, net_type))
         elif record == "driver":
             net, kind, name, pin, master = words[1:]
             if kind not in ("instance", "port"):
@@ -441,6 +447,26 @@ def report(dump, plan, spares, unnamed, used, used_path):
             result.fail("dont_touch", f"{spare.name} lacks dont_touch")
     if result.failures == touch_failures:
         result.check(True, "dont_touch", "free spare gates and every tie cell carry it, spare flip-flops do not")
+
+    # Supply pins of every spare, used or free, tie cells included: each on
+    # a net of its own type, and at least one power and one ground pin
+    supply_failures = result.failures
+    supply_pins = 0
+    for spare in sorted(spares.values(), key=lambda spare: spare.name):
+        pins = dump.supplies.get(spare.name, [])
+        for pin_type in ("POWER", "GROUND"):
+            if not any(kind == pin_type for pin, kind, net, net_type in pins):
+                result.fail("supply", f"{spare.name}: the dump lists no {pin_type.lower()} pin")
+        for pin, pin_type, net, net_type in pins:
+            supply_pins += 1
+            where = f"{spare.name}/{pin}"
+            if net == "-":
+                result.fail("supply", f"{where} ({pin_type.lower()}) is on no net")
+            elif net_type != pin_type:
+                result.fail("supply", f"{where} ({pin_type.lower()}) is on net {net} of type {net_type.lower()}")
+    if result.failures == supply_failures:
+        result.check(True, "supply", f"{supply_pins} supply pins of {len(spares)} spares and tie cells,"
+                     f" each on a supply net of its own type")
     print()
 
     # Coverage radii are the base's plan. Once a patch has taken spares, the

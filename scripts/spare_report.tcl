@@ -27,7 +27,7 @@ proc um {value} {
 }
 
 set dump [open $::env(SPARE_DUMP) w]
-puts $dump "spare_dump 1"
+puts $dump "spare_dump 2"
 puts $dump "database [file normalize $::env(SPARE_ODB)]"
 
 # ----------------------------------------------------------------------------
@@ -147,10 +147,18 @@ set nets {}
 foreach inst $spares {
   set name [plain [$inst getName]]
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK POWER GROUND}} {
       continue
     }
     set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      # Supply pins: the pin's type and the net's, so that a pin left off
+      # the grid or on the wrong supply shows in the report
+      set net_name [expr {$net eq "NULL" ? "-" : [plain [$net getName]]}]
+      set net_type [expr {$net eq "NULL" ? "-" : [$net getSigType]}]
+      puts $dump "supply $name [[$iterm getMTerm] getName] [$iterm getSigType] $net_name $net_type"
+      continue
+    }
     set direction [expr {[$iterm isInputSignal] ? "in" : [$iterm isOutputSignal] ? "out" : "inout"}]
     set net_name [expr {$net eq "NULL" ? "-" : [plain [$net getName]]}]
     set clock [expr {[dict exists $clock_of_net $net] ? [dict get $clock_of_net $net] : "-"}]

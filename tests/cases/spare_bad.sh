@@ -44,7 +44,7 @@ if [ $status -eq 2 ]; then
 fi
 
 failed=0
-for case in floating functional_input functional_output hole; do
+for case in floating functional_input functional_output supply hole; do
   if ! grep -q "^$case	" "$work/expected.txt"; then
     echo "FAIL  $case: no expected line from spare_bad.tcl"
     failed=1
@@ -113,4 +113,4 @@ if [ $failed -ne 0 ]; then
   echo "FAIL  spare report: a bad database or list was not rejected as expected"
   exit 1
 fi
-echo "PASS  spare report rejects a floating input, an input and an output on a functional net, a missing cluster, a used list with a logic cell and a lookup of an unknown instance"
+echo "PASS  spare report rejects a floating input, an input and an output on a functional net, a supply pin off the grid or on the wrong supply, a missing cluster, a used list with a logic cell and a lookup of an unknown instance"

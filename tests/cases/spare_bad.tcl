@@ -121,6 +121,30 @@ write_case functional_output [list "FAIL  output: [plain [$spare getName]]/Y dri
 reconnect $iterm NULL
 
 # ----------------------------------------------------------------------------
+# (c2) Supply pins: one spare's power pin off the grid, another's ground pin
+# on the power net
+# ----------------------------------------------------------------------------
+proc supply_pin {inst type} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq $type} {
+      return $iterm
+    }
+  }
+  error "[plain [$inst getName]] has no $type pin"
+}
+set cut [first_spare nor2]
+set cut_pin [supply_pin $cut POWER]
+set cut_net [reconnect $cut_pin NULL]
+set swapped [first_spare aoi21]
+set swapped_pin [supply_pin $swapped GROUND]
+set swapped_net [reconnect $swapped_pin $cut_net]
+write_case supply [list \
+  "FAIL  supply: [plain [$cut getName]]/[[$cut_pin getMTerm] getName] (power) is on no net" \
+  "FAIL  supply: [plain [$swapped getName]]/[[$swapped_pin getMTerm] getName] (ground) is on net [plain [$cut_net getName]] of type power"]
+reconnect $cut_pin $cut_net
+reconnect $swapped_pin $swapped_net
+
+# ----------------------------------------------------------------------------
 # (d) Hole: one cluster deleted
 # ----------------------------------------------------------------------------
 # The cluster with the most logic cells within 40 um of its target, among

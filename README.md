@@ -238,6 +238,18 @@ Closed in release 1.3, with the figures of release run W:
   check passed, `--record` and `--release` on its build; views written in
   its build; rebuild commits of releases 1.0 to 1.3 named above.
 
+Closed after release 1.3, with no change to the design or its layout:
+
+- The spare report checks every spare's supply pins, each on a supply net
+  of its own type, with a bad-input case (one spare's VDD on no net,
+  another's VSS on VDD) in `make test-spare-report`. On the final database
+  of run U12, whose DEF equals run W's, it passes 4,016 supply pins of
+  2,008 spares and tie cells; the patch plan derived with the new report
+  equals run W's.
+- The antenna repair's estimates were compared with the routed ratios:
+  96.6 against 76.85 and 52.0 against 5.79 on Metal4 (`runs/release_1_3.rst`,
+  section 4).
+
 The items closed in releases 1.0 to 1.2 are given in `runs/release_1_0.rst`,
 `runs/release_1_1.rst` and `runs/release_1_2.rst`.
 
@@ -267,17 +279,14 @@ Open and listed:
   the release (`runs/release_1_2.rst`, section 4.3).
 - The ECO's first-round setup estimate misses the fresh extraction by about
   25 ps on the nets that it routes again; the second round closes it.
-- The spare report checks ties, outputs and places, not the spares' supply
-  pins; sign-off's grid check covers those.
 - The patch's router moved the wires of 893 nets that the patch does not
   change: routing with every other wire held, in a session where the kept
   nets were special wiring, passed the router but left 25 spacing
   violations at sign-off (`runs/release_1_3.rst`, section 4).
 - Two spares, a NOR2 and a buf_8, serve only as gate area for the antenna
   rule, their outputs open; the estimate that chose them counts 0.2 um2 of
-  metal per um of new branch and was not checked against the routed
-  branches, only the repaired ratios (`check_antennas` and sign-off: no
-  violation).
+  metal per um of new branch. It lies above the routed ratios on both nets,
+  but the new branches' own area was not measured.
 - With the 104 spares in use, the feed path's neighbourhood falls short of
   release 1.2's 150 um spare radius for every logic kind (229 um to 354
   um), which a later metal-only change there would meet.
