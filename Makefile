@@ -23,6 +23,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/base.mk
 include flow/patch.mk
+include flow/mult_check.mk
 
 # ----------------------------------------------------------------------------
 # Function checks
@@ -63,7 +64,8 @@ ci:
 OWN_CHECKS := check-floorplan test-check-floorplan scan-sim test-scan-sim clock-report routed-timing \
               test-routed-timing reset-sram-timing test-reset-sram-timing xcheck xcheck-final test-views \
               area-report test-area-report spare-report-final test-spare-report \
-              base-check test-base-check masks test-masks patch-timing lef-compare test-eco-antenna
+              base-check test-base-check masks test-masks patch-timing lef-compare test-eco-antenna \
+              mult-check test-mult-check
 OWN_CHECK_ARGS := PLACED_ODB=$(BASE_FLOW)/3_2_detail_place.odb
 
 signoff-build: gds route-image views

@@ -176,14 +176,15 @@ steps passed) beside release run W.
 | `make patch-timing` | setup and hold into the beat register, on the base and on the patch |
 | `make test-eco-antenna` | the patch's antenna repair reads `check_antennas`'s report: a good report gives its violations, and a violation without a net, pin or ratio, or on a line of another form, stops it |
 | `make masks`, `make lef-compare` | the patch's GDS against the base's, layer by layer, and its LEF against release 1.2's |
+| `make mult-check` | every multiplier register that sign-off's `rtl` check leaves on random cycles (its `build/signoff/full/rtl/points.txt`) proved for every operand value on the final and the synthesized netlists, against the RTL as Yosys elaborates it (`make test-mult-check`: a NOR2 in place of a NAND2 and a missing operand flip-flop) |
 | `make signoff` | the base, the synthesis and the patch to GDS and the views, full `signoff run`, then every own check |
 
 `make signoff` takes about 110 minutes on 8 threads (run W), of which the
 base's rebuild takes about 45. The project needs
 the tools of the machine image: the `signoff` command (the project's
 sign-off, never modified), Yosys with `read_slang`, OpenROAD,
-OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout and
-the IHP SG13G2 PDK at `$PDK_ROOT`. Build outputs go to `build/`.
+OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout,
+gcc and ABC (`yosys-abc`), and the IHP SG13G2 PDK at `$PDK_ROOT`. Build outputs go to `build/`.
 
 ## Contents
 
@@ -246,6 +247,21 @@ Closed after release 1.3, with no change to the design or its layout:
   of run U12, whose DEF equals run W's, it passes 4,016 supply pins of
   2,008 spares and tie cells; the patch plan derived with the new report
   equals run W's.
+- The Booth multipliers are proved. `make mult-check` takes the 440
+  compare points that sign-off's `rtl` check leaves on 20,000 random
+  cycles (every product register of the lane and feed-path multipliers,
+  and the feed path's `scaled`, `square` and `shaped_gain` registers) and
+  proves each register's cone in the netlist equal to the RTL's for every
+  value of its leaf registers: by exhaustive bit-parallel simulation up to
+  32 leaves, with the partial products also held to the integer product,
+  and by ABC's equivalence check in 256 cases of `word_fraction` for
+  `shaped_gain` (172 leaves). Four registers that synthesis removed are
+  shown in the RTL to equal a kept bit or zero. On run U12's final netlist
+  (the same DEF as run W's) and the head's synthesized netlist, with run
+  W's list of points, it proved 440 of 440 on each, in 200 s and 212 s on
+  6 threads; `make test-mult-check` fails a netlist with one NAND2 made a
+  NOR2 and one without an operand flip-flop. It was added after run W and
+  is among the own checks of `make signoff` from now on.
 - The antenna repair's estimates were compared with the routed ratios:
   96.6 against 76.85 and 52.0 against 5.79 on Metal4 (`runs/release_1_3.rst`,
   section 4).
@@ -255,11 +271,12 @@ The items closed in releases 1.0 to 1.2 are given in `runs/release_1_0.rst`,
 
 Open and listed:
 
-- The sign-off `rtl` check does not prove the Booth multipliers: 440 of
-  16,847 compare points (every product register of the lane and feed-path
-  multipliers) rest on 20,000 random cycles. Those registers are checked by
-  simulation only (that check's cycles and the bench on both netlists in
-  `gatesim`). No exhaustive or formal check of the multipliers was written.
+- The multiplier check's RTL side rests on Yosys's elaboration and its own
+  mapping of `*`, `+` and saturation. The partial products are also held to
+  the integer product, but `scaled`, `square` and `shaped_gain` are not;
+  `shaped_gain` rests on ABC's equivalence check, whose case split is
+  written into the script. Reset values and the scan path are not compared
+  there, only the functional D cone.
 - Mutants 8, 31, 91 and 110 survive the bench while the mutant bars pass
   (28 of 30, 18 of 20). None changes a port or a bus-visible register, by
   cycle-by-cycle reasoning: 8 (`drain_feed` never reset) is loaded in the
