@@ -1,7 +1,7 @@
 # ============================================================================
 # eco_antenna.tcl: antenna repair of a routed patch with idle spare inputs
 # ============================================================================
-# Sourced by eco_patch.tcl after the detailed route. The patch may add no
+# Sourced by eco_wires.tcl after the detailed route. The patch may add no
 # cell, so no diode, and the global router's jumper insertion does not run on
 # a database whose nets are routed already (it works only from global
 # routes). A net that breaks the antenna rule therefore gets more gate area:

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_patch.tcl: spare gates wired into the base and routed
+# eco_patch.tcl: spare gates wired into the base
 # ============================================================================
 
 source flow/settings.tcl
@@ -7,43 +7,15 @@ read_db $::env(ECO_BASE)
 set block [ord::get_db_block]
 set stem  $::env(ECO_OUTPUT)
 
-# The global router follows the edits from here, so that it can guide the
-# changed nets among the kept wires
+# The global router follows the edits from here, so that the changed nets
+# get guides among the kept wires for the repair route of eco_wires.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 
-# Netlist names escape brackets in the database
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc find_inst {name} {
-  set inst [$::block findInst [db_name $name]]
-  if {$inst eq "NULL"} {
-    error "eco_patch: no instance $name in the base"
-  }
-  return $inst
-}
-
-proc pin_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "eco_patch: [$inst getName] has no pin $pin"
-  }
-  return [$iterm getNet]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "eco_patch: net [$net getName] has no driving cell"
-}
+source flow/eco_common.tcl
 
 proc is_buffer {inst} {
   return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
@@ -283,8 +255,10 @@ dict for {name net} $new_nets {
 }
 
 # ----------------------------------------------------------------------------
-# Routing of the changed nets
+# Changed nets without wires
 # ----------------------------------------------------------------------------
+# flow/eco_route.tcl routes them in a session of its own, with every other
+# wire held, and flow/eco_wires.tcl copies their wires back
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -293,31 +267,6 @@ dict for {name net} $changed {
 puts "Patch: [llength $used] spares used, [dict size $new_nets] new nets, [dict size $changed] changed nets"
 
 global_route -end_incremental
-
-# The router keeps every other wire unless one is in the way of a changed
-# net; the frozen check counts the nets whose wires changed
-set_thread_count $threads
-set route_args [list -droute_end_iter $route_iterations -output_drc $stem.drc.rpt -verbose 1]
-
-# Jumper-only antenna repair with a wider margin than the flow's 30%, and up
-# to three more routes while check_antennas finds a violation. The global
-# router inserts jumpers only where no net has a detailed route, so on this
-# database each repair_antennas call finds the violations and changes
-# nothing (GRT-0121); each detailed_route call does reroute wires near them.
-# Runs U4 to U11 routed so, and two nets stayed above the limit in run U11.
-set eco_antenna_margin 50
-repair_antennas -jumper_only -iterations $antenna_iterations -ratio_margin $eco_antenna_margin
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas -jumper_only -iterations $antenna_iterations -ratio_margin $eco_antenna_margin
-  detailed_route {*}$route_args
-  incr round
-}
-
-# Nets still above the limit get idle spares' inputs as gate area
-source flow/eco_antenna.tcl
-check_antennas -report_file $stem.antenna.rpt
 
 set list [open $stem.changed_nets w]
 dict for {name net} $changed {

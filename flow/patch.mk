@@ -5,7 +5,10 @@
 ECO_DIR     := build/eco
 ECO_PLAN    := $(ECO_DIR)/plan.txt
 ECO_PATCHED := $(ECO_DIR)/6_1_patch
-ECO_USED    := $(ECO_PATCHED).spares_used
+ECO_ROUTED  := $(ECO_DIR)/6_2_route
+ECO_WIRED   := $(ECO_DIR)/6_3_wires
+ECO_USED    := $(ECO_WIRED).spares_used
+ECO_LEFS    := $(STREAM_LEFS)
 ECO_ODB     := $(ECO_DIR)/6_final.odb
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_RUN      = $(OPENROAD) $(OPENROAD_ARGS) -log $(ECO_DIR)/logs/$(1).log $(2) > /dev/null \
@@ -37,20 +40,43 @@ $(ECO_PLAN): $(ECO_DIR)/plan.md5
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------
-# Spares wired into the base and the changed nets routed
+# Spares wired into the base
 # ----------------------------------------------------------------------------
 $(ECO_PATCHED).md5: $(ECO_PLAN) $(BASE_ODB) FORCE
-	$(call stamp,$(ECO_PLAN) $(BASE_ODB) flow/eco_patch.tcl flow/eco_antenna.tcl \
-	  flow/eco_avoid.txt flow/settings.tcl)
+	$(call stamp,$(ECO_PLAN) $(BASE_ODB) flow/eco_patch.tcl flow/eco_common.tcl flow/settings.tcl)
 
 $(ECO_PATCHED).odb: $(ECO_PATCHED).md5
 	@mkdir -p $(ECO_DIR)/logs
 	ECO_BASE=$(BASE_ODB) ECO_PLAN=$(ECO_PLAN) ECO_OUTPUT=$(ECO_PATCHED) \
 	  $(call ECO_RUN,6_1_patch,flow/eco_patch.tcl)
-	grep "^Patch:\|^Antenna:" $(ECO_DIR)/logs/6_1_patch.log
-	@echo "patch: $$(grep -c 'violation type' $(ECO_PATCHED).drc.rpt 2>/dev/null || echo 0) router violations left"
+	grep "^Patch:" $(ECO_DIR)/logs/6_1_patch.log
 
-$(ECO_USED): $(ECO_PATCHED).odb
+# ----------------------------------------------------------------------------
+# Changed nets routed with every other wire held
+# ----------------------------------------------------------------------------
+$(ECO_ROUTED).md5: $(ECO_PATCHED).odb FORCE
+	$(call stamp,$(ECO_PATCHED).def $(ECO_PATCHED).changed_nets flow/eco_route.tcl flow/eco_common.tcl \
+	  flow/settings.tcl)
+
+$(ECO_ROUTED).def: $(ECO_ROUTED).md5
+	ECO_INPUT=$(ECO_PATCHED) ECO_OUTPUT=$(ECO_ROUTED) ECO_LEFS="$(ECO_LEFS)" \
+	  $(call ECO_RUN,6_2_route,flow/eco_route.tcl)
+	grep "^Held:\|^Route:" $(ECO_DIR)/logs/6_2_route.log
+
+$(ECO_USED): $(ECO_WIRED).odb
+
+$(ECO_ROUTED).wires: $(ECO_ROUTED).def scripts/eco_wires.py
+	$(PYTHON) scripts/eco_wires.py $(ECO_ROUTED).def $(ECO_ROUTED).nets $@
+
+$(ECO_WIRED).md5: $(ECO_ROUTED).wires $(ECO_PATCHED).odb FORCE
+	$(call stamp,$(ECO_ROUTED).wires $(ECO_PATCHED).odb flow/eco_wires.tcl flow/eco_antenna.tcl \
+	  flow/eco_avoid.txt flow/eco_common.tcl flow/settings.tcl)
+
+$(ECO_WIRED).odb: $(ECO_WIRED).md5
+	ECO_INPUT=$(ECO_PATCHED) ECO_WIRES=$(ECO_ROUTED).wires ECO_OUTPUT=$(ECO_WIRED) \
+	  $(call ECO_RUN,6_3_wires,flow/eco_wires.tcl)
+	grep "^Wires:\|^Antenna:" $(ECO_DIR)/logs/6_3_wires.log
+	@echo "patch: $$(cat $(ECO_WIRED).drc.rpt 2>/dev/null | grep -c 'violation type') router violations left"
 
 # The antenna repair's report parser on good and bad reports
 .PHONY: test-eco-antenna
@@ -58,10 +84,10 @@ test-eco-antenna:
 	$(OPENROAD) -no_init -no_splash -exit tests/cases/eco_antenna_bad.tcl
 
 # The final stage of the full flow writes the DEF, netlist and SPEFs
-$(ECO_ODB): $(ECO_PATCHED).odb flow/final.tcl flow/extract.tcl
+$(ECO_ODB): $(ECO_WIRED).odb flow/final.tcl flow/extract.tcl
 	@mkdir -p $(ECO_DIR)/reports
 	cp $(BASE_FLOW)/reports/scan_chains.txt $(ECO_DIR)/reports/scan_chains.txt
-	STAGE_INPUT=$(ECO_PATCHED).odb STAGE_OUTPUT=$@ $(call ECO_RUN,6_final,flow/final.tcl)
+	STAGE_INPUT=$(ECO_WIRED).odb STAGE_OUTPUT=$@ $(call ECO_RUN,6_final,flow/final.tcl)
 
 # ----------------------------------------------------------------------------
 # Slack into the beat register, base and patch
