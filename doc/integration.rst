@@ -13,13 +13,13 @@ tbf Integration Notes
 RTL freeze) on IHP SG13G2, with five SRAM macros inside. Eight instances
 serve the chip's 128 feeds, 16 each. The ports and registers are given in
 the tbf Interface Description and the function in the tbf Specification.
-Release 1.3 is the signed-off hand-off (release run W, commit ddc7ce9).
+Release 1.3 is the signed-off hand-off (release run X, commit 9e9a5ca).
 It changes the feed output's lower clamp in metal alone (section 10.1), so
 its outline, pins, cells and their places, clock trees and supply grid are
 those of release 1.2. Every figure in these notes comes from release run T
 of release 1.2 (commit c54fbb7) unless another run is named; where the
-patch changes a figure, run W's stands beside it (power and IR drop in
-section 9, slack in section 10.1). Run W's ``clk_core`` mean arrival is
+patch changes a figure, run X's stands beside it (power and IR drop in
+section 9, slack in section 10.1). Run X's ``clk_core`` mean arrival is
 1.948 ns against run T's 1.944 ns, with the same skew of 0.342 ns.
 
 2. Views
@@ -206,7 +206,7 @@ writes these points into ``signoff/tbf.power.toml``). The results at the
 activity of the bench's ``workload`` run are given below.
 
 ==================================  ==================  ==================
-Figure                              Release 1.2 (T)     Release 1.3 (W)
+Figure                              Release 1.2 (T)     Release 1.3 (X)
 ==================================  ==================  ==================
 total power, typical corner         68.1 mW             68.3 mW
 clock network                       25.8 mW             25.8 mW
@@ -276,16 +276,19 @@ supply grid with TopVia1 and TopMetal1, and the pins are those of release
 1.2, and only Metal1 to Metal5 and Via1 to Via4 change (``make masks``
 compares the GDS layer by layer with release 1.2's; the masks that change
 are Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5). The
-LEF equals release 1.2's. The patch takes 104 spares (35 NOR2, 16 NAND2,
-14 XOR2, 13 inverters, 12 AOI21, 11 buf_8, 2 OAI21, 1 multiplexer), listed
-in ``build/eco/6_1_patch.spares_used``; two of them, a NOR2 and a buf_8,
-have their inputs on two nets that needed gate area for the antenna rule,
-and their outputs open. ``make spare-report-final`` leaves them out of the
-spare report; with them in use, the feed path's neighbourhood is 229 um to
-354 um from the nearest free spare of each logic kind, beyond release 1.2's
-150 um. Release run W signed it off with setup +0.133 ns (bit 0 of a feed
-field, the block's worst path), hold +0.093 ns, power 68.3 mW and IR drop
-0.12% (``runs/release_1_3.rst``, section 7).
+LEF equals release 1.2's. The patch takes 105 spares (34 NOR2, 16 NAND2,
+15 inverters, 14 XOR2, 13 AOI21, 10 buf_8, 2 OAI21, 1 multiplexer), listed
+in ``build/eco/6_3_wires.spares_used``; three of them, an AOI21 and two
+inverters, have their inputs on two nets that needed gate area for the
+antenna rule, and their outputs open. ``make spare-report-final`` leaves
+them out of the spare report; with them in use, the feed path's
+neighbourhood is 229 um to 354 um from the nearest free spare of each
+logic kind, beyond release 1.2's 150 um. The wires of 237 nets differ
+from release 1.2's: the 227 nets that the patch changes and 10 that its
+repair route moved. Release run X signed it off with setup +0.150 ns (the
+accumulate loop of lane 2, as in release 1.2; bit 0 of the feed fields
+has +0.275 ns), hold +0.096 ns, power 68.3 mW and IR drop 0.12%
+(``runs/release_1_3.rst``, section 7).
 
 11. Limits of the Views
 =======================

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. release_1_3.rst: symmetric output clamp in metal, runs U1 to U12, V and W
+.. release_1_3.rst: symmetric output clamp in metal, runs U1 to U13, V to X
 .. ===========================================================================
 
-==========================================================================
-Runs U1 to U12, V and W: Symmetric Output Clamp as a Metal-Only Change
-==========================================================================
+=========================================================================
+Runs U1 to U13, V to X: Symmetric Output Clamp as a Metal-Only Change
+=========================================================================
 
 1. Change
 =========
@@ -133,18 +133,21 @@ inputs from their tie nets, connects them, cuts the Q field's slot
 multiplexer pins and rewires the I field's bit 0 gate. No cell is added,
 removed, moved or resized. The logic of the patch takes 102 spares: 34
 NOR2, 16 NAND2, 14 XOR2, 13 inverters, 12 AOI21, 10 buf_8, 2 OAI21 and 1
-multiplexer, in 14 clusters, with 102 new nets and 226 changed nets. The
-antenna repair (section 4) takes two more, a NOR2 and a buf_8, so 104
-spares are in use and 228 nets changed.
+multiplexer, in 14 clusters, with 102 new nets and 226 changed nets. In
+release run X the antenna repair (section 4) takes three more, an AOI21
+and two inverters, so 105 spares are in use and 227 nets changed (run W:
+a NOR2 and a buf_8, 104 spares and 228 nets).
 
 3.4 Routing
 -----------
 
-The changed nets are routed in the patch session itself, as described in
-section 4: the global router follows the edits and the detailed router
-routes the nets without wires among the kept ones. A net that then breaks
-the antenna rule gets idle spares' inputs as gate area and is routed again
-(``flow/eco_antenna.tcl``).
+The changed nets are routed in a scratch session where every other net is
+held as special wiring (``flow/eco_route.tcl``), their wiring is copied
+into the patched database, and a short repair route there clears what the
+scratch session left at held wiring (``flow/eco_wires.tcl``). A net that
+then breaks the antenna rule gets idle spares' inputs as gate area and is
+routed again (``flow/eco_antenna.tcl``). Section 4 gives the methods tried
+and why.
 
 4. Routing
 ==========
@@ -168,14 +171,11 @@ against clock nets, whose non-default spacing a special net does not carry:
           fail rules/Metal_Spacing/Metal2: 25 in .../routing/violations.txt:
           clknet_7_30_0_clk_core_regs and u_feed_path/_03314_ at 622.560 1256.405 um, ...
 
-The router does not check its routes against special wiring as it checks
-them against ordinary nets. From run U4 on, the changed nets are routed in
-the patch session itself, on the patched database: the global router
-follows the edits (``global_route -start_incremental``), and the detailed
-router routes the nets without wires among the kept ones, which it may move
-where they are in the way. The frozen check counts the nets whose wires
-changed. This departs from holding every other wire, and is listed in the
-README.
+From run U4 to run W, the changed nets were routed in the patch session
+itself, on the patched database: the global router followed the edits
+(``global_route -start_incremental``), and the detailed router routed the
+nets without wires among the kept ones, which it moved where they were in
+the way (893 nets in run W).
 
 The antenna repair in the patch session may insert jumpers only, since no
 diode may be added. After detailed routing, ``repair_antennas
@@ -211,18 +211,21 @@ repaired both nets, and the router left no violation:
       spare_x0550_y1511_buf_0 (A) joined, 4 um away, estimate 52.0
     Antenna: 2 spares used for gate area in 1 rounds
 
-``check_antennas -verbose`` on the two nets of run U12's final database,
-whose DEF equals run W's, puts the worst partial ratio of each on Metal4,
-below its estimate. The second route moved most of the Metal4 of
-``eco_f0_c9i`` away, so its ratio fell well below the estimate, which
-assumes that the net's wires stay.
+``check_antennas -verbose`` on the final databases gives each repaired
+pin's cumulative ratio on the layer that broke the rule, below its
+estimate in every case. The estimate assumes that the net's wires stay,
+while the second route moved most of the Metal4 of ``eco_f0_c9i`` and
+the Metal3 of ``eco_f1_x24`` away. The table gives run W's two nets
+(run U12's database, the same DEF) and run X's two (section 4 below).
 
-=========================  ===============  ==========  ===============
-Net                        Before (Metal4)  Estimate    Routed (Metal4)
-=========================  ===============  ==========  ===============
-``table_bus_rdata[10]``    237.26           96.6        76.85
-``eco_f0_c9i``             204.73           52.0        5.79
-=========================  ===============  ==========  ===============
+=====  =========================  ======  ========  ========  ======
+Run    Net                        Layer   Before    Estimate  Routed
+=====  =========================  ======  ========  ========  ======
+W      ``table_bus_rdata[10]``    Metal4  237.26    96.6      87.63
+W      ``eco_f0_c9i``             Metal4  204.73    52.0      7.58
+X      ``eco_f1_x24``             Metal3  205.80    51.9      10.68
+X      ``eco_f0_c10i``            Metal4  489.54    98.6      88.36
+=====  =========================  ======  ========  ========  ======
 
 The first form of this step, in the development build only, took out the
 jumper-only rounds ahead of it, since they insert no jumper; the route
@@ -231,6 +234,65 @@ detailed routes or otherwise; which was not traced), and a net of the zero
 tree into an AOI21 reached 359.51, which no single spare input near it
 could take below the target. The rounds were put back, as runs U4 to U11
 had them, and each spare now joins with all its inputs.
+
+Run U13 found the cause of run U3's violations in the conversion to
+special wiring. It read each held wire with odb's path iterator, which
+passes over the detailed router's patch rectangles (``RECT`` in the DEF),
+so the scratch session never saw them. At the first violation of run U3
+the clock net ends in such a patch, from y = 1256.490 um up, and the
+changed net's via pad ends at 1256.365 um, 0.125 um away:
+
+::
+
+    - clknet_7_30_0_clk_core_regs ...
+          NEW Metal2 ( 622560 1257060 ) RECT ( -100 -570 100 0 )
+    - u_feed_path/_03314_ ...
+          NEW Metal2 ( 622560 1256220 ) Via2_YX
+
+The block has no non-default rule, so the clock nets' spacing was not the
+cause, as first thought. From run U13 on (commit 9e9a5ca) the patch is
+routed in three sessions:
+
+1. ``flow/eco_patch.tcl`` makes the edits on release 1.2's final database,
+   with the global router following them, so that the changed nets get
+   guides, and writes the database and its DEF with the changed nets
+   unrouted.
+2. ``flow/eco_route.tcl`` reads that DEF in a scratch session and turns
+   every unchanged net into a special net, with its segments, vias and
+   patch rectangles (read from the wire's opcodes) as special wiring. The
+   global router then routes only the changed nets, ``repair_antennas
+   -jumper_only`` inserts jumpers on their global routes, and the detailed
+   router routes them in up to 20 iterations.
+3. ``flow/eco_wires.tcl`` copies the changed nets' wiring from the scratch
+   DEF into the patched database (``scripts/eco_wires.py`` gives the steps
+   of odb's DEF reader), runs the detailed router once more to clear what
+   the scratch session left at held wiring, and runs the antenna repair
+   below.
+
+In run U13 the scratch session left 22 violations, each against the held
+wiring of one of 16 nets (a clock leaf net among them). The repair route,
+where every net is ordinary again, began at 12 violations and cleared
+them in four iterations; with the antenna round, 10 nets that the patch
+does not change were moved. The jumpers went into 2 nets at the global route;
+after the detailed route 2 nets were above the antenna rule, and 3 idle
+spares cleared them:
+
+::
+
+    Route: 22 router violations left at held wiring or among the changed nets
+    Wires: 215 nets encoded
+    Antenna: round 1, net eco_f1_x24 at spare_x0910_y1391_nor2_0/A (ratio 205.80):
+      spare_x0910_y1391_aoi21_0 (A1,A2,B1) joined, 2 um away, estimate 51.9
+    Antenna: round 1, net eco_f0_c10i at spare_x0550_y1511_aoi21_0/B1 (ratio 489.54):
+      spare_x0550_y1511_inv_1 (A) joined, 2 um away, estimate 163.8
+    Antenna: round 1, net eco_f0_c10i at spare_x0550_y1511_aoi21_0/B1 (ratio 489.54):
+      spare_x0550_y1511_inv_0 (A) joined, 2 um away, estimate 98.6
+
+A first form of run U13 released the held nets at the scratch session's
+violations and routed again in new scratch sessions, up to four rounds.
+The released nets, read back as ordinary wiring, started each round at
+about 20,000 violations, and the rounds ended at 21, 6 and 4 violations,
+so that form was dropped for the repair route.
 
 5. Attempts and Timing
 ======================
@@ -267,6 +329,8 @@ U10  as U9 with a multiplexer for the rewire,     98      217 nets  0 violations
 U11  as U10 with the east clusters                102     226 nets  0 violations           +0.21       2
 U12  as U11, antenna repair with idle spares'     104     228 nets  0 violations           +0.16       0
      gate area
+U13  as U12, routed with every other wire held,   105     227 nets  held wires, repair     +0.28       0
+     patch rectangles included                                      route, 0 violations
 ===  ===========================================  ======  ========  =====================  ==========  =======
 
 *Runs U1 to U5.* In run U1 the clamped bits settle at about 8.3 ns, so the
@@ -332,10 +396,51 @@ ns by ``make patch-timing`` and +0.133 ns at sign-off, the block's worst
 setup path; I's bit 0 has +0.330 ns. Both stay above the release's +0.100
 ns.
 
+Run U13 (commit 9e9a5ca) routes the same plan with every other wire held
+(section 4). Q's bit 0 in slot 1 has +0.275 ns and I's bit 0 +0.328 ns by
+``make patch-timing`` (run U12: +0.156 and +0.330 ns, after its antenna
+round had moved a tap net of the zero term). The cause of the 119 ps gain
+on Q was not traced path by path. At
+sign-off the patched paths are no longer among the 20 worst, and the
+block's worst setup path is again the accumulate loop of lane 2 (+0.150
+ns, release 1.2: +0.151 ns).
+
 6. Sign-off
 ===========
 
-6.1 Release run W
+6.1 Release run X
+-----------------
+
+Release run X (section 9) ended in SIGNOFF PASS:
+
+::
+
+    PASS  frozen       8 of 8 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS tbf: 32 passed; not applicable: rebuilt, levels
+
+``signoff run signoff/tbf.toml --record`` on its build then renewed
+``runs/signoff.csv`` (SIGNOFF PASS, 31 passed, the record not compared),
+and ``signoff run signoff/tbf.toml --release`` on the same build gave
+SIGNOFF PASS with 32 checks. The record holds release run
+X's figures: setup +0.1503 ns, hold +0.0958 ns, power 68.27 mW. The frozen
+figures are 0 cells added, removed, resized and moved, and 237 nets
+rerouted: the 227 changed nets and 10 nets that the repair route and the
+antenna round moved. Equivalence proved every register of the patched
+netlist against the release 1.3 synthesis, ``rtl`` compared it with the
+1.3 RTL (with 440 compare points on random cycles, which ``make
+mult-check`` proves, section 9), and gatesim ran the renewed bench on
+both netlists. Every check passed at every corner in both modes; the
+worst setup path is the accumulate loop of lane 2 (+0.150 ns) and the
+worst hold +0.096 ns at the fast corner. Development run U13, ``signoff
+run`` on the development build of commit 9e9a5ca, gave the same verdict
+and figures, and its final DEF equals run X's byte for byte.
+
+6.2 Release run W
 -----------------
 
 Release run W (section 9) ended in SIGNOFF PASS:
@@ -353,9 +458,9 @@ gave:
 
     SIGNOFF PASS tbf: 32 passed; not applicable: rebuilt, levels
 
-The record now holds release 1.3's figures: setup +0.1334 ns, hold
-+0.0928 ns, power 68.27 mW, 52,345 synthesized cells (release 1.2:
-+0.1507 ns, +0.0922 ns, 68.15 mW, 52,246). Equivalence proved every
+The record then held run W's figures: setup +0.1334 ns, hold +0.0928 ns,
+power 68.27 mW, 52,345 synthesized cells (release 1.2: +0.1507 ns,
++0.0922 ns, 68.15 mW, 52,246). Equivalence proved every
 register of the patched netlist against the release 1.3 synthesis, ``rtl``
 compared it with the 1.3 RTL (with the Booth multipliers' 440 compare
 points on random cycles, as in release 1.2), and gatesim ran the renewed
@@ -366,7 +471,7 @@ passed at every corner in both modes; the worst setup path is Q's bit 0 in
 slot 1 (+0.133 ns, section 5) and the worst hold +0.093 ns at the fast
 corner.
 
-6.2 Run U11
+6.3 Run U11
 -----------
 
 Run U11 is ``make patch gds`` at commit ae845ff on the development build,
@@ -409,7 +514,7 @@ among its runs, on both netlists. The frozen figures are 0 cells added,
 removed, resized and moved, and 1,120 nets rerouted: the 226 changed nets
 and 894 nets whose wires the router moved.
 
-6.3 Run U5
+6.4 Run U5
 ----------
 
 Run U5, the first form of the patch (commit 8135d71), ended in SIGNOFF FAIL
@@ -420,31 +525,33 @@ one antenna net at ratio 200.15, and the record open.
 ===================
 
 The table compares release 1.2 (release run T), the first form of the patch
-(run U5) and release 1.3 (release run W, the fourth form with the antenna
-repair). Slack and power figures are sign-off's unless the source says
+(run U5), the fourth form as release run W routed it, with the router free
+to move kept wires, and release 1.3 (release run X, every other wire
+held). Slack and power figures are sign-off's unless the source says
 otherwise.
 
-=========================================  ==================  ==================  ==================
-Figure                                     Release 1.2 (T)     First form (U5)     Release 1.3 (W)
-=========================================  ==================  ==================  ==================
-spares used, left                          0, 2,008            34, 1,974           104, 1,904
-cells added, removed, resized, moved       --                  0, 0, 0, 0          0, 0, 0, 0
-nets rerouted                              --                  566 (87 changed)    1,121 (228 changed)
-masks changed                              --                  Metal1 to Metal5,   Metal1 to Metal5,
-                                                               Via1 to Via4        Via1 to Via4
-LEF                                        --                  equal to 1.2's      equal to 1.2's
-setup, slow corner (ns)                    +0.151              -2.790              +0.133
-hold, fast corner (ns)                     +0.092              +0.089              +0.093
-bit 0 of the beat fields, setup (ns)       +0.934              -2.750              +0.156 (Q), +0.330 (I)
-beat register, all bits, setup (ns)        +0.836              -2.750              +0.156
-beat register, hold (ns)                   +0.215              +0.222              +0.220
-accumulate loop, lanes 0, 1, 2 (ns)        +0.208, +0.344,     +0.208, +0.341,     +0.208, +0.334,
-                                           +0.177              +0.177              +0.179
-power, ``workload`` (mW)                   68.1                68.2                68.3
-clock network power (mW)                   25.8                25.8                25.8
-IR drop                                    0.12% (1.43 mV)     0.12% (1.43 mV)     0.12% (1.43 mV)
-antenna                                    clean               1 net (200.15)      clean
-=========================================  ==================  ==================  ==================
+========================================  ==================  ==================  ====================  ====================
+Figure                                    Release 1.2 (T)     First form (U5)     Run W                 Release 1.3 (X)
+========================================  ==================  ==================  ====================  ====================
+spares used, left                         0, 2,008            34, 1,974           104, 1,904            105, 1,903
+cells added, removed, resized, moved      --                  0, 0, 0, 0          0, 0, 0, 0            0, 0, 0, 0
+nets rerouted                             --                  566 (87 changed)    1,121 (228 changed)   237 (227 changed)
+masks changed                             --                  Metal1 to Metal5,   Metal1 to Metal5,     Metal1 to Metal5,
+                                                              Via1 to Via4        Via1 to Via4          Via1 to Via4
+LEF                                       --                  equal to 1.2's      equal to 1.2's        equal to 1.2's
+setup, slow corner (ns)                   +0.151              -2.790              +0.133                +0.150
+hold, fast corner (ns)                    +0.092              +0.089              +0.093                +0.096
+bit 0 of the beat fields, setup (ns)      +0.934              -2.750              +0.156 (Q),           +0.275 (Q),
+                                                                                  +0.330 (I)            +0.328 (I)
+beat register, all bits, setup (ns)       +0.836              -2.750              +0.156                +0.275
+beat register, hold (ns)                  +0.215              +0.222              +0.220                +0.217
+accumulate loop, lanes 0, 1, 2 (ns)       +0.208, +0.344,     +0.208, +0.341,     +0.208, +0.334,       +0.207, +0.338,
+                                          +0.177              +0.177              +0.179                +0.177
+power, ``workload`` (mW)                  68.1                68.2                68.3                  68.3
+clock network power (mW)                  25.8                25.8                25.8                  25.8
+IR drop                                   0.12% (1.43 mV)     0.12% (1.43 mV)     0.12% (1.43 mV)       0.12% (1.43 mV)
+antenna                                   clean               1 net (200.15)      clean                 clean
+========================================  ==================  ==================  ====================  ====================
 
 The beat register figures are ``make patch-timing``'s and the loop slacks
 ``make routed-timing``'s, both on the flow's extraction. Run U11, the
@@ -452,14 +559,15 @@ fourth form before the antenna repair, had setup +0.153 ns, bit 0 +0.209
 ns, 102 spares and 1,120 nets rerouted, and two nets above the antenna
 rule (204.73 and 237.26).
 
-``make spare-report-final`` on run W lists the spares in use by kind
+``make spare-report-final`` on run X lists the spares in use by kind
 and by name (section 6 of its report, from
-``build/eco/6_1_patch.spares_used``): 35 NOR2, 16 NAND2, 14 XOR2, 13
-inverters, 12 AOI21, 11 buf_8, 2 OAI21 and 1 multiplexer; 1,428 logic
-spares and flip-flops stay free. With them in use, the worst distance from
+``build/eco/6_3_wires.spares_used``): 34 NOR2, 16 NAND2, 15 inverters, 14
+XOR2, 13 AOI21, 10 buf_8, 2 OAI21 and 1 multiplexer; 1,427 logic spares
+and flip-flops stay free, and the supply pins of all 2,008 spares and tie
+cells are on their supply nets. With them in use, the worst distance from
 a logic cell to a free spare around the feed path rises to 229.1 um
-(multiplexers) to 353.9 um (XOR2): inverters 229.3, NAND2 238.6, NOR2
-347.3, AOI21 331.0, OAI21 235.4, buffers 236.6 um. The flip-flop distances
+(multiplexers) to 353.9 um (XOR2): inverters 229.7, NAND2 238.6, NOR2
+347.3, AOI21 331.0, OAI21 235.4, buffers 233.3 um. The flip-flop distances
 are unchanged (144.8 um on ``clk_core``, 124.1 um on ``clk_fabric``). The
 neighbourhood of the feed path now falls short of release 1.2's 150 um
 radius for every logic kind; the report gives these without a bar, since
@@ -468,24 +576,27 @@ the radii were release 1.2's plan.
 8. Masks
 ========
 
-``make masks`` compares the GDS of run W with the base's cell by cell.
-Only the top cell differs, on the metal-only layers, and three via cells
-that the router had not used before are new:
+``make masks`` compares the GDS of run X with the base's cell by cell.
+Only the top cell differs, on the metal-only layers, with about a third of
+the shapes that run W's router changed:
 
 ::
 
     layer                 gds       cells  shapes added  removed  vias added  removed
-    Metal1.drawing        8/0           1             0        0         604      504
-    Metal2.drawing        10/0          1          4301     3995        3273     2540
-    Via1.drawing          19/0          1             0        0         604      504
-    Via2.drawing          29/0          1             0        0        2669     2036
-    Metal3.drawing        30/0          1          3230     2083        3563     2463
-    Via3.drawing          49/0          1             0        0         894      427
-    Metal4.drawing        50/0          1          1233      436        1177      476
-    Via4.drawing          66/0          1             0        0         283       49
-    Metal5.drawing        67/0          1           362       40         283       49
-    Cells only in the new GDS, metal-only layers: VIA_Via2_XX VIA_Via3_XX VIA_Via4_XX
+    Metal1.drawing        8/0           1             0        0         214      120
+    Metal2.drawing        10/0          1          1459      834        1085      478
+    Via1.drawing          19/0          1             0        0         214      120
+    Via2.drawing          29/0          1             0        0         871      358
+    Metal3.drawing        30/0          1          1084      297        1237      368
+    Via3.drawing          49/0          1             0        0         366       10
+    Metal4.drawing        50/0          1           282        6         470       10
+    Via4.drawing          66/0          1             0        0         104        0
+    Metal5.drawing        67/0          1            59        0         104        0
     PASS  masks: 9 layers differ, all of them within Metal1 to Metal5 and Via1 to Via4
+
+Run W changed 4,301 and 3,995 Metal2 shapes (added and removed) and
+3,230 and 2,083 on Metal3, and brought three via cells that the router
+had not used before (``VIA_Via2_XX``, ``VIA_Via3_XX``, ``VIA_Via4_XX``).
 
 Its bad-input cases (``make test-masks``) reject an added TopMetal1 shape,
 a moved GatPoly shape, a moved cell and a new cell, and pass a moved Metal2
@@ -494,20 +605,35 @@ shape and an added Via1.
 9. Release Runs
 ===============
 
+Run X was ``make signoff VIEWS_RUN_NAME=X`` in a fresh clone of commit
+9e9a5ca with an empty build folder, 96 minutes on 8 threads, beside a
+development sign-off run for part of the time. It rebuilt the base from
+c54fbb7 (``make base-check``: all seven DEF sections equal to release
+1.2's), synthesized the head's RTL, derived the patch, routed it with
+every other wire held, and wrote the views. Its final DEF equals run U13's
+byte for byte. Sign-off ended in SIGNOFF PASS (section 6.1), every own
+check passed, among them ``make patch-timing`` (+0.275 ns on bit 0),
+``make masks``, ``make lef-compare`` (the LEF of run X equals release
+1.2's), ``make test-eco-antenna``, the spare report with its supply pin
+check, and ``make mult-check``, which proved all 440 of the ``rtl``
+check's undecided compare points on the final and on the synthesized
+netlist (151 s and 159 s on 8 threads), with its bad-input cases; ``make
+signoff`` exited 0. ``signoff run --record`` and ``--release`` followed on
+its build. The hand-off views of release 1.3 are those written in run X's
+build.
+
+Release 1.3 is rebuilt by ``make signoff`` at commit 9e9a5ca; release 1.2
+at c54fbb7, release 1.1 at 0ed1734 and release 1.0 at 8aa5eac.
+
 Run W was ``make signoff VIEWS_RUN_NAME=W`` in a fresh clone of commit
 ddc7ce9 with an empty build folder, 110 minutes on 8 threads. It rebuilt
-the base from c54fbb7 (``make base-check``: all seven DEF sections equal to
-release 1.2's), synthesized the head's RTL, derived and applied the patch
-with the antenna repair, and wrote the views. Its final DEF equals run
-U12's byte for byte. Sign-off ended in SIGNOFF PASS (section 6.1), every
-own check passed, among them ``make patch-timing`` (+0.156 ns on bit 0),
-``make masks``, ``make lef-compare`` (the LEF of run W equals release
-1.2's) and ``make test-eco-antenna``, and ``make signoff`` exited 0.
-``signoff run --record`` and ``--release`` followed on its build. The
-hand-off views of release 1.3 are those written in run W's build.
-
-Release 1.3 is rebuilt by ``make signoff`` at commit ddc7ce9; release 1.2
-at c54fbb7, release 1.1 at 0ed1734 and release 1.0 at 8aa5eac.
+the base from c54fbb7, synthesized the head's RTL, derived and applied the
+patch, routed in the patch session with the router free to move kept
+wires, with the antenna repair, and wrote the views. Its final DEF equals
+run U12's byte for byte. Sign-off ended in SIGNOFF PASS (section 6.2),
+every own check of that commit passed, and ``make signoff`` exited 0;
+``signoff run --record`` and ``--release`` followed on its build. Its
+layout is superseded by run X's, whose router moved 884 fewer nets.
 
 Run V was ``make signoff VIEWS_RUN_NAME=V`` in a fresh clone of commit
 ae845ff with an empty build folder, 114 minutes on 8 threads beside other
@@ -538,22 +664,22 @@ after that commit.
 10. Not Done
 ============
 
-- The patch moves the wires of 893 nets that it does not change, since
-  routing with every other wire held left spacing violations (section 4).
+- The repair route and the antenna round run in the patched database,
+  where the router may move any wire in the way; they moved 10 nets that
+  the patch does not change, a clock leaf net among them (section 4).
 - A pin access pass run before the router, to name every pin without an
   access point at once, changed the whole block's access points (run U9),
   so the spares without access were found one a run and are listed in
   ``flow/eco_avoid.txt``.
 - The antenna repair chooses spares by an estimate (0.2 um2 of metal per
-  um of new branch). The routed ratios lie below the estimates on both
-  nets (section 4), but the area of the new branches alone was not
-  measured. Why taking out the jumper-only rounds changed the route was
-  not traced (section 4).
-- The antenna repair's second route lengthened a tap net of the zero term
-  and cost Q's bit 0 53 ps (section 5); a route that holds the patch's own
-  nets in that round was not tried.
+  um of new branch). The routed ratios lie below the estimates on every
+  repaired net (section 4), but the area of the new branches alone was
+  not measured. Why taking out the jumper-only rounds of run U12's form
+  changed the route was not traced (section 4).
+- The cause of the 119 ps gain on Q's bit 0 between runs U12 and U13 was
+  not traced path by path (section 5).
 
-``routed_1_3.png`` shows run W's routed block, drawn by
+``routed_1_3.png`` shows run X's routed block, drawn by
 ``flow/layout_image.py`` from its final DEF (``make route-image``); at this
 scale it is the same picture as release 1.2's, since the patch changes only
 wires.

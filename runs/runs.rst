@@ -58,6 +58,8 @@ U11  ae845ff   sign-off            0.153     0.000     0.093      --        0   
 V    ae845ff   sign-off            0.153     0.000     0.093      --        0      885,623     release_1_3.rst
 U12  ddc7ce9   sign-off            0.133     0.000     0.093      --        0      885,623     release_1_3.rst
 W    ddc7ce9   sign-off            0.133     0.000     0.093      --        0      885,623     release_1_3.rst
+U13  9e9a5ca   sign-off            0.150     0.000     0.096      --        0      885,623     release_1_3.rst
+X    9e9a5ca   sign-off            0.150     0.000     0.096      --        0      885,623     release_1_3.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -156,3 +158,13 @@ which that commit removed. Run W is ``make signoff`` in a fresh clone of commit
 ddc7ce9 with an empty build folder, the release run of release 1.3: 110
 minutes on 8 threads, SIGNOFF PASS with 32 checks, every own check passed,
 and its final DEF equal to run U12's byte for byte.
+
+Run U13 is ``make gds`` and ``signoff run`` at commit 9e9a5ca on the
+development build (the patch stage onward): the plan of run U12 routed
+with every other wire held, a short repair route and the antenna repair
+(section 4 of ``release_1_3.rst``). Its figures are sign-off's, with 237
+nets rerouted against run W's 1,121. Run X is ``make signoff`` in a fresh
+clone of commit 9e9a5ca with an empty build folder, the release run of
+release 1.3 as handed off: 96 minutes on 8 threads, SIGNOFF PASS with 32
+checks, every own check passed, and its final DEF equal to run U13's byte
+for byte.

@@ -7,11 +7,11 @@ tbf,core_area_um2,2.064e+06
 tbf,die_area_um2,2.12686e+06
 tbf,excepted_endpoints,372
 tbf,exceptions,16
-tbf,hold_slack_ns,0.092767
+tbf,hold_slack_ns,0.09575
 tbf,max_delays_ns,68.333
 tbf,period_ns,8.333
-tbf,power_mw,68.2688
-tbf,setup_slack_ns,0.133375
+tbf,power_mw,68.2733
+tbf,setup_slack_ns,0.150342
 tbf,synth_cells,52345
 tbf,timed_endpoints,26263
-tbf,wire_length_um,3.07495e+06
+tbf,wire_length_um,3.07472e+06
