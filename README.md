@@ -156,8 +156,8 @@ cases, `signoff run --early` on the placed database, the four-state reset
 check of the synthesized netlist, the area report with its bad-input case
 and the patch's antenna report parser on good and bad reports (`make
 test-eco-antenna`), and ends with a line of passed and failed steps. On a
-fresh clone of commit ddc7ce9 with an empty HOME it took 8 minutes (10
-steps passed) beside release run W.
+fresh clone of commit b5e727c with an empty HOME it took 6 minutes (10
+steps passed).
 
 | Target | Function |
 |---|---|
@@ -282,7 +282,10 @@ Open and listed:
   the integer product, but `scaled`, `square` and `shaped_gain` are not;
   `shaped_gain` rests on ABC's equivalence check, whose case split is
   written into the script. Reset values and the scan path are not compared
-  there, only the functional D cone.
+  there, only the functional D cone. Its list of points is read from
+  sign-off's `rtl` report, so it runs only after `signoff run`.
+- The cause of the 119 ps gain on Q's bit 0 between runs U12 and U13 was
+  not traced path by path (`runs/release_1_3.rst`, section 5).
 - Mutants 8, 31, 91 and 110 survive the bench while the mutant bars pass
   (28 of 30, 18 of 20). None changes a port or a bus-visible register, by
   cycle-by-cycle reasoning: 8 (`drain_feed` never reset) is loaded in the
