@@ -138,8 +138,9 @@ Each reset must be held low for at least 100 ns with both clocks running,
 and the resets may be asserted in any order and released in any order. The
 core enters reset on the second or third rising edge of ``clk_core`` after
 ``rst_core_n`` falls and leaves it on the second or third edge after it
-rises. The AHB-Lite master must start no transfer before the second rising
-edge of ``clk_fabric`` after ``rst_fabric_n`` rises, and a transfer that
+rises. The first address phase of the AHB-Lite master may be sampled at the
+third rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises, not
+earlier, and a transfer that
 needs the core while the core is in reset ends with an ERROR response. A
 core reset alone keeps the weight lists, the table and the power sums, so
 software need not reload them. After power-up the SRAM contents are
@@ -161,7 +162,8 @@ reordered. The budget is derived in the tbf Specification, section 9.
 Every flip-flop is a scan flip-flop. The chains, stitched by location after
 placement, are given below. Shift runs at 25 MHz on both clocks with
 ``test_mode`` and ``scan_en`` at 1, and ``test_mode`` holds both internal
-resets inactive. The SRAMs are not bypassed. Their enables, addresses and
+resets inactive. ``rst_fabric_n`` must be held at 1 during shift, because it
+clears two flip-flops of chain 7 directly. The SRAMs are not bypassed. Their enables, addresses and
 data follow the shifted registers, so a scan shift can write any SRAM word,
 and the weight lists, the table and the power sums must be loaded again
 after scan test.
@@ -190,8 +192,10 @@ lockup latch is needed, since no chain changes clock.
 While both streams run at full rate, each SRAM accepts four bus writes per
 instant, so a full 512-word table (1,024 bus writes) loads in 256 instants
 (43 us), and one lane's 256-word weight list in 64 instants. With the
-streams stopped, every cycle is free and the write queue limits the rate to
-one write per bus transfer.
+streams stopped, every cycle is free, and back-to-back writes to the table
+take 1.27 to 1.31 cycles of ``clk_fabric`` each, with ``clk_core`` at 120 MHz
+and ``clk_fabric`` at 50 MHz. About one write in four gets a wait state, set
+by the round trip of the queue pointers.
 
 9. Power and IR Drop
 ====================

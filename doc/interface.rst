@@ -14,7 +14,9 @@ forms 16 feed samples and sends them on an AXI4-Stream output. Plans, tables,
 gains and status are reached over AHB-Lite on the fabric clock. This document
 gives every behaviour that can be seen at the ports, in enough detail to
 verify the block from. The arithmetic is in the tbf Specification, section 3.
-All figures are for ``LANES = 3``.
+All figures are for ``LANES = 3``. For ``LANES`` = 2 or 4 an instant is
+``LANES`` beats, with TLAST on the last, and WEIGHT decodes lanes 0 to
+``LANES`` - 1.
 
 2. Ports
 ========
@@ -149,8 +151,8 @@ buffer, so the output rate can fall and the input stream is held off through
 5. Instant Start
 ================
 
-An instant starts in a cycle in which all of the following hold: CTRL.RUN is
-1, the load side holds a complete instant, at least 20 cycles have passed
+An instant starts in cycle s when all of the following held in cycle s - 1:
+CTRL.RUN is 1, the load side holds a complete instant, at least 20 cycles have passed
 since the previous instant started, and the feed output buffer has room for
 four beats beyond every beat already committed to it (the buffer holds 12
 beats). Instant starts are separated by at least 20 cycles. CTRL.PAGE is
@@ -225,6 +227,8 @@ Address          Name          Access  Contents
 0x3000-0x33FC    POWER[a]      RO      power sum word a at 0x3000 + 4a
 ===============  ============  ======  ==========================================================
 
+Bits that no table lists read as 0 and ignore writes.
+
 7.2 CTRL (0x0000)
 -----------------
 
@@ -288,6 +292,8 @@ INSTANTS     [31:0]   COUNT       output instants that have started draining, mo
 CONFIG       [2:0]    LANES       number of lanes (3)
 ===========  =======  ==========  ============================================================
 
+WINDOW keeps its value through output instants with ENABLE at 0.
+
 7.6 GAIN[f] (0x0100 + 4f)
 -------------------------
 
@@ -295,7 +301,8 @@ GAIN[f] bits [11:0] hold the unsigned gain of feed f, where 1024 is unity.
 The reset value is 1024. A write while MON_CTRL.ENABLE is 0 sets the gain and
 takes effect from the next output instant that starts draining after the write
 is performed. A write while ENABLE is 1 is ignored, because the monitor then
-owns the gains. A read returns the gain that the next output instant will use.
+owns the gains. A read returns the gain register (tbf Specification, section
+10.3).
 
 7.7 WEIGHT[l][e] (0x1000 + 0x400 l + 4e)
 ----------------------------------------
@@ -373,8 +380,8 @@ the reset has ended.
 
 ``rst_fabric_n`` asserts the fabric logic at once and releases it on the
 second rising edge of ``clk_fabric`` after the pin rises. The minimum low time
-is 100 ns, with both clocks running. The bus master must start no transfer
-before that edge. During the fabric reset HREADYOUT is high and HRESP is OKAY.
+is 100 ns, with both clocks running. The first address phase may be sampled at
+the third rising edge of ``clk_fabric`` after the pin rises, not earlier. During the fabric reset HREADYOUT is high and HRESP is OKAY.
 
 8.3 Resets and the bus crossing
 -------------------------------

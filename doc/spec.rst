@@ -435,6 +435,8 @@ routed design with clear-to-Q arcs enabled in the timer (make
 reset-sram-timing).
 ``rst_fabric_n`` asserts asynchronously and is released through two
 flip-flops. While ``test_mode`` is 1, both internal resets are held inactive.
+``rst_fabric_n`` must be held at 1 during shift, because it clears two
+flip-flops of chain 7 directly.
 Every flip-flop is a scan flip-flop, and chains 0 to 6 are on ``clk_core`` and
 chain 7 on ``clk_fabric``. Clock gates are ``sg13g2_slgcp_1`` with SCE driven
 by ``scan_en``.
