@@ -7,22 +7,15 @@ CONFIG  := signoff/tbf.toml
 JOBS    ?= 6
 
 .PHONY: all bench function early xcheck check-floorplan ci signoff signoff-build scan-sim test-scan-sim clean \
-        reset-sram-timing test-reset-sram-timing xcheck-final
+        reset-sram-timing test-reset-sram-timing xcheck-final queue-reset-timing test-queue-reset-timing
 
 all: place
 
 # ----------------------------------------------------------------------------
 # Physical flow stages
 # ----------------------------------------------------------------------------
-# Release 1.3 is a metal-only patch on release 1.2's final database
-# (flow/base.mk, flow/patch.mk), so the released layout lies in build/eco.
-# An all-layer release takes it from the full flow in build/flow.
-FINAL_DIR ?= build/eco
-
 include flow/flow.mk
 include flow/views.mk
-include flow/base.mk
-include flow/patch.mk
 include flow/mult_check.mk
 
 # ----------------------------------------------------------------------------
@@ -59,18 +52,14 @@ ci:
 
 # Every stage from a clean checkout to GDS and the views, then the sign-off
 # run and the own checks. Both always run, and either fails the target.
-# Release 1.3 keeps release 1.2's placement, so the placement checks read the
-# base's.
 OWN_CHECKS := check-floorplan test-check-floorplan scan-sim test-scan-sim clock-report routed-timing \
-              test-routed-timing reset-sram-timing test-reset-sram-timing xcheck xcheck-final test-views \
-              area-report test-area-report spare-report-final test-spare-report \
-              base-check test-base-check masks test-masks patch-timing lef-compare test-eco-antenna \
-              mult-check test-mult-check
-OWN_CHECK_ARGS := PLACED_ODB=$(BASE_FLOW)/3_2_detail_place.odb
+              test-routed-timing reset-sram-timing test-reset-sram-timing queue-reset-timing \
+              test-queue-reset-timing xcheck xcheck-final test-views area-report test-area-report \
+              spare-report-final test-spare-report mult-check test-mult-check
 
 signoff-build: gds route-image views
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8; status=$$?; \
-	  $(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_ARGS) || status=1; exit $$status
+	  $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
 signoff: signoff-build
 
@@ -106,6 +95,29 @@ test-reset-sram-timing: $(FINAL_ODB)
 	$(call RESET_CHECK,$(RESET_BAD_ODB),slow) > $(RESET_BAD_ODB:.odb=.log) 2>&1; test $$? -eq 1
 	grep -q "^FAIL  setup: the core reset reaches u_power_monitor/u_power_ram/u_macro/B_.* through a clear" $(RESET_BAD_ODB:.odb=.log)
 	@echo "reset_sram_timing rejects the address register with a clear"
+
+# ----------------------------------------------------------------------------
+# Write queue entries after a fabric reset, with clear-to-Q arcs timed
+# ----------------------------------------------------------------------------
+QUEUE_CHECK = CHECK_ODB=$(1) CHECK_SPEF=$(FINAL_DIR)/6_final.$(2).spef CHECK_CORNER=$(2) \
+              $(OPENROAD) $(OPENROAD_ARGS) scripts/queue_reset_timing.tcl
+
+queue-reset-timing: $(FINAL_ODB)
+	@mkdir -p $(FINAL_DIR)/reports
+	$(call QUEUE_CHECK,$(FINAL_ODB),slow) > $(FINAL_DIR)/reports/queue_reset_slow.rpt 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(FINAL_DIR)/reports/queue_reset_slow.rpt; test $$status -eq 0
+	$(call QUEUE_CHECK,$(FINAL_ODB),fast) > $(FINAL_DIR)/reports/queue_reset_fast.rpt 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(FINAL_DIR)/reports/queue_reset_fast.rpt; test $$status -eq 0
+
+# The write count cleared straight from the fabric reset pin must fail
+QUEUE_BAD_ODB := $(FINAL_DIR)/tests/queue_reset_pin.odb
+
+test-queue-reset-timing: $(FINAL_ODB)
+	@mkdir -p $(dir $(QUEUE_BAD_ODB))
+	CHECK_ODB=$(FINAL_ODB) BAD_ODB=$(QUEUE_BAD_ODB) $(OPENROAD) $(OPENROAD_ARGS) tests/cases/queue_reset_pin.tcl
+	$(call QUEUE_CHECK,$(QUEUE_BAD_ODB),slow) > $(QUEUE_BAD_ODB:.odb=.log) 2>&1; test $$? -eq 1
+	grep -q "^FAIL  setup: rst_fabric_n reaches u_ahb/queue_storage.* through a clear" $(QUEUE_BAD_ODB:.odb=.log)
+	@echo "queue_reset_timing rejects the write count cleared from the pin"
 
 clean:
 	rm -rf build/flow build/signoff build/views

@@ -20,8 +20,13 @@ first review (the output buffer of ten and then twelve beats with its
 backpressure budget, the synchronized core reset, the power-sum bus grant
 and the fixes of R18 and R19). It was made with only the requirements, the
 specification and the changes in hand, by reading and by short simulations
-of the RTL with simple SRAM models, and added R22 to R26. Every finding has
-been fixed in the specification or the RTL, and the last column names the bench run
+of the RTL with simple SRAM models, and added R22 to R26. A fifth reading, of
+the four repairs of release 1.4 (the predistortion index, the window-end gain
+update, the write queue kept over a core reset and the synchronized fabric
+reset), was made with only the requirements, the specification and the
+interface description in hand, by reading alone, and added R27 to R36. Every
+finding has been fixed in the specification, the interface description or
+the RTL, or its row says why not, and the last column names the bench run
 (``+test=NAME`` of ``tb/tbf_tb.sv``), assertion or flow run that covers it.
 
 2. Findings
@@ -118,5 +123,48 @@ R25    From power-up the SRAM pins are unknown for   minor     Ports defined fro
 R26    The lint waiver in ``tbf.sv`` gave a false    minor     Comment corrected                         reading
        reason once ``core_rst_n`` also became a
        synchronous reset
+R27    A sample on an axis reaches at most           minor     None. The index covers the whole power    bench ``saturation``
+       segment 15 (gI = +32767, gQ = 0), so only               range, as the requirements' power index
+       16 segments serve every phase and segment               puts it. Each axis is already clamped to
+       31 needs both axes within 0.9 degrees of                16 bits, and the segments above 16 shape
+       the diagonal                                            the crest beyond 32,767 that the axis
+                                                               clamps leave. A table that also limits
+                                                               on-axis peaks starts at segment 15
+R28    A GAIN write performed while ENABLE is 0,     minor     Interface description 7.6 states that     reading
+       with ENABLE set before the next instant,                the gain is then used from the next load
+       is used only from W = 1, not from that                  at W = 1. The design is unchanged
+       instant as 7.6 said
+R29    ENABLE cleared and set again between two      minor     Specification 10.3 states that such a     reading
+       samples leaves the window running, and a                write is the gain to which the update
+       GAIN write made meanwhile is stepped by                 adds its step
+       the window's update, while 10.3 said the
+       monitor never overwrites such a write
+R30    A MON_CTRL write that clears ENABLE during    minor     Interface description 7.4: a write that   open, reading
+       an update also writes SHIFT, which the                  clears ENABLE should keep SHIFT. SHIFT
+       feeds not yet updated then use                          and TARGET are not latched for the
+                                                               update
+R31    A read acknowledged just before a core        none      None. The read data register has no       bench ``reset_core`` (a read
+       reset would return the cleared data                     reset, and specification 11.2 now says    in each cycle of its
+       register with OKAY                                      so                                        crossing)
+R32    In the cycle in which the core enters         minor     An SRAM write performed in that cycle     bench ``reset_core``
+       reset the access engine can still perform               advances the read pointer, a register
+       a write: held pointer performs an SRAM                  write does not and is performed after
+       write twice, a moved one loses a register               the reset (specification 11.3)
+       write
+R33    ``rst_fabric_n`` released on the third        minor     Interface description 8.2 and             reading
+       edge after a rise in the first flip-flop's              integration notes 5 give the second or
+       setup window ignores an address phase at                third edge, and the first address phase
+       that edge, which 8.2 allowed, with OKAY                 at the third or fourth
+R34    A transfer in wait states when the fabric     minor     Interface description 8.2 and 8.3 give    reading
+       enters reset ends with OKAY and no effect,              the outcome
+       which 8.3 did not say
+R35    At power-up the fabric ports are unknown      minor     Interface description 8.2: defined from   four-state check on the
+       until the fabric reset has asserted                     the second ``clk_fabric`` edge with the   synthesized and the routed
+                                                               pin low                                   netlists
+R36    Interface description 6.2 said a register     minor     Both corrected: GAIN writes wait for the  reading
+       write is performed in the cycle after it                update, and the 100 ns minimum is
+       reaches the core, and specification 11.3                derived from the fabric's entry and the
+       derived the minimum reset length from a                 write pointer's three flip-flops (85 ns)
+       pointer through two flip-flops
 =====  ============================================  ========  ========================================  ============================
 

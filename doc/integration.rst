@@ -135,16 +135,19 @@ a skew of 0.342 ns for ``clk_core`` at the slow corner, and a mean arrival of
 =========
 
 Each reset must be held low for at least 100 ns with both clocks running,
-and the resets may be asserted in any order and released in any order. The
-core enters reset on the second or third rising edge of ``clk_core`` after
-``rst_core_n`` falls and leaves it on the second or third edge after it
-rises. The first address phase of the AHB-Lite master may be sampled at the
-third rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises, not
-earlier, and a transfer that
-needs the core while the core is in reset ends with an ERROR response. A
-core reset alone keeps the weight lists, the table and the power sums, so
-software need not reload them. After power-up the SRAM contents are
-undefined and must be loaded over the bus after the resets have ended.
+and the resets may be asserted in any order and released in any order. Both
+pins are sampled like data. The core enters reset on the second or third
+rising edge of ``clk_core`` after ``rst_core_n`` falls and leaves it on the
+second or third edge after it rises, and the fabric logic does the same on
+``clk_fabric`` with ``rst_fabric_n``. The first address phase of the AHB-Lite
+master may be sampled at the third rising edge of ``clk_fabric`` after
+``rst_fabric_n`` rises, not earlier, or at the fourth when the pin rises
+within the first synchronizer flip-flop's setup and hold window. A transfer whose address phase the
+fabric samples while it sees the core in reset ends with an ERROR response and
+has no effect, and every write answered OKAY is performed, after the core
+reset if need be. A core reset alone keeps the weight lists, the table and the
+power sums, so software need not reload them. After power-up the SRAM contents
+are undefined and must be loaded over the bus after the resets have ended.
 
 6. Feed Output Backpressure
 ===========================
@@ -162,9 +165,10 @@ reordered. The budget is derived in the tbf Specification, section 9.
 Every flip-flop is a scan flip-flop. The chains, stitched by location after
 placement, are given below. Shift runs at 25 MHz on both clocks with
 ``test_mode`` and ``scan_en`` at 1, and ``test_mode`` holds both internal
-resets inactive. ``rst_fabric_n`` must be held at 1 during shift, because it
-clears two flip-flops of chain 7 directly. The SRAMs are not bypassed. Their enables, addresses and
-data follow the shifted registers, so a scan shift can write any SRAM word,
+resets inactive. Each reset pin reaches only the data input of a
+synchronizer flip-flop, so the resets may have either level during shift.
+The SRAMs are not bypassed. Their enables, addresses and data follow the
+shifted registers, so a scan shift can write any SRAM word,
 and the weight lists, the table and the power sums must be loaded again
 after scan test.
 

@@ -201,7 +201,8 @@ idle: four cycles in every instant at full rate, and every cycle while no
 instant is in flight. Port B of the power sums is also refused in every cycle
 that brings a feed's power, even while the monitor is disabled. At full stream rate the sustained write rate to one
 SRAM is therefore four writes per instant. Writes to registers are performed
-in the cycle after they reach the core.
+in the cycle after they reach the core, except a GAIN write during the
+monitor's update at the end of a window, which waits for it (section 7.6).
 
 7. Register Map
 ===============
@@ -276,7 +277,8 @@ MON_TARGET  [30:0]   TARGET    wanted power sum of one feed over one window
 
 ENABLE is sampled when each output instant starts draining. SHIFT and TARGET
 are read when the gains are updated at the end of a window, so they should be
-written while ENABLE is 0.
+written while ENABLE is 0. A write that clears ENABLE should keep SHIFT,
+because an update in progress reads it until it is complete (section 7.6).
 
 7.5 MON_STATE (0x0010), INSTANTS (0x0014) and CONFIG (0x0018)
 -------------------------------------------------------------
@@ -300,9 +302,15 @@ WINDOW keeps its value through output instants with ENABLE at 0.
 GAIN[f] bits [11:0] hold the unsigned gain of feed f, where 1024 is unity.
 The reset value is 1024. A write while MON_CTRL.ENABLE is 0 sets the gain and
 takes effect from the next output instant that starts draining after the write
-is performed. A write while ENABLE is 1 is ignored, because the monitor then
-owns the gains. A read returns the gain register (tbf Specification, section
-10.3).
+is performed, if ENABLE is still 0 then. If ENABLE is set again first, the
+gain is used from the monitor's next load of the applied set at W = 1, and a
+window-end update before that load adds its step to it. A write that reaches
+the core during the monitor's update at the end of a window waits until the
+update is complete (at most 25 cycles of ``clk_core``). The update is made in
+full even when ENABLE is cleared during it, and an output instant never uses
+part of it (tbf Specification, section 10.3). A write while ENABLE is 1 is
+ignored, because the monitor then owns the gains. A read returns the gain
+register (tbf Specification, section 10.3).
 
 7.7 WEIGHT[l][e] (0x1000 + 0x400 l + 4e)
 ----------------------------------------
@@ -365,10 +373,9 @@ emptied, and the contents of the weight lists, the table and the power sums
 are kept. After a core reset ``m_axis_feed_tdata`` and ``m_axis_feed_tlast``
 are 0 until the first beat is loaded. The registers that drive SRAM pins
 enter reset one edge after the other core registers, so an SRAM access that
-the core has begun in the cycle before completes. In particular the posted
-write at the head of the core's access engine can be performed in that
-cycle, once, if its SRAM port is free. A register or GAIN write at that edge
-is lost.
+the core has begun in the cycle before completes. A posted write that is not
+performed before the core enters reset stays queued and is performed after
+the reset (section 8.3). A write performed after the reset keeps its value.
 
 At power-up the ports are defined from the second rising edge of
 ``clk_core`` with ``rst_core_n`` low, and the SRAM pins from the third. The
@@ -378,31 +385,42 @@ the reset has ended.
 8.2 Fabric reset
 ----------------
 
-``rst_fabric_n`` asserts the fabric logic at once and releases it on the
-second rising edge of ``clk_fabric`` after the pin rises. The minimum low time
-is 100 ns, with both clocks running. The first address phase may be sampled at
-the third rising edge of ``clk_fabric`` after the pin rises, not earlier. During the fabric reset HREADYOUT is high and HRESP is OKAY.
+``rst_fabric_n`` is synchronized to ``clk_fabric`` on both edges through two
+flip-flops, so the fabric logic enters reset on the second or third rising
+edge of ``clk_fabric`` after the pin falls and leaves it on the second or
+third rising edge after the pin rises (the third when the pin changes within
+the first flip-flop's setup and hold window). Until it enters reset the
+fabric completes transfers as usual. During the fabric reset HREADYOUT is
+high and HRESP is OKAY, so a transfer still in wait states when the fabric
+enters reset ends with OKAY and has no effect. The minimum low time is 100
+ns, with both clocks running. The first address phase may be sampled at the
+third rising edge of ``clk_fabric`` after the pin rises, not earlier, or at
+the fourth when the pin rises within the first flip-flop's setup and hold
+window. At power-up the fabric ports are defined from the second rising edge
+of ``clk_fabric`` with ``rst_fabric_n`` low.
 
 8.3 Resets and the bus crossing
 -------------------------------
 
-Each side synchronizes the other side's reset pin with two flip-flops. A reset
-of either domain empties the write queue and ends a read in flight on both
-sides. The outcome of each case is given below.
+Each side synchronizes the other side's reset pin with two flip-flops. A
+fabric reset empties the write queue, a core reset leaves it as it is, and a
+reset of either domain ends a read in flight on both sides. The outcome of
+each case is given below.
 
 ==============================================  ================================================
 Case                                            Outcome
 ==============================================  ================================================
-posted write not yet performed, core reset      discarded, never performed, except the write
-                                                at the head of the access engine, which may
-                                                be performed once (see 8.1)
+posted write not yet performed, core reset      performed once and in order after the core
+                                                leaves reset
 posted write not yet performed, fabric reset    performed while the core has not yet seen the
                                                 fabric reset (up to three core cycles after
                                                 the pin falls), discarded after that
 posted write already performed                  kept (a core reset then resets core registers)
 read in flight, core reset                      ERROR, or OKAY with the data when the core
                                                 had performed the read before its reset
-read in flight, fabric reset                    abandoned, the core drops it
+read in flight, fabric reset                    abandoned, the core drops it, OKAY with no
+                                                data when the fabric enters reset first
+write waiting for a queue entry, fabric reset   OKAY, no effect
 transfer started while the fabric sees the      ERROR, no effect
 core in reset
 transfer started within 3 ``clk_fabric``        either ERROR with no effect, or completed as
@@ -410,7 +428,10 @@ cycles after the core leaves reset              normal
 ==============================================  ================================================
 
 The fabric sees the core in reset from at most 3 ``clk_fabric`` cycles after
-``rst_core_n`` falls until at most 3 cycles after it rises. After its own
+``rst_core_n`` falls until at most 3 cycles after it rises. A write accepted
+before then, including one accepted after the core has entered reset, is
+performed after the core reset, so a write answered OKAY is never lost at a
+core reset. After its own
 reset each side ignores the other side's handshake until it has seen it idle,
 so a request or acknowledge from before a reset is never taken for a new one.
 

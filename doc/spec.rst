@@ -102,8 +102,9 @@ order:
     gI = sat16(floor((aI*G + 512) / 1024))         G = gain of feed f, unsigned 12-bit
     gQ = sat16(floor((aQ*G + 512) / 1024))
     P  = floor((gI*gI + gQ*gQ + 2048) / 4096)      unsigned, 0 to 524288, 20 bits
-    i  = 32*f + P[19:15]                           table word
-    u  = P[14:7]                                   unsigned, 0 to 255
+    Pc = min(P, 524287)                            19 bits
+    i  = 32*f + Pc[18:14]                          table word
+    u  = Pc[13:6]                                  unsigned, 0 to 255
     hI = sat16(START_I + floor(SLOPE_I*u / 256))   START and SLOPE of word i
     hQ = sat16(START_Q + floor(SLOPE_Q*u / 256))
     yI = ssat14(floor((gI*hI - gQ*hQ + 32768) / 65536))
@@ -113,6 +114,8 @@ The gain 1024 and the table gain 16384 are unity, so with both at unity the
 output is the accumulator value divided by 4. The output (yI, yQ) lies in
 [-8191, +8191] and is sent sign-extended to 16 bits. P goes to the power
 monitor. It is formed from gI and gQ, so the output clamp does not change it.
+The 32 segments of a feed divide the power range evenly. P exceeds 524287
+only at gI = gQ = -32768, which the clamp puts at the top of segment 31.
 
 The output clamp is symmetric from release 1.3, because the feed framer
 negates the samples of some feeds and -8192 has no negation in 14 bits. A
@@ -363,6 +366,17 @@ of that window and the first instant of the next, so the new gains are applied
 from the second output instant of the next window, whatever the spacing of the
 instants.
 
+The update is in progress from the drain read of feed 0 of a window's last
+instant until the new gain of feed 15 is written, at most 25 cycles. If ENABLE
+is cleared after the last instant of a window has sampled it, the window's
+update is made in full. A bus write to a gain register waits until the update
+is complete, and an output instant that starts draining during the update
+keeps the previous applied set. No output instant uses part of an update, and
+a GAIN write performed while ENABLE is 0 during an update waits for it, so
+the update never overwrites it. A GAIN write performed while ENABLE is 0
+between two instants of one window (ENABLE cleared and set again between two
+samples) is the gain to which that window's update adds its step.
+
 11. Bus Crossing
 ================
 
@@ -385,24 +399,36 @@ returned read pointer, so every earlier write has been performed. The read
 address is held in a fabric register, and a request level crosses to the core
 through two flip-flops. The core copies the address when it sees the request,
 performs the read, holds the data in a register and raises the acknowledge,
-which crosses back through two flip-flops. The fabric then returns the data
-and drops the request, and the core drops the acknowledge when it sees the
+which crosses back through two flip-flops. The data register has no reset,
+so an acknowledge that is already in the fabric's synchronizer when the core
+enters reset still returns the data it was for. The fabric then returns the
+data and drops the request, and the core drops the acknowledge when it sees the
 request low (four-phase handshake).
 
 11.3 Resets
 -----------
 
 Each side synchronizes the other side's reset pin through two flip-flops. The
-fabric holds the queue empty, ends a read in flight with ERROR and answers every
-transfer with ERROR while it sees the core in reset. The core holds its read
-pointer at 0, drops the request register and the acknowledge, and performs no
-queue entry while it sees the fabric in reset. After its own reset each side
-waits for the other side's handshake signal to be low before it takes a new
-one.
+fabric ends a read in flight with ERROR and answers every transfer with ERROR
+while it sees the core in reset. It keeps the queue, because it sees the core
+reset up to three cycles after the core has entered it, and a write accepted
+in that time must still be performed. The core keeps its read pointer and its
+copy of the write pointer over its own reset and performs the queued writes
+after it. In the cycle in which the core enters reset, an SRAM write at the
+head of the queue can still be performed, because the access registers enter
+reset an edge later, and it then advances the read pointer. A register write
+in that cycle does not advance it and is performed after the reset. While it
+sees the fabric in reset the core holds its read pointer at 0, drops the
+request register and the acknowledge and performs no queue entry. After its
+own reset each side waits for the other side's handshake signal to be low
+before it takes a new one.
 
-The minimum low time of each reset is 100 ns. It covers the other side's
-detection (at most three cycles of its clock, 60 ns on the fabric side) and the
-return of the cleared pointer through two more flip-flops.
+The minimum low time of each reset is 100 ns. It covers the entry of its own
+side and the other side's detection, each at most three cycles of the clock
+(60 ns on the fabric side). After a fabric reset the core must also see the
+cleared write pointer before it sees the fabric running again. The fabric
+clears the pointer when it enters reset, at most 60 ns after the pin falls,
+and the core's three flip-flops pass it on within 25 ns, 85 ns in all.
 
 12. Clocks, Resets and Modes
 ============================
@@ -433,10 +459,14 @@ The fabric reset indication in the core, which gates the SRAM requests, has
 no core reset and settles within two cycles. The rule is checked on the
 routed design with clear-to-Q arcs enabled in the timer (make
 reset-sram-timing).
-``rst_fabric_n`` asserts asynchronously and is released through two
-flip-flops. While ``test_mode`` is 1, both internal resets are held inactive.
-``rst_fabric_n`` must be held at 1 during shift, because it clears two
-flip-flops of chain 7 directly.
+``rst_fabric_n`` is also synchronized on both edges, because the write
+queue's entries have no reset and an asynchronous clear of the queue's state,
+pointer or address could change their inputs inside their setup and hold
+window. After a fabric reset asserts, every change at the entries is launched
+by a ``clk_fabric`` edge. This is checked on the routed design with clear-to-Q
+arcs enabled (make queue-reset-timing). While ``test_mode`` is 1, both internal
+resets are held inactive. Each reset pin reaches only the data input of its
+synchronizer's first flip-flop, so its level does not disturb a scan shift.
 Every flip-flop is a scan flip-flop, and chains 0 to 6 are on ``clk_core`` and
 chain 7 on ``clk_fabric``. Clock gates are ``sg13g2_slgcp_1`` with SCE driven
 by ``scan_en``.

@@ -3,7 +3,7 @@
 # ============================================================================
 
 PYTHON             ?= python3
-MULT_CHECK_FINAL   ?= build/eco/6_final.v
+MULT_CHECK_FINAL   ?= build/flow/6_final.v
 MULT_CHECK_SYNTH   ?= build/flow/1_synth.v
 MULT_CHECK_POINTS  ?= build/signoff/full/rtl/points.txt
 MULT_CHECK_RTL     ?= $(wildcard rtl/*.sv)

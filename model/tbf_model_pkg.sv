@@ -13,6 +13,9 @@ package tbf_model_pkg;
   localparam int GAIN_MAX        = 4095;
   localparam int TABLE_WORDS     = 512;
   localparam int SEGMENTS        = 32;
+  localparam int INDEX_POWER_MAX = 524287;
+  localparam int DRAIN_START     = 22;
+  localparam int UPDATE_CYCLES   = 25;
 
   // STATUS bits
   localparam int FLAG_COLLISION  = 0;
@@ -93,14 +96,24 @@ package tbf_model_pkg;
     return (gained_i * gained_i + gained_q * gained_q + 2048) >>> 12;
   endfunction
 
+  // P = 524288 alone is held to 19 bits for the table, so full scale lands
+  // in segment 31 with the top fraction
+  function automatic longint index_power(longint power);
+    return power > INDEX_POWER_MAX ? INDEX_POWER_MAX : power;
+  endfunction
+
+  function automatic int table_segment(longint power);
+    return int'((index_power(power) >>> 14) & 31);
+  endfunction
+
   function automatic int table_index(int feed, longint power);
-    return SEGMENTS * feed + int'((power >>> 15) & 31);
+    return SEGMENTS * feed + table_segment(power);
   endfunction
 
   function automatic void interpolate(input bit [63:0] word, input longint power,
                                       output longint table_i, output longint table_q);
     longint fraction;
-    fraction = (power >>> 7) & 255;
+    fraction = (index_power(power) >>> 6) & 255;
     table_i = saturate(signed_field(word, 0, 16) + ((signed_field(word, 32, 16) * fraction) >>> 8), 16);
     table_q = saturate(signed_field(word, 16, 16) + ((signed_field(word, 48, 16) * fraction) >>> 8), 16);
   endfunction
@@ -158,6 +171,8 @@ package tbf_model_pkg;
   // Instant record
   // ==========================================================================
 
+  typedef int gain_set_t [FEEDS];
+
   class tbf_instant;
     int unsigned number;
     longint      sample_i [BEAMS];
@@ -176,17 +191,20 @@ package tbf_model_pkg;
     int          gain [FEEDS];
     int          window;
     bit          monitored;
+    bit          gains_loaded;
+    bit          update_unsure;
 
     // Outcomes that the bench cannot tell apart by time: the page before a
     // bus write, and the gain sets before each write of a burst
     bit          has_alternate_drain;
-    int          alternate_gains;
     longint      primary_i [FEEDS];
     longint      primary_q [FEEDS];
     longint      alternate_i [FEEDS];
     longint      alternate_q [FEEDS];
     int          primary_gain [FEEDS];
-    int          alternate_gain [2][FEEDS];
+    gain_set_t   alternate_gain [$];
+    int          alternate_tag [$];
+    int          gain_outcome;
   endclass
 
   typedef struct {
@@ -220,6 +238,7 @@ package tbf_model_pkg;
     int        window;
     bit        window_open;
     longint    instants;
+    longint    update_drain_cycle;
 
     // Accumulator file
     longint    entry_i [FEEDS];
@@ -245,6 +264,7 @@ package tbf_model_pkg;
     int        hit_table_saturation;
     int        hit_output_saturation;
     int        hit_top_segment;
+    int        hit_segment [SEGMENTS];
     int        hit_gain_zero;
     int        hit_gain_clamp_low;
     int        hit_gain_clamp_high;
@@ -265,6 +285,8 @@ package tbf_model_pkg;
       hit_table_saturation = 0;
       hit_output_saturation = 0;
       hit_top_segment = 0;
+      for (int segment = 0; segment < SEGMENTS; segment++)
+        hit_segment[segment] = 0;
       hit_gain_zero = 0;
       hit_gain_clamp_low = 0;
       hit_gain_clamp_high = 0;
@@ -295,6 +317,7 @@ package tbf_model_pkg;
       window = 0;
       window_open = 0;
       instants = 0;
+      update_drain_cycle = -1;
       draining = null;
       beat_count = 0;
       discarding = 0;
@@ -594,7 +617,8 @@ package tbf_model_pkg;
           hit_gain_saturation++;
         power = power_of(gained_i, gained_q);
         index = table_index(feed, power);
-        if (index % SEGMENTS == 16)
+        hit_segment[index % SEGMENTS]++;
+        if (index % SEGMENTS == SEGMENTS - 1)
           hit_top_segment++;
         interpolate(table_word[index], power, table_i, table_q);
         if (table_i == 32767 || table_i == -32768 || table_q == 32767 || table_q == -32768)
@@ -608,6 +632,8 @@ package tbf_model_pkg;
     endfunction
 
     function void compute_outputs(tbf_instant instant);
+      longint drain_cycle;
+      bit updating;
       if (instant.computed)
         return;
       if (!instant.drained) begin
@@ -619,14 +645,22 @@ package tbf_model_pkg;
         instant.drained = 1;
       end
 
-      // Window index and applied gain set
+      // Window index and applied gain set. An instant that starts draining
+      // while a window's update is being written keeps the previous set. The
+      // update ends at most 25 cycles after the drain read of feed 0 of the
+      // window's last instant, so an instant draining within that time is
+      // marked, and the bench also takes the whole new set for it.
+      drain_cycle = instant.start_cycle + DRAIN_START;
+      updating = update_drain_cycle >= 0 && drain_cycle - update_drain_cycle <= UPDATE_CYCLES;
       if (mon_enable) begin
         window = window_open ? (window + 1) % WINDOW_INSTANTS : 0;
         window_open = 1;
       end else begin
         window_open = 0;
       end
-      if (!mon_enable || window == 1)
+      instant.gains_loaded = (!mon_enable || window == 1) && !updating;
+      instant.update_unsure = (!mon_enable || window == 1) && updating;
+      if (instant.gains_loaded)
         gain_applied = gain_register;
       instant.window = window;
       instant.monitored = mon_enable;
@@ -658,6 +692,7 @@ package tbf_model_pkg;
                                                  power_word[FEEDS * slot + feed], mon_shift));
         end
         slot = (slot + 1) % SLOTS;
+        update_drain_cycle = drain_cycle;
       end
       instants++;
       instant.computed = 1;
@@ -766,21 +801,33 @@ package tbf_model_pkg;
       $display("MODEL CHECK power_of wrong: %0d %0d", power_of(300, 400), power_of(-32768, -32768));
       failures++;
     end
-    if (table_index(3, 524288) != 3 * 32 + 16 || table_index(0, 32767) != 0 || table_index(15, 32768) != 481) begin
-      $display("MODEL CHECK table_index wrong");
+    if (table_index(3, 524288) != 3 * 32 + 31 || table_index(3, 524287) != 127 || table_index(0, 16383) != 0 ||
+        table_index(0, 16384) != 1 || table_index(15, 32768) != 482 || table_index(2, 278527) != 80 ||
+        table_index(2, 278528) != 81) begin
+      $display("MODEL CHECK table_index wrong: %0d %0d", table_index(3, 524288), table_index(15, 32768));
       failures++;
     end
-    interpolate(table_entry(16384, 0, 256, -256), 255 << 7, table_i, table_q);
+    interpolate(table_entry(16384, 0, 256, -256), 524288, table_i, table_q);
+    if (table_i != 16384 + 255 || table_q != -255) begin
+      $display("MODEL CHECK interpolate at full scale = %0d %0d, expected 16639 -255", table_i, table_q);
+      failures++;
+    end
+    interpolate(table_entry(16384, 0, 256, -256), (5 << 14) + (37 << 6) + 63, table_i, table_q);
+    if (table_i != 16384 + 37 || table_q != -37) begin
+      $display("MODEL CHECK interpolate fraction = %0d %0d, expected 16421 -37", table_i, table_q);
+      failures++;
+    end
+    interpolate(table_entry(16384, 0, 256, -256), 255 << 6, table_i, table_q);
     if (table_i != 16384 + 255 || table_q != -255) begin
       $display("MODEL CHECK interpolate = %0d %0d, expected 16639 -255", table_i, table_q);
       failures++;
     end
-    interpolate(table_entry(32767, -32768, 32767, -32768), 200 << 7, table_i, table_q);
+    interpolate(table_entry(32767, -32768, 32767, -32768), 200 << 6, table_i, table_q);
     if (table_i != 32767 || table_q != -32768) begin
       $display("MODEL CHECK interpolate saturation = %0d %0d", table_i, table_q);
       failures++;
     end
-    interpolate(table_entry(0, 0, -1, 1), 1 << 7, table_i, table_q);
+    interpolate(table_entry(0, 0, -1, 1), 1 << 6, table_i, table_q);
     if (table_i != -1 || table_q != 0) begin
       $display("MODEL CHECK interpolate floor = %0d %0d, expected -1 0", table_i, table_q);
       failures++;

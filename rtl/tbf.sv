@@ -56,19 +56,17 @@ module tbf #(
   /* verilator lint_on SYNCASYNCNET */
   logic fabric_rst_n;
 
-  // Synchronous assertion keeps the SRAM pins still around the reset edge
-  tbf_reset_sync #(
-    .SYNC_ASSERT (1)
-  ) u_core_reset_sync (
+  // Both pins are sampled like data. Synchronous assertion keeps the SRAM
+  // pins still around the core reset edge, and it keeps the write queue's
+  // entries, which have no reset, clear of untimed changes at their inputs.
+  tbf_reset_sync u_core_reset_sync (
     .clk         (clk_core),
     .reset_n_pin (rst_core_n),
     .test_mode   (test_mode),
     .reset_n     (core_rst_n)
   );
 
-  tbf_reset_sync #(
-    .SYNC_ASSERT (0)
-  ) u_fabric_reset_sync (
+  tbf_reset_sync u_fabric_reset_sync (
     .clk         (clk_fabric),
     .reset_n_pin (rst_fabric_n),
     .test_mode   (test_mode),
@@ -258,6 +256,7 @@ module tbf #(
   logic         gain_write;
   logic [3:0]   gain_index;
   logic [11:0]  gain_data;
+  logic         gain_busy;
   logic [3:0]   slot;
   logic [10:0]  window;
   logic [31:0]  instants;
@@ -281,6 +280,7 @@ module tbf #(
     .gain_index        (gain_index),
     .gain_data         (gain_data),
     .apply             (apply),
+    .gain_busy         (gain_busy),
     .gains             (gains),
     .slot              (slot),
     .window            (window),
@@ -331,6 +331,7 @@ module tbf #(
     .gain_write         (gain_write),
     .gain_index         (gain_index),
     .gain_data          (gain_data),
+    .gain_busy          (gain_busy),
     .gains              (gains),
     .lane_bus_request   (lane_bus_request),
     .lane_bus_write     (lane_bus_write),

@@ -132,7 +132,7 @@ module tbf_ahb (
 
   assign address_phase = ahb_hsel && ahb_hready && ahb_htrans[1] && ahb_hreadyout;
   assign bad_transfer  = ahb_hsize != 3'b010 || ahb_haddr[1:0] != 2'b00;
-  assign enqueue       = state == BUS_WRITE && !core_down;
+  assign enqueue       = state == BUS_WRITE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,13 +214,11 @@ module tbf_ahb (
   // Write queue
   // ==========================================================================
 
-  // The queue is held empty while the core is seen in reset, which
-  // discards every posted write that the core has not performed.
+  // A core reset leaves the queue as it is, because the fabric sees the reset
+  // up to three cycles after the core has entered it and a write accepted in
+  // that time must still be performed. The core resumes after its reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_count   <= '0;
-      write_pointer <= '0;
-    end else if (core_down) begin
       write_count   <= '0;
       write_pointer <= '0;
     end else if (enqueue) begin

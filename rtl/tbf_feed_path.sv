@@ -181,6 +181,9 @@ module tbf_feed_path (
   // cycle that the feed path leaves idle.
   logic        [19:0] power_now;
   logic        [11:0] unused_power_fraction;
+  logic               power_top;
+  logic        [4:0]  segment;
+  logic        [7:0]  fraction;
   logic               table_read;
   logic        [8:0]  table_address;
   logic               ram_enable;
@@ -193,8 +196,14 @@ module tbf_feed_path (
   // Both squares are at most 2^30, so the sum cannot overflow
   assign {power_now, unused_power_fraction} = square_i + square_q + 32'd2048;
 
+  // Only gI = gQ = -32768 gives P = 2^19, and only there are both squares
+  // 2^30, so the early flag clamps the index to the last segment's top
+  assign power_top = square_i[30] & square_q[30];
+  assign segment   = power_now[18:14] | {5{power_top}};
+  assign fraction  = power_now[13:6] | {8{power_top}};
+
   assign table_read    = gained_valid;
-  assign table_address = {gained_feed, power_now[19:15]};
+  assign table_address = {gained_feed, segment};
 
   assign table_bus_grant = table_bus_request & ~table_read;
   assign ram_enable      = table_read | table_bus_grant;
@@ -261,7 +270,7 @@ module tbf_feed_path (
     end else begin
       fetch_valid    <= gained_valid;
       fetch_feed     <= gained_feed;
-      fetch_fraction <= power_now[14:7];
+      fetch_fraction <= fraction;
       fetch_power    <= power_now;
       fetch_i        <= gained_i;
       fetch_q        <= gained_q;

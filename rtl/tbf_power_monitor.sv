@@ -17,6 +17,7 @@ module tbf_power_monitor (
   input  logic [3:0]       gain_index,
   input  logic [11:0]      gain_data,
   output logic             apply,
+  output logic             gain_busy,
   output logic [16*12-1:0] gains,
   output logic [3:0]       slot,
   output logic [10:0]      window,
@@ -62,8 +63,9 @@ module tbf_power_monitor (
     end
   end
 
-  // Applied set loads at feed 0 of every instant while disabled, else at W = 1
-  assign apply = drain_start && (!mon_enable || window_next == 11'd1);
+  // Applied set loads at feed 0 of every instant while disabled, else at W = 1,
+  // and never while a window-end update is half written
+  assign apply = drain_start && !gain_busy && (!mon_enable || window_next == 11'd1);
 
   // ==========================================================================
   // Feed tags
@@ -283,7 +285,20 @@ module tbf_power_monitor (
   // Gain registers
   // ==========================================================================
 
-  // A bus write in the cycle of a monitor update of the same feed wins
+  // A window-end update runs from the last instant's drain of feed 0 until
+  // the gain of feed 15 is written. It is made in full even when ENABLE is
+  // cleared meanwhile, and bus writes wait for it, so that no instant loads
+  // part of an update and no bus write is overwritten.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_busy <= 1'b0;
+    end else if (drain_start && mon_enable && window_next == LAST_WINDOW) begin
+      gain_busy <= 1'b1;
+    end else if (step_valid && step_feed == 4'd15) begin
+      gain_busy <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int f = 0; f < 16; f++) begin
@@ -316,6 +331,10 @@ module tbf_power_monitor (
 
   apply_at_feed_zero : assert property (
     @(posedge clk) disable iff (!rst_n) !apply || (drain_valid && drain_feed == 4'd0)
+  );
+
+  bus_gain_clear_of_update : assert property (
+    @(posedge clk) disable iff (!rst_n) !(gain_write && (gain_busy || step_valid))
   );
 
 endmodule

@@ -33,6 +33,7 @@ module tbf_regs #(
   output logic                  gain_write,
   output logic [3:0]            gain_index,
   output logic [11:0]           gain_data,
+  input  logic                  gain_busy,
   input  logic [16*12-1:0]      gains,
 
   output logic [LANES-1:0]      lane_bus_request,
@@ -83,6 +84,8 @@ module tbf_regs #(
   // fabric reset is seen before the cleared pointer. It takes no core reset,
   // because it gates the SRAM requests and a clear would reach their pins on
   // an untimed arc. Both stages settle within the core reset's minimum length.
+  // The write pointer takes no core reset either, because posted writes stay
+  // queued over a core reset and a cleared copy would show them as new.
   tbf_sync #(
     .WIDTH  (1),
     .STAGES (2)
@@ -98,7 +101,7 @@ module tbf_regs #(
     .STAGES (3)
   ) u_write_pointer_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (write_pointer),
     .q     (write_pointer_sync)
   );
@@ -145,8 +148,9 @@ module tbf_regs #(
   assign hit_table  = access_address[13:10] == 4'b0010;
   assign hit_power  = access_address[13:8] == 6'b001100;
 
-  // POWER is read-only, so a write to it completes at once
-  assign needs_grant = hit_weight || hit_table || (hit_power && !access_write);
+  // POWER is read-only, so a write to it completes at once. A GAIN write
+  // waits for the monitor's window-end update.
+  assign needs_grant = hit_weight || hit_table || (hit_power && !access_write) || (hit_gain && access_write);
 
   always_comb begin
     granted = 1'b0;
@@ -158,6 +162,8 @@ module tbf_regs #(
       end
     end else if (hit_table) begin
       granted = table_bus_grant;
+    end else if (hit_gain) begin
+      granted = !gain_busy;
     end else begin
       granted = power_bus_grant;
     end
@@ -219,8 +225,10 @@ module tbf_regs #(
 
   // The following entry is loaded in the cycle that the current one is
   // performed. Both candidates are selected by the read pointer alone, so
-  // that the late grant only drives the final select.
-  assign advancing       = performed_write && access_queued;
+  // that the late grant only drives the final select. In the cycle after the
+  // core enters reset only an SRAM write still takes effect, because the
+  // access registers enter reset an edge later than the registers they write.
+  assign advancing       = performed_write && access_queued && (rst_n || hit_weight || hit_table);
   assign queue_current   = queue_entries[46*read_count[1:0] +: 46];
   assign queue_following = queue_entries[46*read_count_next[1:0] +: 46];
   assign queue_head      = advancing ? queue_following : queue_current;
@@ -256,12 +264,10 @@ module tbf_regs #(
     end
   end
 
-  // Read pointer advances only once the entry is performed
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_count   <= '0;
-      read_pointer <= '0;
-    end else if (fabric_down) begin
+  // Read pointer advances only once the entry is performed. Only a fabric
+  // reset clears it, so that queued writes are performed after a core reset.
+  always_ff @(posedge clk) begin
+    if (fabric_down) begin
       read_count   <= '0;
       read_pointer <= '0;
     end else if (advancing) begin
@@ -413,7 +419,7 @@ module tbf_regs #(
     end
   end
 
-  assign gain_write = register_write && hit_gain;
+  assign gain_write = access_valid && !fabric_down && access_write && hit_gain && !gain_busy;
   assign gain_index = access_address[3:0];
   assign gain_data  = access_wdata[11:0];
 

@@ -45,7 +45,6 @@ step spare-report make spare-report test-spare-report
 step xcheck make xcheck
 step area-report make area-report test-area-report
 step test-check-floorplan make test-check-floorplan
-step test-eco-antenna make test-eco-antenna
 step early make early JOBS=4
 wait "$function_job"
 

@@ -4,24 +4,13 @@
 include = ["signoff/tbf.limits.toml", "signoff/tbf.power.toml"]
 design  = "design.json"
 
-# The flow's output folder holds the synthesis of the current RTL. The
-# released layout is the metal-only patch of release 1.3 on release 1.2's
-# final database, which the base folder rebuilds from commit c54fbb7.
 [vars]
-flow  = "build/flow"
-final = "build/eco"
-base  = "build/base/src/build/flow"
+flow = "build/flow"
 
 [files]
 synth = "$flow/1_synth.v"
-odb   = "$final/6_final.odb"
-gds   = "$final/6_final.gds"
-
-[frozen]
-start  = "$base/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1"]
-reason = "release 1.3 changes the symmetric output clamp in Metal1 to Metal5 and Via1 to Via4 only, with spare cells of release 1.2, whose base layers and top supply layers stay as they are"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -88,7 +77,7 @@ scheme = "reset"
 from   = ["rst_fabric_n"]
 to     = ["u_fabric_reset_sync.stage", "u_regs.u_fabric_reset_sync.stage"]
 modes  = ["func"]
-reason = "fabric reset pin: asserted asynchronously, released through tbf_reset_sync, and seen by the core through tbf_sync"
+reason = "fabric reset pin: sampled by tbf_reset_sync on both edges, and seen by the core through tbf_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -104,4 +93,19 @@ reason = "core reset pin: sampled by tbf_reset_sync on both edges, and seen by t
 # The old lower bound sends -8192, which the feed framer cannot negate
 [[fault]]
 patch = "tests/faults/old_lower_bound.patch"
+fails = "bench"
+
+# The window-end update never marked busy, as before release 1.4
+[[fault]]
+patch = "tests/faults/window_update_partial.patch"
+fails = "bench"
+
+# The table indexed by P[19:15], as before release 1.4
+[[fault]]
+patch = "tests/faults/index_half_range.patch"
+fails = "bench"
+
+# A write seen after the core reset answered OKAY and dropped, as before release 1.4
+[[fault]]
+patch = "tests/faults/core_reset_drop.patch"
 fails = "bench"

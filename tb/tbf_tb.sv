@@ -176,6 +176,7 @@ class tbf_bench;
   longint      waited_starts;
 
   longint      core_cycle;
+  real         core_edge_time;
   tbf_instant  loaded [$];
   tbf_instant  flight [$];
   int          output_beat;
@@ -216,6 +217,7 @@ class tbf_bench;
     bit          sent;
     tbf_instant  instant;
     core_cycle++;
+    core_edge_time = $realtime;
 
     // Core reset window
     if (!port.rst_core_n) begin
@@ -429,6 +431,7 @@ class tbf_bench;
       model.plan_entries(instant, page_before, instant.alternate_i, instant.alternate_q);
     model.start_instant(instant, spacing);
     flight.push_back(instant);
+    start_history.push_back(start_cycle);
     last_start_cycle = start_cycle;
     starts++;
     starts_since_reset++;
@@ -456,12 +459,14 @@ class tbf_bench;
       latency_max = core_cycle - instant.start_cycle > latency_max ? core_cycle - instant.start_cycle : latency_max;
     end
     expected = model.output_beat(instant, output_beat);
-    if (port.feed_tdata !== expected && (instant.has_alternate_drain || instant.alternate_gains > 0)) begin
+    if (port.feed_tdata !== expected && (instant.has_alternate_drain || instant.alternate_gain.size() > 0)) begin
       choose_alternate(instant, output_beat);
       expected = model.output_beat(instant, output_beat);
     end
     checks++;
     if (port.feed_tdata !== expected || port.feed_tlast !== (output_beat == 3)) begin
+      if (instant.update_unsure)
+        update_mismatches++;
       fail($sformatf("instant %0d beat %0d: expected %h last %0d, got %h last %0d",
                      instant.number, output_beat, expected, output_beat == 3, port.feed_tdata, port.feed_tlast));
       for (int lane = 0; lane < 4; lane++) begin
@@ -476,6 +481,10 @@ class tbf_bench;
     end
     output_beat++;
     if (output_beat == 4) begin
+      if (instant.update_unsure && instant.gain_outcome > 0)
+        update_new_sets++;
+      if (prefix_active)
+        follow_prefix(instant);
       output_beat = 0;
       output_instants++;
       instant_end_cycle.push_back(core_cycle);
@@ -507,10 +516,22 @@ class tbf_bench;
   int          gain_alternates_offered;
   int          gain_alternates_taken;
 
+  // GAIN burst after a window end: an instant may use the set after any
+  // number of the writes, never fewer than an earlier instant used, and the
+  // whole burst once a read has completed behind it
+  bit          prefix_active;
+  gain_set_t   prefix_sets [$];
+  int          prefix_floor;
+  longint      prefix_settle_cycle;
+  int          update_instants;
+  int          update_new_sets;
+  int          update_mismatches;
+
   function void compute_instant(tbf_instant instant);
     longint drain_cycle;
     int latest [FEEDS];
     bit old_set;
+    bit in_burst;
     drain_cycle = instant.start_cycle + 22;
     old_set = gain_bracket && drain_cycle < gain_push_cycle;
     if (old_set) begin
@@ -521,24 +542,57 @@ class tbf_bench;
     end else begin
       model.compute_outputs(instant);
     end
-    instant.alternate_gains = 0;
+    instant.alternate_gain.delete();
+    instant.alternate_tag.delete();
     if (gain_bracket && !old_set && (gain_settle_cycle < 0 || drain_cycle <= gain_settle_cycle)) begin
-      instant.alternate_gains = 2;
-      instant.alternate_gain = gain_before;
+      instant.alternate_gain.push_back(gain_before[0]);
+      instant.alternate_gain.push_back(gain_before[1]);
+      instant.alternate_tag = '{-1, -1};
     end
+
+    // Within a window's update the previous set is primary, and the whole
+    // new set, with any GAIN writes that waited for it, is the alternate
+    in_burst = prefix_active && (prefix_settle_cycle < 0 || drain_cycle <= prefix_settle_cycle);
+    if (instant.update_unsure)
+      update_instants++;
+    if (in_burst && (instant.gains_loaded || instant.update_unsure)) begin
+      for (int count = prefix_floor; count < prefix_sets.size(); count++) begin
+        instant.alternate_gain.push_back(prefix_sets[count]);
+        instant.alternate_tag.push_back(count);
+      end
+    end
+    if (instant.update_unsure) begin
+      instant.alternate_gain.push_back(model.gain_register);
+      instant.alternate_tag.push_back(prefix_sets.size());
+    end
+    instant.gain_outcome = 0;
     instant.primary_i = instant.drain_i;
     instant.primary_q = instant.drain_q;
     instant.primary_gain = instant.gain;
     if (instant.has_alternate_drain)
       page_alternates_offered++;
-    if (instant.alternate_gains > 0)
+    if (instant.alternate_gain.size() > 0)
       gain_alternates_offered++;
+  endfunction
+
+  // The set that a finished instant used bounds the sets of later ones
+  function void follow_prefix(tbf_instant instant);
+    int count;
+    if (instant.gain_outcome > 0) begin
+      count = instant.alternate_tag[instant.gain_outcome - 1];
+    end else if (instant.gains_loaded) begin
+      count = prefix_sets.size();
+    end else begin
+      return;
+    end
+    if (count > prefix_floor)
+      prefix_floor = count;
   endfunction
 
   // Takes the first outcome that matches every beat received so far
   function void choose_alternate(tbf_instant instant, int beat);
     for (int drain = 0; drain < 2; drain++)
-      for (int gain = 0; gain <= instant.alternate_gains; gain++) begin
+      for (int gain = 0; gain <= instant.alternate_gain.size(); gain++) begin
         bit matched;
         if ((drain == 0 && gain == 0) || (drain == 1 && !instant.has_alternate_drain))
           continue;
@@ -564,8 +618,8 @@ class tbf_bench;
             $sformatf("instant %0d beats 0 to %0d fit no single page and gain set", instant.number, beat));
   endfunction
 
-  // Drain 1 is the earlier page. Gain 1 is the set before the burst and
-  // gain 2 the set after its first write.
+  // Drain 1 is the earlier page. Gain k is alternate set k, for a burst of
+  // two the set before it and the set after its first write.
   function void set_outcome(tbf_instant instant, int drain, int gain);
     if (drain == 1) begin
       instant.drain_i = instant.alternate_i;
@@ -578,6 +632,7 @@ class tbf_bench;
       instant.gain = instant.alternate_gain[gain - 1];
     else
       instant.gain = instant.primary_gain;
+    instant.gain_outcome = gain;
     model.feed_outputs(instant);
   endfunction
 
@@ -617,6 +672,7 @@ class tbf_bench;
     int        wait_states;
     longint    done_fabric_cycle;
     longint    done_starts;
+    real       address_time;
   } transfer_t;
 
   transfer_t   transfers [$];
@@ -634,6 +690,12 @@ class tbf_bench;
     fabric_cycle++;
     if (!port.rst_fabric_n) begin
       fabric_reset_edges++;
+
+      // The fabric enters reset two or three edges after the pin falls and
+      // may take the address phase sampled at this edge, so its data phase
+      // gets the right data before the transfer is given up
+      if (fabric_reset_edges == 1 && address_phase >= 0 && port.ahb_hreadyout)
+        drive_ahb_hwdata = transfers[address_phase].wdata;
       if (fabric_reset_edges == 1)
         while (bus_pending.size() > 0)
           transfers[bus_pending.pop_front()].state = XFER_ABORTED;
@@ -646,8 +708,10 @@ class tbf_bench;
       fabric_ready = 0;
       fabric_release_edges = 0;
       previous_error_cycle = 0;
-      // The power-on reset has no falling edge, so it acts at the first clock edge
-      if (fabric_reset_edges >= 2 || fabric_cycle > 4)
+
+      // In reset from the third edge, seen at the fourth, and one edge more
+      // for a pin change in the same time step as an edge
+      if (fabric_reset_edges >= 5)
         check(port.ahb_hreadyout == 1'b1 && port.ahb_hresp == 1'b0, "HREADYOUT low or HRESP ERROR during the fabric reset");
       drive_address();
     end else if (!fabric_ready) begin
@@ -674,6 +738,7 @@ class tbf_bench;
       data_phase = address_phase;
       if (data_phase >= 0) begin
         transfers[data_phase].state = XFER_DATA;
+        transfers[data_phase].address_time = $realtime;
         drive_ahb_hwdata = transfers[data_phase].wdata;
       end
       next_address();
@@ -725,6 +790,7 @@ class tbf_bench;
     transfer.wait_states = 0;
     transfer.done_fabric_cycle = 0;
     transfer.done_starts = 0;
+    transfer.address_time = -1.0;
     transfers.push_back(transfer);
     bus_pending.push_back(transfers.size() - 1);
     return transfers.size() - 1;
@@ -1174,14 +1240,35 @@ class tbf_bench;
   // resets: core, fabric or both, mid-traffic and across bus crossings
   // --------------------------------------------------------------------------
 
-  // Trial words: segments 20 to 31 of every feed, which no power reaches
+  // Trial words: weight pages 1 to 4, 6 and 7 of every lane, which the tests
+  // that write them never run. Every table segment can be reached by some
+  // power, so no table word is free for them.
+  localparam int TRIAL_WORDS = 288;
+
   function bit [15:0] trial_address(int number);
-    int feed;
-    int segment;
-    feed = number % FEEDS;
-    segment = 20 + (number / FEEDS) % 12;
-    return ADDR_TABLE + 16'(8 * (SEGMENTS * feed + segment) + 4 * ((number / 192) % 2));
+    int pages [6];
+    int index;
+    int lane;
+    int page;
+    int entry;
+    pages = '{1, 2, 3, 4, 6, 7};
+    index = number % TRIAL_WORDS;
+    lane = index % LANES;
+    page = pages[(index / LANES) % 6];
+    entry = index / (LANES * 6);
+    return ADDR_WEIGHT + 16'(lane * 16'h400) + 16'(4 * (PAGE_WEIGHTS * page + entry));
   endfunction
+
+  // The SRAMs start undefined, so every trial word gets a value first
+  task load_trial_words();
+    bit [15:0] address [$];
+    bit [31:0] data [$];
+    for (int number = 0; number < TRIAL_WORDS; number++) begin
+      address.push_back(trial_address(number));
+      data.push_back(random32());
+    end
+    bus_write_burst(address, data);
+  endtask
 
   int trial_number;
   bit pulse_done;
@@ -1336,10 +1423,15 @@ class tbf_bench;
       if (transfers[trial].state == XFER_DONE && transfers[trial].response)
         check(kind != 2, "read got ERROR from a fabric reset alone");
     end
+    // A core reset alone keeps every write answered OKAY, while a fabric
+    // reset may discard one
     if (crossing == 1) begin
       bus_read(target, data);
       if (transfers[trial].state == XFER_DONE && transfers[trial].response)
         check(data == old_value, $sformatf("write answered ERROR was performed: %h", data));
+      else if (kind == 1)
+        check(data == new_value, $sformatf("write pushed %0d cycles before a core reset and answered OKAY left %h, expected %h",
+                                           offset, data, new_value));
       else
         check(data == old_value || data == new_value,
               $sformatf("write crossing a reset left %h, expected %h or %h", data, old_value, new_value));
@@ -1395,14 +1487,15 @@ class tbf_bench;
       restore_core(page_in_use, 0);
   endtask
 
-  // Eight writes to page 0, which no instant reads, and a read behind them,
-  // so that the queue is full and a write waits when the reset arrives. The
-  // delay keeps the reset pins half a nanosecond clear of the fabric edges.
+  // Writes to page 0, which no instant reads, and a read behind them. Eight
+  // fill the queue, so that a write waits when the reset arrives, and three
+  // leave the read waiting for them. The delay keeps the reset pins half a
+  // nanosecond clear of the fabric edges.
   // Entry 0 is left out, because the memory sample of the run holds it.
   int queue_trials;
   int queue_waiting_errors;
 
-  task queue_reset_trial(int kind, real delay_ns);
+  task queue_reset_trial(int kind, real delay_ns, int count = 8);
     bit [15:0] address [8];
     bit [31:0] old_value [8];
     bit [31:0] new_value [8];
@@ -1414,7 +1507,7 @@ class tbf_bench;
 
     core_resets_before = core_resets;
     @(posedge port.clk_fabric);
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < count; index++) begin
       address[index] = ADDR_WEIGHT + 16'(16'h400 * (index % LANES)) + 16'(4 * (1 + (8 * queue_trials + index) % 15));
       old_value[index] = model.bus_read(address[index], known);
       new_value[index] = random32();
@@ -1427,14 +1520,14 @@ class tbf_bench;
     if (kind != 2)
       wait_core_ready();
     wait_fabric_ready();
-    foreach (ids[index])
+    for (int index = 0; index < count; index++)
       bus_wait(ids[index]);
     bus_wait(read_id);
     if (core_resets != core_resets_before)
       restore_core(page_in_use, 0);
 
     // Outcomes
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < count; index++) begin
       bit refused;
       refused = transfers[ids[index]].state == XFER_DONE && transfers[ids[index]].response;
       if (refused && transfers[ids[index]].wait_states > 1)
@@ -1442,15 +1535,25 @@ class tbf_bench;
       bus_read(address[index], data);
       if (refused)
         check(data == old_value[index], $sformatf("write to %h answered ERROR was performed", address[index]));
+      else if (kind == 1)
+        check(data == new_value[index], $sformatf("queued write to %h answered OKAY across a core reset left %h, expected %h",
+                                                  address[index], data, new_value[index]));
       else
         check(data == old_value[index] || data == new_value[index],
               $sformatf("queued write to %h across a reset left %h, expected %h or %h", address[index], data,
                         old_value[index], new_value[index]));
       model.bus_write(address[index], data);
     end
-    if (transfers[read_id].state == XFER_DONE && !transfers[read_id].response)
-      check(transfers[read_id].rdata == old_value[0] || transfers[read_id].rdata == new_value[0],
-            $sformatf("read behind a full queue returned %h", transfers[read_id].rdata));
+    // A read answered OKAY follows every earlier write
+    if (transfers[read_id].state == XFER_DONE && !transfers[read_id].response) begin
+      if (kind == 1 && transfers[ids[0]].state == XFER_DONE)
+        check(transfers[read_id].rdata == (transfers[ids[0]].response ? old_value[0] : new_value[0]),
+              $sformatf("read behind a full queue across a core reset returned %h, write 0 answered %0d",
+                        transfers[read_id].rdata, transfers[ids[0]].response));
+      else
+        check(transfers[read_id].rdata == old_value[0] || transfers[read_id].rdata == new_value[0],
+              $sformatf("read behind a full queue returned %h", transfers[read_id].rdata));
+    end
   endtask
 
   // Words loaded before the resets that no trial writes again: the page in
@@ -1520,6 +1623,7 @@ class tbf_bench;
   task test_resets(int kind);
     load_table(1);
     load_gains(600, 1800);
+    load_trial_words();
     load_valid_page(0, 2047);
     load_valid_page(5, 1500);
     page_in_use = 5;
@@ -1552,6 +1656,11 @@ class tbf_bench;
       core_cycles(random_range(20, 200));
       queue_reset_trial(kind, real'(random_range(40, 220)) + 0.5);
     end
+    // Three writes and a read that waits for them to be performed
+    for (int index = 0; index < 6; index++) begin
+      core_cycles(random_range(20, 200));
+      queue_reset_trial(kind, real'(random_range(30, 150)) + 0.5, 3);
+    end
     $display("resets: %0d writes waiting for the queue answered ERROR", queue_waiting_errors);
     if (kind == 1)
       check(queue_waiting_errors > 0, "no write waiting for a queue entry met a core reset");
@@ -1565,7 +1674,137 @@ class tbf_bench;
              core_resets, trial_okay_first, trial_error_responses, output_instants);
     check(output_instants > 300, $sformatf("only %0d output instants", output_instants));
     if (kind != 2)
-      check(core_resets >= 6 + 24 + 40 + 7 + 6, $sformatf("%0d core resets", core_resets));
+      check(core_resets >= 6 + 24 + 40 + 7 + 6 + 6, $sformatf("%0d core resets", core_resets));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_writes: back-to-back writes across a core reset
+  // --------------------------------------------------------------------------
+
+  // Lane 0 entries of pages 9 to 15. Each trial writes 24 of them, the last
+  // eight twice, so a write performed again after a later one would show.
+  localparam int BURST_SPAN   = 112;
+  localparam int BURST_WORDS  = 24;
+  localparam int BURST_WRITES = 32;
+  localparam int BURST_TRIALS = 24;
+
+  int burst_okay;
+  int burst_refused;
+  int burst_okay_after_fall;
+  int burst_trials_refused;
+  int burst_trials_caught;
+
+  function bit [15:0] burst_address(int number);
+    return ADDR_WEIGHT + 16'(4 * (PAGE_WEIGHTS * 9 + number % BURST_SPAN));
+  endfunction
+
+  function int burst_word(int index);
+    return index < BURST_WORDS ? index : index - BURST_WRITES + BURST_WORDS;
+  endfunction
+
+  task burst_reset_trial(int trial);
+    bit [15:0] address [BURST_WRITES];
+    bit [31:0] data [BURST_WRITES];
+    bit [31:0] expected [BURST_WORDS];
+    int writer [BURST_WORDS];
+    int ids [BURST_WRITES];
+    bit [31:0] value;
+    bit known;
+    real fall_time;
+    int okay_after_fall;
+    int refused;
+
+    for (int word = 0; word < BURST_WORDS; word++) begin
+      expected[word] = model.bus_read(burst_address(BURST_WORDS * trial + word), known);
+      writer[word] = -1;
+    end
+
+    // One address phase per fabric cycle from the second edge on
+    @(posedge port.clk_fabric);
+    #1;
+    for (int index = 0; index < BURST_WRITES; index++) begin
+      address[index] = burst_address(BURST_WORDS * trial + burst_word(index));
+      data[index] = random32();
+      ids[index] = bus_push(1, address[index], data[index]);
+    end
+
+    // Core reset at a random phase of both clocks, within the first dozen writes
+    #(40.0 + real'(random_range(0, 200000)) / 1000.0);
+    fall_time = $realtime;
+    set_core_pin(1'b0);
+    #(RESET_LOW_NS);
+    set_core_pin(1'b1);
+    foreach (ids[index])
+      bus_wait(ids[index]);
+    wait_core_ready();
+    repeat (4) @(posedge port.clk_fabric);
+
+    // Writes answered OKAY in issue order, ERROR ones left out. Those
+    // accepted after the pin fell and before the first ERROR are the ones
+    // that the fabric took while the core was entering reset.
+    okay_after_fall = 0;
+    refused = 0;
+    for (int index = 0; index < BURST_WRITES; index++) begin
+      if (transfers[ids[index]].state != XFER_DONE)
+        continue;
+      if (transfers[ids[index]].response) begin
+        refused++;
+        continue;
+      end
+      expected[burst_word(index)] = data[index];
+      writer[burst_word(index)] = index;
+      model.bus_write(address[index], data[index]);
+      if (transfers[ids[index]].address_time > fall_time && refused == 0)
+        okay_after_fall++;
+    end
+    for (int word = 0; word < BURST_WORDS; word++) begin
+      bus_read(burst_address(BURST_WORDS * trial + word), value);
+      if (writer[word] >= 0)
+        check(value == expected[word],
+              $sformatf("reset_writes trial %0d: word %h reads %h, expected %h from write %0d answered OKAY, address phase %0.1f ns after rst_core_n fell",
+                        trial, burst_address(BURST_WORDS * trial + word), value, expected[word], writer[word],
+                        transfers[ids[writer[word]]].address_time - fall_time));
+      else
+        check(value == expected[word],
+              $sformatf("reset_writes trial %0d: word %h reads %h, expected %h, its writes all answered ERROR", trial,
+                        burst_address(BURST_WORDS * trial + word), value, expected[word]));
+    end
+    burst_okay += BURST_WRITES - refused;
+    burst_refused += refused;
+    burst_okay_after_fall += okay_after_fall;
+    if (refused > 0)
+      burst_trials_refused++;
+    if (okay_after_fall > 0)
+      burst_trials_caught++;
+    $display("reset_writes: trial %2d, rst_core_n fell %6.1f ns after the first address phase, %0d OKAY (%0d between the fall and the first ERROR), %0d ERROR",
+             trial, fall_time - transfers[ids[0]].address_time, BURST_WRITES - refused, okay_after_fall, refused);
+  endtask
+
+  task test_reset_writes();
+    bit [15:0] address [$];
+    bit [31:0] data [$];
+
+    // The SRAMs start undefined, so the words get a value first
+    for (int number = 0; number < BURST_SPAN; number++) begin
+      address.push_back(burst_address(number));
+      data.push_back(random32());
+    end
+    bus_write_burst(address, data);
+    bus_sync();
+
+    for (int trial = 0; trial < BURST_TRIALS; trial++) begin
+      burst_reset_trial(trial);
+      core_cycles(random_range(5, 40));
+    end
+    $display("reset_writes: %0d core resets, %0d writes answered OKAY (%0d between the pin's fall and the first ERROR), %0d ERROR",
+             BURST_TRIALS, burst_okay, burst_okay_after_fall, burst_refused);
+    // A wait state can push the first address phase after the fall past the
+    // fabric's detection, so not every trial has such a write
+    check(burst_trials_caught >= 16,
+          $sformatf("only %0d of %0d trials had a write answered OKAY between the fall of rst_core_n and the first ERROR",
+                    burst_trials_caught, BURST_TRIALS));
+    check(burst_trials_refused == BURST_TRIALS,
+          $sformatf("only %0d of %0d trials had a write answered ERROR", burst_trials_refused, BURST_TRIALS));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1725,9 +1964,11 @@ class tbf_bench;
     bus_sync();
     stream_scale = 0;
 
-    // Page 7 of every lane is written once, because the SRAMs start
-    // undefined and the final check reads the lanes that the burst misses
+    // Page 7 of every lane and the trial words are written once, because the
+    // SRAMs start undefined and the final checks read words that the bursts
+    // miss
     load_valid_page(7, 2047);
+    load_trial_words();
 
     // Four warm-up instants with the monitor off, then the monitor on
     queue_instants(4, 0, 0);
@@ -1769,7 +2010,7 @@ class tbf_bench;
         address = ADDR_TABLE + 16'(8 * index + 4 * random_range(0, 1));
         ids.push_back(bus_push(1, address, model.bus_read(address, known)));
       end else if (pick <= 5) begin
-        ids.push_back(bus_push(1, trial_address(random_range(0, 383)), random32()));
+        ids.push_back(bus_push(1, trial_address(random_range(0, TRIAL_WORDS - 1)), random32()));
       end else if (pick <= 7) begin
         bit [15:0] address;
         address = ADDR_POWER + 16'(4 * random_range(0, FEEDS - 1));
@@ -1793,8 +2034,8 @@ class tbf_bench;
     for (int cycle = 0; cycle < 16; cycle++)
       for (int lane = 0; lane < LANES; lane++)
         bus_check(ADDR_WEIGHT + 16'(lane * 16'h400) + 16'(4 * (16 * 7 + cycle)), "weight page 7 ");
-    for (int number = 0; number < 384; number += 5)
-      bus_check(trial_address(number), "table ");
+    for (int number = 0; number < TRIAL_WORDS; number += 5)
+      bus_check(trial_address(number), "trial word ");
     for (int index = 0; index < TABLE_WORDS; index += 7)
       bus_check(ADDR_TABLE + 16'(8 * index), "table ");
     bus_check(ADDR_STATUS, "STATUS ");
@@ -2167,11 +2408,178 @@ class tbf_bench;
     check(model.hit_gain_saturation > 0, "gain saturation was not reached");
     check(model.hit_table_saturation > 0, "table saturation was not reached");
     check(model.hit_output_saturation > 0, "output saturation was not reached");
-    check(model.hit_top_segment > 0, "the top reachable segment was not reached");
+    check(model.hit_top_segment > 0, "segment 31 was not reached");
     check(model.hit_gain_zero > 0, "gain 0 was not used");
     $display("saturation: product limit %0d, gain sat %0d, table sat %0d, output sat %0d, top segment %0d",
              model.hit_product_limit, model.hit_gain_saturation, model.hit_table_saturation,
              model.hit_output_saturation, model.hit_top_segment);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // top_segments: powers in table segments 17 to 31
+  // --------------------------------------------------------------------------
+
+  // Lane 0 writes feed c in cycle c, lane 1 feed c + 4 and lane 2 feed c + 2
+  // (mod 16), so every feed gets three weights and the earliest carries the
+  // first flag
+  function void triple_plan(input longint weight_i [FEEDS], input longint weight_q [FEEDS], input int beam [FEEDS],
+                            output bit [31:0] words [LANES][PAGE_WEIGHTS]);
+    int offset [3];
+    offset = '{0, 4, 2};
+    for (int cycle = 0; cycle < PAGE_WEIGHTS; cycle++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        int feed;
+        int first_cycle;
+        feed = (cycle + offset[lane]) % FEEDS;
+        first_cycle = feed >= 4 ? feed - 4 : feed >= 2 ? feed - 2 : feed;
+        words[lane][cycle] = weight_word(weight_i[feed], weight_q[feed], beam[feed], feed, cycle == first_cycle, 0);
+      end
+  endfunction
+
+  // Every lane gets the same four beam samples
+  function void queue_lane_instant(longint sample_i [4], longint sample_q [4]);
+    source_beat_t beat;
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat.data = beam_beat(sample_i, sample_q);
+      beat.last = lane == LANES - 1;
+      beat.gap = 0;
+      beat.index = lane;
+      source_queue.push_back(beat);
+    end
+  endfunction
+
+  function longint port_field(int feed, int part);
+    return longint'($signed(received_beats[feed / 4][32 * (feed % 4) + 16 * part +: 16]));
+  endfunction
+
+  task segment_instants(int page, longint sample_i [4], longint sample_q [4]);
+    set_run(page);
+    bus_sync();
+    queue_lane_instant(sample_i, sample_q);
+    queue_lane_instant(sample_i, sample_q);
+    wait_idle();
+  endtask
+
+  task test_top_segments();
+    bit [31:0] words [LANES][PAGE_WEIGHTS];
+    bit [15:0] address [$];
+    bit [31:0] data [$];
+    longint weight_i [FEEDS];
+    longint weight_q [FEEDS];
+    int beam [FEEDS];
+    longint full_i [4];
+    longint full_q [4];
+    longint sweep_i [4];
+    longint sweep_q [4];
+    int hits_before [SEGMENTS];
+    int hits [SEGMENTS];
+    int zero_fields;
+    int unused;
+
+    hits_before = model.hit_segment;
+
+    // Segments 0 to 16 unity, 17 to 31 zero gain
+    for (int index = 0; index < TABLE_WORDS; index++) begin
+      bit [63:0] word;
+      word = index % SEGMENTS <= 16 ? table_entry(16384, 0, 0, 0) : table_entry(0, 0, 0, 0);
+      address.push_back(ADDR_TABLE + 16'(8 * index));
+      data.push_back(word[31:0]);
+      address.push_back(ADDR_TABLE + 16'(8 * index + 4));
+      data.push_back(word[63:32]);
+    end
+    bus_write_burst(address, data);
+    for (int feed = 0; feed < FEEDS; feed++)
+      bus_write(ADDR_GAIN + 16'(4 * feed), 32'(GAIN_MAX));
+
+    // Page 1: full scale with each sign. Beam b of every lane has I and Q
+    // at -2048 or +2047, feed f takes beam f mod 4 and weight I -2048 or
+    // +2047, so its three products are equal and gI and gQ saturate.
+    full_i = '{-2048, 2047, -2048, 2047};
+    full_q = '{-2048, -2048, 2047, 2047};
+    for (int feed = 0; feed < FEEDS; feed++) begin
+      weight_i[feed] = (feed / 4) % 2 == 0 ? -2048 : 2047;
+      weight_q[feed] = 0;
+      beam[feed] = feed % 4;
+    end
+    triple_plan(weight_i, weight_q, beam, words);
+    load_page(1, words);
+
+    // Page 2: beam (2047, 0), gI at full scale and gQ chosen so that the
+    // power of feed f lies in the middle of segment 16 + f
+    sweep_i = '{2047, 2047, 2047, 2047};
+    sweep_q = '{0, 0, 0, 0};
+    for (int feed = 0; feed < FEEDS; feed++) begin
+      real middle;
+      real gained;
+      int weight;
+      middle = 16384.0 * real'(16 + feed) + 8192.0;
+      gained = $sqrt(middle * 4096.0 - 32767.0 * 32767.0);
+      weight = $rtoi(gained * 1024.0 / real'(GAIN_MAX) / 3.0 * 1024.0 / 2047.0 + 0.5);
+      weight_i[feed] = feed % 2 == 0 ? 2047 : -2048;
+      weight_q[feed] = (feed / 2) % 2 == 0 ? longint'(weight) : -longint'(weight);
+      beam[feed] = 0;
+    end
+    triple_plan(weight_i, weight_q, beam, words);
+    load_page(2, words);
+
+    // Page 3: random extreme plan
+    plan_clear_constraints(-1);
+    if (!make_plan(words))
+      fail("no extreme plan");
+    load_page(3, words);
+
+    // Full scale: every field at the port is 0, because segment 31 has zero gain
+    segment_instants(1, full_i, full_q);
+    zero_fields = 0;
+    for (int feed = 0; feed < FEEDS; feed++)
+      for (int part = 0; part < 2; part++)
+        if (port_field(feed, part) == 0)
+          zero_fields++;
+    $display("top_segments: full scale, %0d of 32 fields 0 at the port", zero_fields);
+    check(zero_fields == 2 * FEEDS,
+          $sformatf("full scale: %0d of 32 fields 0 at the port, expected all, since segment 31 has zero gain",
+                    zero_fields));
+
+    // Sweep: feed 0 in segment 16 at unity, feeds 1 to 15 in zero segments
+    segment_instants(2, sweep_i, sweep_q);
+    for (int feed = 0; feed < FEEDS; feed++) begin
+      $display("top_segments: sweep, feed %2d at the port I %5d Q %5d", feed, port_field(feed, 0),
+               port_field(feed, 1));
+      if (feed == 0)
+        check(port_field(feed, 0) != 0 && port_field(feed, 1) != 0,
+              "sweep: feed 0 is 0 at the port, expected segment 16 at unity");
+      else
+        check(port_field(feed, 0) == 0 && port_field(feed, 1) == 0,
+              $sformatf("sweep: feed %0d is I %0d Q %0d at the port, expected 0 from segment %0d", feed,
+                        port_field(feed, 0), port_field(feed, 1), 16 + feed));
+    end
+
+    set_run(3);
+    bus_sync();
+    queue_instants(40, 0, -1);
+    wait_idle();
+
+    // Random table: every index and fraction bit changes the output
+    load_table(1);
+    segment_instants(1, full_i, full_q);
+    segment_instants(2, sweep_i, sweep_q);
+    load_gains(2048, GAIN_MAX);
+    set_run(3);
+    bus_sync();
+    queue_instants(40, 0, -1);
+    wait_idle();
+
+    // Segment coverage of this test
+    unused = 0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      hits[segment] = model.hit_segment[segment] - hits_before[segment];
+      if (segment > 16 && hits[segment] == 0)
+        unused++;
+    end
+    $display("top_segments: feed outputs by segment: %p", hits);
+    check(unused == 0, $sformatf("%0d of segments 17 to 31 were never used", unused));
+    check(hits[SEGMENTS - 1] >= 4 * FEEDS, $sformatf("segment 31 used by %0d feed outputs, expected at least %0d",
+                                                     hits[SEGMENTS - 1], 4 * FEEDS));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2432,6 +2840,222 @@ class tbf_bench;
   endtask
 
   // --------------------------------------------------------------------------
+  // gain_update: the update at a window end against ENABLE cleared
+  // --------------------------------------------------------------------------
+
+  // Latency of a register write, from its address phase to the core edge
+  // that opens the first cycle with the new value. An instant starts in the
+  // cycle after the first one with CTRL.RUN at 1, so a loaded instant that
+  // waits for RUN shows it.
+  real register_latency_ns;
+  longint start_history [$];
+
+  function real cycle_time(longint cycle);
+    return core_edge_time + real'(cycle - core_cycle) * core_period_ns;
+  endfunction
+
+  task measure_register_latency();
+    real total;
+    real lowest;
+    real highest;
+    total = 0.0;
+    lowest = 1.0e9;
+    highest = 0.0;
+    for (int round = 0; round < 5; round++) begin
+      int id;
+      int cycles;
+      longint starts_before;
+      real latency;
+      bus_write(ADDR_CTRL, {24'd0, 4'(page_in_use), 3'd0, 1'b0});
+      bus_sync();
+      queue_instants(1, 0, 2047);
+      cycles = 0;
+      while (loaded.size() == 0 && cycles < 200) begin
+        @(posedge port.clk_core);
+        cycles++;
+      end
+      core_cycles(random_range(5, 17));
+      @(posedge port.clk_fabric);
+      #1;
+      starts_before = starts;
+      id = bus_push(1, ADDR_CTRL, {24'd0, 4'(page_in_use), 3'd0, 1'b1});
+      bus_wait(id);
+      check(transfers[id].state == XFER_DONE && !transfers[id].response, "CTRL write failed");
+      model.bus_write(ADDR_CTRL, {24'd0, 4'(page_in_use), 3'd0, 1'b1});
+      cycles = 0;
+      while (starts == starts_before && cycles < 500) begin
+        @(posedge port.clk_core);
+        cycles++;
+      end
+      if (starts == starts_before) begin
+        fail("no instant started after CTRL.RUN was set");
+        return;
+      end
+      latency = cycle_time(last_start_cycle - 1) - transfers[id].address_time;
+      total += latency;
+      lowest = latency < lowest ? latency : lowest;
+      highest = latency > highest ? latency : highest;
+      wait_idle();
+    end
+    register_latency_ns = total / 5.0;
+    $display("gain_update: register write latency %0.1f ns (%0.1f to %0.1f) from the address phase", register_latency_ns,
+             lowest, highest);
+  endtask
+
+  // One window at full rate with all gains 1000, so that every new gain is
+  // 4095. MON_CTRL is cleared so that ENABLE first reads 0 about target
+  // cycles after D, the drain read of feed 0 of the window's last instant,
+  // and with_writes adds GAIN[0..15] = 100..115 right behind it.
+  task update_trial(int trial, bit with_writes, int target);
+    tbf_instant last_instant;
+    longint starts_before;
+    longint last_drain;
+    longint cycles;
+    int control_id;
+    int gain_ids [FEEDS];
+    int first_index;
+    int spacing [2];
+    real aim;
+    real drain_time;
+    real disable_cycle;
+    bit [31:0] data;
+    int update_before;
+    int new_before;
+    int mismatches_before;
+    int errors_before;
+    string outcome;
+
+    for (int feed = 0; feed < FEEDS; feed++)
+      bus_write(ADDR_GAIN + 16'(4 * feed), 32'd1000);
+    bus_write(ADDR_MON_TARGET, 32'h7FFF_FFFF);
+    bus_write(ADDR_MON_CTRL, 32'd1);
+    bus_sync();
+    update_before = update_instants;
+    new_before = update_new_sets;
+    mismatches_before = update_mismatches;
+    errors_before = errors;
+    starts_before = starts;
+    first_index = start_history.size();
+    streaming = 1;
+
+    // The 2048th instant from here ends the window
+    cycles = 0;
+    while (starts < starts_before + WINDOW_INSTANTS && cycles < 60000) begin
+      @(posedge port.clk_core);
+      cycles++;
+    end
+    if (starts < starts_before + WINDOW_INSTANTS) begin
+      fail("the window's last instant did not start");
+      return;
+    end
+    last_instant = flight[$];
+    last_drain = last_instant.start_cycle + DRAIN_START;
+    drain_time = cycle_time(last_drain);
+    aim = drain_time + real'(target) * core_period_ns - register_latency_ns;
+
+    // Address phase at the first fabric edge from the aim on, two edges
+    // after the push
+    do begin
+      @(posedge port.clk_fabric);
+      #1;
+    end while ($realtime + 39.0 < aim);
+    check($realtime + 39.0 < aim + 20.0, $sformatf("trial %0d: MON_CTRL write aimed too late", trial));
+    control_id = bus_push(1, ADDR_MON_CTRL, 32'd0);
+    if (with_writes)
+      for (int feed = 0; feed < FEEDS; feed++)
+        gain_ids[feed] = bus_push(1, ADDR_GAIN + 16'(4 * feed), 32'(100 + feed));
+
+    // The model takes the writes once the window's last instant is computed,
+    // and before the next one is
+    cycles = 0;
+    while (!last_instant.computed && cycles < 200) begin
+      @(posedge port.clk_core);
+      cycles++;
+    end
+    check(last_instant.computed && last_instant.window == WINDOW_INSTANTS - 1,
+          $sformatf("trial %0d: window index %0d at the aimed instant", trial, last_instant.window));
+    check(flight.size() < 2 || !flight[1].computed, $sformatf("trial %0d: the next instant was computed first", trial));
+    model.bus_write(ADDR_MON_CTRL, 32'd0);
+    if (with_writes) begin
+      prefix_sets.delete();
+      for (int feed = 0; feed < FEEDS; feed++) begin
+        prefix_sets.push_back(model.gain_register);
+        model.bus_write(ADDR_GAIN + 16'(4 * feed), 32'(100 + feed));
+      end
+      prefix_floor = 0;
+      prefix_settle_cycle = -1;
+      prefix_active = 1;
+    end
+
+    // Every write performed, then instants with the final set
+    bus_wait(control_id);
+    check(transfers[control_id].state == XFER_DONE && !transfers[control_id].response, "MON_CTRL write failed");
+    if (with_writes)
+      foreach (gain_ids[feed]) begin
+        bus_wait(gain_ids[feed]);
+        check(transfers[gain_ids[feed]].state == XFER_DONE && !transfers[gain_ids[feed]].response,
+              $sformatf("GAIN[%0d] write failed", feed));
+      end
+    bus_sync();
+    prefix_settle_cycle = core_cycle;
+    core_cycles(120);
+    streaming = 0;
+    wait_idle();
+    prefix_active = 0;
+    prefix_sets.delete();
+
+    // ENABLE was sampled 1 by the window's last instant and 0 by the next
+    bus_read(ADDR_MON_STATE, data);
+    check(data[3:0] == 4'(model.slot) && data[26:16] == 11'(model.window),
+          $sformatf("trial %0d: MON_STATE slot %0d window %0d, expected %0d %0d, so MON_CTRL was not performed between the window's last instant and the next",
+                    trial, data[3:0], data[26:16], model.slot, model.window));
+    for (int feed = 0; feed < FEEDS; feed++)
+      bus_check(ADDR_GAIN + 16'(4 * feed), $sformatf("trial %0d GAIN ", trial));
+    for (int feed = 0; feed < FEEDS; feed++)
+      bus_check(ADDR_POWER + 16'(4 * (FEEDS * ((model.slot + SLOTS - 1) % SLOTS) + feed)),
+                $sformatf("trial %0d POWER ", trial));
+
+    // Full rate around the window end
+    for (int index = 0; index < 2; index++)
+      spacing[index] = int'(start_history[first_index + WINDOW_INSTANTS + index] -
+                            start_history[first_index + WINDOW_INSTANTS + index - 1]);
+    check(spacing[0] == 20 && spacing[1] == 20,
+          $sformatf("trial %0d: instants after the window end started %0d and %0d cycles apart, expected 20",
+                    trial, spacing[0], spacing[1]));
+    check(update_instants - update_before == 1,
+          $sformatf("trial %0d: %0d instants drained with ENABLE at 0 during the update, expected 1", trial,
+                    update_instants - update_before));
+    disable_cycle = (transfers[control_id].address_time + register_latency_ns - drain_time) / core_period_ns;
+    outcome = update_mismatches > mismatches_before ? "no whole" : update_new_sets > new_before ? "the new" : "the previous";
+    $display("gain_update: trial %0d, %s, ENABLE first 0 about D%s%0.1f cycles, instant at D+20 used %s set, %0d errors",
+             trial, with_writes ? "GAIN writes" : "no GAIN write", disable_cycle < 0.0 ? "" : "+", disable_cycle,
+             outcome, errors - errors_before);
+  endtask
+
+  task test_gain_update();
+    int targets [5];
+
+    streaming = 0;
+    wait_idle();
+    bus_write(ADDR_MON_CTRL, 32'd0);
+    load_table(0);
+    load_valid_page(15, 600);
+    page_in_use = 15;
+    set_run(page_in_use);
+    bus_sync();
+    stream_scale = 2047;
+    stream_gap_max = 0;
+    measure_register_latency();
+
+    // GAIN writes right behind the clear, then the clear alone
+    targets = '{2, 3, 5, 6, 14};
+    for (int trial = 0; trial < 5; trial++)
+      update_trial(trial, trial < 3, targets[trial]);
+    $display("gain_update: %0d instants drained during an update with ENABLE at 0, %0d of them used the new set",
+             update_instants, update_new_sets);
+  endtask
+
+  // --------------------------------------------------------------------------
   // ordering: bus rules and requests that meet
   // --------------------------------------------------------------------------
   task switch_page(int page);
@@ -2565,7 +3189,7 @@ class tbf_bench;
       int lane;
       lane = random_range(0, LANES - 1);
       first = ADDR_WEIGHT + 16'(lane * 16'h400) + 16'(4 * (16 * random_range(9, 15) + random_range(0, 15)));
-      second = trial_address(random_range(0, 383));
+      second = trial_address(random_range(0, TRIAL_WORDS - 1));
       first_value = random32();
       second_value = random32();
       ids.delete();
@@ -2740,6 +3364,7 @@ class tbf_bench;
 
     // Core monitors
     core_cycle         = 0;
+    core_edge_time     = 0.0;
     output_beat        = 0;
     output_instants    = 0;
     output_beats       = 0;
@@ -2781,6 +3406,12 @@ class tbf_bench;
     page_alternates_taken   = 0;
     gain_alternates_offered = 0;
     gain_alternates_taken   = 0;
+    prefix_active           = 0;
+    prefix_floor            = 0;
+    prefix_settle_cycle     = -1;
+    update_instants         = 0;
+    update_new_sets         = 0;
+    update_mismatches       = 0;
 
     // Bus manager
     address_phase        = -1;
@@ -2806,6 +3437,12 @@ class tbf_bench;
     clamp_below           = 0;
     clamp_limits          = 0;
     last_output_instant   = null;
+    burst_okay            = 0;
+    burst_refused         = 0;
+    burst_okay_after_fall = 0;
+    burst_trials_refused  = 0;
+    burst_trials_caught   = 0;
+    register_latency_ns   = 0.0;
   endfunction
 
   function void start();
@@ -2825,17 +3462,29 @@ class tbf_bench;
     power_on();
     case (test_name)
       "workload":     test_workload();
-      "reset_core":   test_resets(1);
+      "reset_core":   begin
+        test_resets(1);
+        test_reset_writes();
+      end
       "reset_fabric": test_resets(2);
       "reset_both":   test_resets(3);
       "backpressure": test_backpressure();
       "bus_load":     test_bus_load();
       "plan_flags":   test_plan_flags();
       "framing":      test_framing();
-      "saturation":   test_saturation();
+      "saturation":   begin
+        test_saturation();
+        test_top_segments();
+      end
       "feed_clamp":   test_feed_clamp();
-      "window":       test_window();
+      "window":       begin
+        test_window();
+        test_gain_update();
+      end
       "ordering":     test_ordering();
+      "gain_update":  test_gain_update();
+      "top_segments": test_top_segments();
+      "reset_writes": test_reset_writes();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     streaming = 0;
