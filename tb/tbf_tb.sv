@@ -211,6 +211,8 @@ class tbf_bench;
   int          resets_at_accept;
   int          resumed_index;
   int          resumed_at [4];
+  bit          edge_recording;
+  real         edge_times [$];
 
   function void core_edge();
     bit          accepted;
@@ -218,6 +220,8 @@ class tbf_bench;
     tbf_instant  instant;
     core_cycle++;
     core_edge_time = $realtime;
+    if (edge_recording)
+      edge_times.push_back($realtime);
 
     // Core reset window
     if (!port.rst_core_n) begin
@@ -673,6 +677,7 @@ class tbf_bench;
     longint    done_fabric_cycle;
     longint    done_starts;
     real       address_time;
+    real       done_time;
   } transfer_t;
 
   transfer_t   transfers [$];
@@ -728,6 +733,7 @@ class tbf_bench;
         transfers[data_phase].response = port.ahb_hresp;
         transfers[data_phase].rdata = port.ahb_hrdata;
         transfers[data_phase].done_fabric_cycle = fabric_cycle;
+        transfers[data_phase].done_time = $realtime;
         transfers[data_phase].done_starts = starts_since_reset;
         if (port.ahb_hresp)
           check(previous_error_cycle, "ERROR response without its first cycle (HREADYOUT low, HRESP high)");
@@ -791,6 +797,7 @@ class tbf_bench;
     transfer.done_fabric_cycle = 0;
     transfer.done_starts = 0;
     transfer.address_time = -1.0;
+    transfer.done_time = -1.0;
     transfers.push_back(transfer);
     bus_pending.push_back(transfers.size() - 1);
     return transfers.size() - 1;
@@ -1805,6 +1812,217 @@ class tbf_bench;
                     burst_trials_caught, BURST_TRIALS));
     check(burst_trials_refused == BURST_TRIALS,
           $sformatf("only %0d of %0d trials had a write answered ERROR", burst_trials_refused, BURST_TRIALS));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_registers: back-to-back register writes across a core reset
+  // --------------------------------------------------------------------------
+
+  // CTRL, MON_TARGET and GAIN[0] to GAIN[9] in that order, then GAIN[2] to
+  // GAIN[5] again
+  localparam int REGISTER_COUNT  = 12;
+  localparam int REGISTER_WRITES = 16;
+  localparam int REGISTER_TRIALS = 32;
+
+  int register_late_trials;
+  int register_okay;
+  int register_refused;
+
+  function bit [15:0] register_address(int number);
+    if (number == 0)
+      return ADDR_CTRL;
+    if (number == 1)
+      return ADDR_MON_TARGET;
+    return ADDR_GAIN + 16'(4 * (number - 2));
+  endfunction
+
+  function string register_name(int number);
+    if (number == 0)
+      return "CTRL";
+    if (number == 1)
+      return "MON_TARGET";
+    return $sformatf("GAIN[%0d]", number - 2);
+  endfunction
+
+  function bit [31:0] register_reset_value(int number);
+    return number < 2 ? 32'd0 : 32'(GAIN_UNITY);
+  endfunction
+
+  function int register_written(int index);
+    return index < REGISTER_COUNT ? index : index - REGISTER_COUNT + 4;
+  endfunction
+
+  // Differs from the reset value and from every earlier value of the trial.
+  // RUN stays 0 to keep the streams idle.
+  function bit [31:0] register_value(int number, bit [31:0] used [$]);
+    bit [31:0] value;
+    bit taken;
+    do begin
+      value = random32();
+      if (number == 0)
+        value = {24'd0, value[7:4], 4'd0};
+      else if (number == 1)
+        value = {1'b0, value[30:0]};
+      else
+        value = {20'd0, value[11:0]};
+      taken = value == register_reset_value(number);
+      foreach (used[index])
+        if (used[index] == value)
+          taken = 1;
+    end while (taken);
+    return value;
+  endfunction
+
+  function int edge_at_or_after(real time_ns);
+    foreach (edge_times[index])
+      if (edge_times[index] >= time_ns)
+        return index;
+    return edge_times.size();
+  endfunction
+
+  task register_reset_trial(int trial, real offset_ns);
+    bit [15:0] address [REGISTER_WRITES];
+    bit [31:0] data [REGISTER_WRITES];
+    bit [31:0] used [$];
+    bit [31:0] readback [REGISTER_COUNT];
+    bit [31:0] expected [REGISTER_COUNT];
+    int writer [REGISTER_COUNT];
+    int ids [REGISTER_WRITES];
+    bit early [REGISTER_WRITES];
+    int okay [$];
+    string timing;
+    int entry_edge;
+    int earliest_edge;
+    int may_precede;
+    int best;
+    int fewest;
+    int mismatches;
+    real start;
+    real fall_time;
+    real entry_time;
+
+    // First address phase at the second fabric edge after start
+    @(posedge port.clk_fabric);
+    start = $realtime;
+    #1;
+    edge_times.delete();
+    edge_recording = 1;
+    for (int index = 0; index < REGISTER_WRITES; index++) begin
+      address[index] = register_address(register_written(index));
+      data[index] = register_value(register_written(index), used);
+      used.push_back(data[index]);
+      ids[index] = bus_push(1, address[index], data[index]);
+    end
+
+    #(start + 40.0 + offset_ns - $realtime);
+    fall_time = $realtime;
+    set_core_pin(1'b0);
+    #(RESET_LOW_NS);
+    set_core_pin(1'b1);
+    foreach (ids[index])
+      bus_wait(ids[index]);
+    wait_core_ready();
+    repeat (4) @(posedge port.clk_fabric);
+    edge_recording = 0;
+
+    // Latest edge at which the core enters reset: the second after the fall,
+    // or the third when the fall is within half a nanosecond of the first
+    entry_edge = edge_at_or_after(fall_time + 0.001) + 1;
+    if (entry_edge < edge_times.size() && edge_times[entry_edge - 1] - fall_time < 0.5)
+      entry_edge++;
+    if (entry_edge >= edge_times.size()) begin
+      fail("reset_registers: core edges around the reset not recorded");
+      return;
+    end
+    entry_time = edge_times[entry_edge];
+
+    // A write can be performed at the fifth core edge after its data phase
+    // ends at the earliest: three synchronizer edges, the request register,
+    // then the write. Only those that can be performed by the entry edge may
+    // have been performed before the reset.
+    may_precede = 0;
+    foreach (ids[index]) begin
+      early[index] = 0;
+      if (transfers[ids[index]].state != XFER_DONE)
+        continue;
+      if (transfers[ids[index]].response) begin
+        register_refused++;
+        continue;
+      end
+      okay.push_back(index);
+      earliest_edge = edge_at_or_after(transfers[ids[index]].done_time) + 4;
+      if (earliest_edge < edge_times.size() && edge_times[earliest_edge] <= entry_time) begin
+        early[index] = 1;
+        may_precede = okay.size();
+      end
+    end
+    register_okay += okay.size();
+
+    for (int number = 0; number < REGISTER_COUNT; number++)
+      bus_read(register_address(number), readback[number]);
+
+    // Writes are performed in order, so some of the early ones were reset
+    // and every later write keeps its value, the last to each register
+    // winning. The closest such outcome is checked.
+    fewest = REGISTER_COUNT + 1;
+    best = 0;
+    for (int cleared = may_precede; cleared >= 0; cleared--) begin
+      mismatches = 0;
+      for (int number = 0; number < REGISTER_COUNT; number++)
+        expected[number] = register_reset_value(number);
+      for (int position = cleared; position < okay.size(); position++)
+        expected[register_written(okay[position])] = data[okay[position]];
+      for (int number = 0; number < REGISTER_COUNT; number++)
+        if (readback[number] != expected[number])
+          mismatches++;
+      if (mismatches < fewest) begin
+        fewest = mismatches;
+        best = cleared;
+      end
+    end
+
+    for (int number = 0; number < REGISTER_COUNT; number++) begin
+      expected[number] = register_reset_value(number);
+      writer[number] = -1;
+    end
+    for (int position = best; position < okay.size(); position++) begin
+      expected[register_written(okay[position])] = data[okay[position]];
+      writer[register_written(okay[position])] = okay[position];
+    end
+    for (int number = 0; number < REGISTER_COUNT; number++) begin
+      if (writer[number] >= 0) begin
+        timing = transfers[ids[writer[number]]].done_time < fall_time ?
+                 $sformatf("%0.1f ns before", fall_time - transfers[ids[writer[number]]].done_time) :
+                 $sformatf("%0.1f ns after", transfers[ids[writer[number]]].done_time - fall_time);
+        check(readback[number] == expected[number],
+              $sformatf("reset_registers trial %0d: %s reads %h, expected %h from write %0d answered OKAY, its data phase ended %s rst_core_n fell, %s",
+                        trial, register_name(number), readback[number], expected[number], writer[number], timing,
+                        early[writer[number]] ? "in the outcome closest to the readback"
+                                              : "too late to be performed before the core entered reset"));
+      end else
+        check(readback[number] == expected[number],
+              $sformatf("reset_registers trial %0d: %s reads %h, expected the reset value %h, its writes answered ERROR or performed before the core entered reset",
+                        trial, register_name(number), readback[number], expected[number]));
+      model.bus_write(register_address(number), readback[number]);
+    end
+
+    if (may_precede < okay.size() && transfers[ids[okay[may_precede]]].done_time < fall_time)
+      register_late_trials++;
+    $display("reset_registers: trial %2d, rst_core_n fell %5.1f ns after the first address phase, %2d OKAY (%0d may precede the entry, %0d did), %2d ERROR",
+             trial, fall_time - transfers[ids[0]].address_time, okay.size(), may_precede, best,
+             REGISTER_WRITES - okay.size());
+  endtask
+
+  task test_reset_registers();
+    for (int trial = 0; trial < REGISTER_TRIALS; trial++) begin
+      register_reset_trial(trial, 30.0 + real'(trial) * core_period_ns / 4.0);
+      core_cycles(random_range(5, 40));
+    end
+    $display("reset_registers: %0d core resets, %0d writes answered OKAY, %0d ERROR, %0d trials with a write queued before the fall and too late for the entry",
+             REGISTER_TRIALS, register_okay, register_refused, register_late_trials);
+    check(register_late_trials >= REGISTER_TRIALS / 2,
+          $sformatf("only %0d of %0d trials had a write queued before the fall of rst_core_n and too late for the entry",
+                    register_late_trials, REGISTER_TRIALS));
   endtask
 
   // --------------------------------------------------------------------------
@@ -3442,6 +3660,10 @@ class tbf_bench;
     burst_okay_after_fall = 0;
     burst_trials_refused  = 0;
     burst_trials_caught   = 0;
+    edge_recording        = 0;
+    register_late_trials  = 0;
+    register_okay         = 0;
+    register_refused      = 0;
     register_latency_ns   = 0.0;
   endfunction
 
@@ -3465,6 +3687,7 @@ class tbf_bench;
       "reset_core":   begin
         test_resets(1);
         test_reset_writes();
+        test_reset_registers();
       end
       "reset_fabric": test_resets(2);
       "reset_both":   test_resets(3);
