@@ -13,14 +13,9 @@ tbf Integration Notes
 RTL freeze) on IHP SG13G2, with five SRAM macros inside. Eight instances
 serve the chip's 128 feeds, 16 each. The ports and registers are given in
 the tbf Interface Description and the function in the tbf Specification.
-Release 1.3 is the signed-off hand-off (release run X, commit 9e9a5ca).
-It changes the feed output's lower clamp in metal alone (section 10.1), so
-its outline, pins, cells and their places, clock trees and supply grid are
-those of release 1.2. Every figure in these notes comes from release run T
-of release 1.2 (commit c54fbb7) unless another run is named; where the
-patch changes a figure, run X's stands beside it (power and IR drop in
-section 9, slack in section 10.1). Run X's ``clk_core`` mean arrival is
-1.948 ns against run T's 1.944 ns, with the same skew of 0.342 ns.
+Release 1.4 is the signed-off hand-off (release run Y, commit 932d8c8).
+Every figure in these notes comes from release run Y unless another run is
+named.
 
 2. Views
 ========
@@ -115,21 +110,20 @@ below (``make clock-report``).
 ================  ========  =======  ==========  ===========  ==========  ==========
 Clock             Corner    Sinks    Min (ns)    Mean (ns)    Max (ns)    Skew (ns)
 ================  ========  =======  ==========  ===========  ==========  ==========
-``clk_core``      slow      5,003    1.797       1.961        2.138       0.341
-``clk_core``      fast      5,003    0.758       0.852        0.903       0.145
-``clk_fabric``    slow      281      0.483       0.602        0.614       0.131
-``clk_fabric``    fast      281      0.200       0.250        0.255       0.056
+``clk_core``      slow      5,012    1.723       1.932       2.017       0.294
+``clk_core``      fast      5,012    0.728       0.839       0.880       0.152
+``clk_fabric``    slow      281      0.503       0.627       0.636       0.132
+``clk_fabric``    fast      281      0.205       0.259       0.263       0.058
 ================  ========  =======  ==========  ===========  ==========  ==========
 
 The scan shift mode uses the same trees and gives the same figures. The
 sinks include the spare flip-flops (section 10): 73 on ``clk_core`` and 7
 on ``clk_fabric``. One ``clk_fabric`` spare flip-flop sits on a buffer
 above the leaf level and sets that clock's minimum at the slow corner
-(0.483 ns, against 0.592 ns for the earliest sink of the other three
-first-level branches); it times no path while it is unused. Sign-off's own clock check,
-which also counts the SRAM clock pins, gave a mean arrival of 1.944 ns and
-a skew of 0.342 ns for ``clk_core`` at the slow corner, and a mean arrival of
-0.601 ns for ``clk_fabric``.
+(0.503 ns, against 0.618 ns for the earliest sink of the other three
+first-level branches). It times no path while it is unused. Sign-off's own
+clock check, which also counts the SRAM clock pins, gave a skew of 0.289 ns
+for ``clk_core`` at the slow corner.
 
 5. Resets
 =========
@@ -175,17 +169,17 @@ after scan test.
 =====  ==============  =======  =================  ==================
 Chain  Clock           Length   Input              Output
 =====  ==============  =======  =================  ==================
-0      ``clk_core``    705      ``scan_in[0]``     ``scan_out[0]``
-1      ``clk_core``    704      ``scan_in[1]``     ``scan_out[1]``
-2      ``clk_core``    704      ``scan_in[2]``     ``scan_out[2]``
-3      ``clk_core``    705      ``scan_in[3]``     ``scan_out[3]``
-4      ``clk_core``    704      ``scan_in[4]``     ``scan_out[4]``
-5      ``clk_core``    704      ``scan_in[5]``     ``scan_out[5]``
-6      ``clk_core``    704      ``scan_in[6]``     ``scan_out[6]``
+0      ``clk_core``    706      ``scan_in[0]``     ``scan_out[0]``
+1      ``clk_core``    706      ``scan_in[1]``     ``scan_out[1]``
+2      ``clk_core``    705      ``scan_in[2]``     ``scan_out[2]``
+3      ``clk_core``    706      ``scan_in[3]``     ``scan_out[3]``
+4      ``clk_core``    705      ``scan_in[4]``     ``scan_out[4]``
+5      ``clk_core``    706      ``scan_in[5]``     ``scan_out[5]``
+6      ``clk_core``    705      ``scan_in[6]``     ``scan_out[6]``
 7      ``clk_fabric``  274      ``scan_in[7]``     ``scan_out[7]``
 =====  ==============  =======  =================  ==================
 
-The 5,204 functional scan flip-flops are all on a chain, and a shift
+The 5,213 functional scan flip-flops are all on a chain, and a shift
 simulation of the routed netlist passes every chain (``make scan-sim``). The
 80 spare flip-flops (section 10) are on no chain and are held in reset. No
 lockup latch is needed, since no chain changes clock.
@@ -213,15 +207,16 @@ crossing with a block strap of the same net (``scripts/power_sources.tcl``
 writes these points into ``signoff/tbf.power.toml``). The results at the
 activity of the bench's ``workload`` run are given below.
 
-==================================  ==================  ==================
-Figure                              Release 1.2 (T)     Release 1.3 (X)
-==================================  ==================  ==================
-total power, typical corner         68.1 mW             68.3 mW
-clock network                       25.8 mW             25.8 mW
-SRAM macros                         5.6 mW              5.6 mW
-leakage                             0.013 mW            0.013 mW
-static IR drop, worst rail          0.12% (1.43 mV)     0.12% (1.43 mV)
-==================================  ==================  ==================
+==================================  ==================
+Figure                              Release 1.4 (Y)
+==================================  ==================
+total power, typical corner         68.2 mW
+clock network                       25.6 mW
+SRAM macros                         5.6 mW
+leakage                             0.013 mW
+static IR drop, VDD                 0.22% (2.68 mV)
+static IR drop, VSS                 0.16% (1.96 mV)
+==================================  ==================
 
 The specification's limit of 2% per rail covers the block alone. The chip's
 own drop down to its TopMetal2 straps adds to it and must be budgeted at the
@@ -230,33 +225,36 @@ chip level.
 10. Spare Cells and Metal-Only Changes
 ======================================
 
-Release 1.2 carries 2,008 spare cells in 90 clusters, 24,102 um2 in all, so
+The block carries 2,022 spare cells in 90 clusters, 24,242 um2 in all, so
 that a change after the base masks can be made in metal alone. Their plan is
-given in the tbf Specification, section 14.3. The base of release 1.2 is
+given in the tbf Specification, section 14.3. The base of a release is
 every cell and its place, the contacts, the Metal1 rails and the supply grid
 on Metal5, TopVia1 and TopMetal1, together with the pins. A metal-only change
 may alter the signal wiring on Metal1 to Metal5 and the vias Via1 to Via4.
-Its starting point is the final database of release 1.2, which ``make
-signoff`` rebuilds exactly at the release commit on 8 threads. The spare
-counts are given below.
+Its starting point is the final database of release 1.4, which ``make
+signoff`` rebuilds exactly at the release commit on 8 threads. No spare is
+in use. The spare counts are given below.
 
 ======================  ======================  =======  ==========
 Kind                    Cell                    Spares   Area (um2)
 ======================  ======================  =======  ==========
-inverter                ``sg13g2_inv_2``        264      1,916.0
-NAND2                   ``sg13g2_nand2_1``      264      1,916.0
-NOR2                    ``sg13g2_nor2_1``       264      1,916.0
-AND-OR-invert           ``sg13g2_a21oi_1``      132      1,197.5
-OR-AND-invert           ``sg13g2_o21ai_1``      132      1,197.5
-multiplexer             ``sg13g2_mux2_1``       132      2,395.0
-XOR2                    ``sg13g2_xor2_1``       132      1,916.0
-buffer                  ``sg13g2_buf_8``        132      3,113.5
+inverter                ``sg13g2_inv_2``        266      1,930.5
+NAND2                   ``sg13g2_nand2_1``      266      1,930.5
+NOR2                    ``sg13g2_nor2_1``       266      1,930.5
+AND-OR-invert           ``sg13g2_a21oi_1``      133      1,206.6
+OR-AND-invert           ``sg13g2_o21ai_1``      133      1,206.6
+multiplexer             ``sg13g2_mux2_1``       133      2,413.2
+XOR2                    ``sg13g2_xor2_1``       133      1,930.5
+buffer                  ``sg13g2_buf_8``        133      3,137.1
 flip-flop, clk_core     ``sg13g2_sdfrbpq_1``    73       4,635.8
 flip-flop, clk_fabric   ``sg13g2_sdfrbpq_1``    7        444.5
-tie (low)               ``sg13g2_tielo``        476      3,454.6
+tie (low)               ``sg13g2_tielo``        479      3,476.4
 ======================  ======================  =======  ==========
 
-A change uses the spares as follows.
+Every logic cell lies within 128.6 um of a free spare of each logic kind,
+and every flip-flop within 148.8 um (``clk_core``) or 122.2 um
+(``clk_fabric``) of a spare flip-flop of its clock. A change uses the
+spares as follows.
 
 1. ``make spare-lookup SPARE_AT=<instance or x,y>`` gives the nearest free
    spare of each kind to a named cell or a point, with its place and
@@ -270,33 +268,8 @@ A change uses the spares as follows.
    simulation must pass again.
 4. The spares taken are listed one a line in a file given to ``make
    spare-report-final SPARE_USED=<file>``, which then checks the remaining
-   spares and reports the coverage that they still give, without the base's
-   radius as a bar.
-
-10.1 Release 1.3
-----------------
-
-Release 1.3 clamps the feed output symmetrically, so the feed framer sees
-yI and yQ in [-8191, +8191] and never -8192, which it could not negate
-(tbf Specification, section 3.4). The change is made on the base masks of
-release 1.2: the masks from Activ to Cont, every cell and its place, the
-supply grid with TopVia1 and TopMetal1, and the pins are those of release
-1.2, and only Metal1 to Metal5 and Via1 to Via4 change (``make masks``
-compares the GDS layer by layer with release 1.2's; the masks that change
-are Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5). The
-LEF equals release 1.2's. The patch takes 105 spares (34 NOR2, 16 NAND2,
-15 inverters, 14 XOR2, 13 AOI21, 10 buf_8, 2 OAI21, 1 multiplexer), listed
-in ``build/eco/6_3_wires.spares_used``; three of them, an AOI21 and two
-inverters, have their inputs on two nets that needed gate area for the
-antenna rule, and their outputs open. ``make spare-report-final`` leaves
-them out of the spare report; with them in use, the feed path's
-neighbourhood is 229 um to 354 um from the nearest free spare of each
-logic kind, beyond release 1.2's 150 um. The wires of 237 nets differ
-from release 1.2's: the 227 nets that the patch changes and 10 that its
-repair route moved. Release run X signed it off with setup +0.150 ns (the
-accumulate loop of lane 2, as in release 1.2; bit 0 of the feed fields
-has +0.275 ns), hold +0.096 ns, power 68.3 mW and IR drop 0.12%
-(``runs/release_1_3.rst``, section 7).
+   spares and reports the coverage that they still give, without the
+   base's radius as a bar.
 
 11. Limits of the Views
 =======================

@@ -430,10 +430,10 @@ cycles after the core leaves reset              normal
 The fabric sees the core in reset from at most 3 ``clk_fabric`` cycles after
 ``rst_core_n`` falls until at most 3 cycles after it rises. A write accepted
 before then, including one accepted after the core has entered reset, is
-performed after the core reset, so a write answered OKAY is never lost at a
-core reset. After its own
-reset each side ignores the other side's handshake until it has seen it idle,
-so a request or acknowledge from before a reset is never taken for a new one.
+performed before the core enters reset or after it leaves it, so a write
+answered OKAY is never lost at a core reset. After its own reset each side
+ignores the other side's handshake until it has seen it idle, so a request or
+acknowledge from before a reset is never taken for a new one.
 
 9. Ordering Rules
 =================
