@@ -149,9 +149,19 @@ no longer includes the patch stages.
 
 Run D1 took the repaired RTL through the whole flow and ``signoff run
 --record`` (SIGNOFF PASS, 29 checks). Run Y repeated it as ``make
-signoff`` from a clean checkout. Its placed DEF and its routed database
-equal run D1's byte for byte. The figures before and after are given
-below.
+signoff`` from a clean checkout of commit 932d8c8, and its final DEF equals
+run D1's byte for byte. Every own check passed, but sign-off's record
+check failed on the committed figures of release 1.3::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail excepted_endpoints: 368, recorded as 372 (within 0.02)
+
+``rst_fabric_n`` now reaches only the data input of a synchronizer, so four
+fewer endpoints fall under the reset pins' exception. ``signoff run
+--record`` on run Y's build renewed the record (commit edfcd8b), and
+``signoff run --release`` on the same build followed. Run Y2 is ``make
+signoff`` from a clean checkout of commit edfcd8b, the release run. The
+figures before and after are given below.
 
 =============================================  ==================  ==================
 Figure                                         Release 1.3 (X)     Release 1.4 (Y)

@@ -60,6 +60,9 @@ U12  ddc7ce9   sign-off            0.133     0.000     0.093      --        0   
 W    ddc7ce9   sign-off            0.133     0.000     0.093      --        0      885,623     release_1_3.rst
 U13  9e9a5ca   sign-off            0.150     0.000     0.096      --        0      885,623     release_1_3.rst
 X    9e9a5ca   sign-off            0.150     0.000     0.096      --        0      885,623     release_1_3.rst
+H0   e8c109c   detailed route      -0.196    -15.80    --         --        --     --          release_1_4.rst
+D1   a582652   sign-off            0.145     0.000     0.095      0         0      885,699     release_1_4.rst
+Y    932d8c8   sign-off            0.145     0.000     0.095      0         0      885,699     release_1_4.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -168,3 +171,19 @@ clone of commit 9e9a5ca with an empty build folder, the release run of
 release 1.3 as handed off: 96 minutes on 8 threads, SIGNOFF PASS with 32
 checks, every own check passed, and its final DEF equal to run U13's byte
 for byte.
+
+Run H0 is the whole flow (``make final FINAL_DIR=build/flow``) on release
+1.3's RTL at commit e8c109c in a fresh clone, as a baseline for release
+1.4. It stopped in the first ECO round with RSZ-0074, and its figures are
+those of the ECO's extraction of the routed database. Run D1 is the same
+on the repaired RTL of commit a582652, through ``make gds`` and ``signoff
+run --record``: SIGNOFF PASS with 29 checks. Run Y is ``make signoff`` in
+a fresh clone of commit 932d8c8 with an empty build folder: 103 minutes on
+8 threads, every own check passed, final DEF equal to run D1's byte for
+byte, and SIGNOFF FAIL on the record check alone (excepted endpoints 368
+against the recorded 372, since ``rst_fabric_n`` now reaches only a
+synchronizer's data input), with 29 checks passed. ``signoff run
+--record`` on its build renewed ``signoff.csv`` (commit edfcd8b), and
+``signoff run --release`` on its build gave SIGNOFF PASS. Run Y2, ``make
+signoff`` in a fresh clone of commit edfcd8b with an empty build folder,
+was running when this table was written.
