@@ -159,8 +159,8 @@ reordered. The budget is derived in the tbf Specification, section 9.
 Every flip-flop is a scan flip-flop. The chains, stitched by location after
 placement, are given below. Shift runs at 25 MHz on both clocks with
 ``test_mode`` and ``scan_en`` at 1, and ``test_mode`` holds both internal
-resets inactive. Each reset pin reaches only the data input of a
-synchronizer flip-flop, so the resets may have either level during shift.
+resets inactive. Each reset pin reaches only data inputs of synchronizer
+flip-flops, so the resets may have either level during shift.
 The SRAMs are not bypassed. Their enables, addresses and data follow the
 shifted registers, so a scan shift can write any SRAM word,
 and the weight lists, the table and the power sums must be loaded again

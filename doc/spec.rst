@@ -465,8 +465,9 @@ pointer or address could change their inputs inside their setup and hold
 window. After a fabric reset asserts, every change at the entries is launched
 by a ``clk_fabric`` edge. This is checked on the routed design with clear-to-Q
 arcs enabled (make queue-reset-timing). While ``test_mode`` is 1, both internal
-resets are held inactive. Each reset pin reaches only the data input of its
-synchronizer's first flip-flop, so its level does not disturb a scan shift.
+resets are held inactive. Each reset pin reaches only the data inputs of
+the first flip-flops of its synchronizers, so its level does not disturb a
+scan shift.
 Every flip-flop is a scan flip-flop, and chains 0 to 6 are on ``clk_core`` and
 chain 7 on ``clk_fabric``. Clock gates are ``sg13g2_slgcp_1`` with SCE driven
 by ``scan_en``.
