@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. release_1_4.rst: four RTL repairs and a new layout, runs H0, D1, Y
+.. release_1_4.rst: four RTL repairs and a new layout, runs H0 to Y2
 .. ===========================================================================
 
 ==========================================================
-Runs H0, D1 and Y: Four RTL Repairs in a New Layout
+Runs H0 to Y2: Four RTL Repairs in a New Layout
 ==========================================================
 
 1. Defects
@@ -160,8 +160,9 @@ check failed on the committed figures of release 1.3::
 fewer endpoints fall under the reset pins' exception. ``signoff run
 --record`` on run Y's build renewed the record (commit edfcd8b), and
 ``signoff run --release`` on the same build followed. Run Y2 is ``make
-signoff`` from a clean checkout of commit edfcd8b, the release run. The
-figures before and after are given below.
+signoff`` from a clean checkout of commit edfcd8b, the release run: SIGNOFF
+PASS with 30 checks, every own check passed, 101 minutes, and a final DEF
+equal to run Y's. The figures before and after are given below.
 
 =============================================  ==================  ==================
 Figure                                         Release 1.3 (X)     Release 1.4 (Y)

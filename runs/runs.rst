@@ -63,6 +63,7 @@ X    9e9a5ca   sign-off            0.150     0.000     0.096      --        0   
 H0   e8c109c   detailed route      -0.196    -15.80    --         --        --     --          release_1_4.rst
 D1   a582652   sign-off            0.145     0.000     0.095      0         0      885,699     release_1_4.rst
 Y    932d8c8   sign-off            0.145     0.000     0.095      0         0      885,699     release_1_4.rst
+Y2   edfcd8b   sign-off            0.145     0.000     0.095      0         0      885,699     release_1_4.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -184,6 +185,8 @@ byte, and SIGNOFF FAIL on the record check alone (excepted endpoints 368
 against the recorded 372, since ``rst_fabric_n`` now reaches only a
 synchronizer's data input), with 29 checks passed. ``signoff run
 --record`` on its build renewed ``signoff.csv`` (commit edfcd8b), and
-``signoff run --release`` on its build gave SIGNOFF PASS. Run Y2, ``make
+``signoff run --release`` on its build gave SIGNOFF PASS. Run Y2 is ``make
 signoff`` in a fresh clone of commit edfcd8b with an empty build folder,
-was running when this table was written.
+the release run of release 1.4: 101 minutes on 8 threads, SIGNOFF PASS
+with 30 checks (lock not applicable in the clone), every own check passed,
+and its final DEF equal to run Y's byte for byte.

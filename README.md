@@ -22,7 +22,7 @@ by unit, with the spare-cell clusters in black.
 
 ## Status
 
-Release 1.4 is **signed off** (release run Y, below). It mends four
+Release 1.4 is **signed off** (release runs Y and Y2, below). It mends four
 defects of release 1.3, each reachable with legal input
 (`runs/release_1_4.rst`):
 
@@ -56,9 +56,12 @@ exceptions fell from 372 to 368 once `rst_fabric_n` reached only a
 synchronizer's data input. `signoff run --record` on run Y's build renewed
 `runs/signoff.csv` (commit edfcd8b), and `signoff run --release` on the same
 build at that commit gave SIGNOFF PASS with 31 checks passed, lock and
-record among them. Release run Y2 repeats `make signoff` in a fresh clone
-of commit edfcd8b; it was running when this was written. The figures below
-are run Y's.
+record among them. Release run Y2 then repeated `make signoff
+VIEWS_RUN_NAME=Y2` in a fresh clone of commit edfcd8b with an empty build
+folder: 101 minutes on 8 threads, SIGNOFF PASS with 30 checks passed (lock
+not applicable outside the project's home), every own check passed, exit 0,
+and a final DEF equal to run Y's byte for byte. The figures below are those
+of runs Y and Y2, which are the same.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -83,7 +86,7 @@ are run Y's.
 | SRAM pins after a core reset, clear arcs timed | no path from the reset | none; worst pin +2.446 ns setup (slow), +0.103 ns hold (fast) | `make reset-sram-timing` |
 | Write queue entries after a fabric reset, clear arcs timed | no path from a reset pin | none; worst entry pin +9.208 ns setup (slow), +0.162 ns hold (fast) | `make queue-reset-timing` |
 | DRC, LVS | clean | 0 markers, pass | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run --release` on run Y's build |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `make signoff` in run Y2, `signoff run --release` on run Y's build |
 
 The commits after edfcd8b change only documents and run records, so `make
 signoff` at the head rebuilds the same design.
@@ -94,7 +97,7 @@ Each release is rebuilt by `make signoff` at the commit of its release run:
 
 | Release | Commit | Release run | Change |
 |---|---|---|---|
-| 1.4 | edfcd8b | Y (at 932d8c8, record renewed) | four RTL repairs, new layout |
+| 1.4 | edfcd8b | Y2 | four RTL repairs, new layout |
 | 1.3 | 9e9a5ca | X | symmetric output clamp, metal-only patch on release 1.2 |
 | 1.2 | c54fbb7 | T | spare cells |
 | 1.1 | 0ed1734 | P | Booth multipliers |
@@ -210,7 +213,8 @@ Closed in release 1.4, with the figures of release run Y:
   false one (interface description 1, 5, 7.1, 7.5, 7.6, 8.2; integration
   notes 5, 7, 8; specification 12).
 - Release from a clean checkout: release run Y, then `--record` and
-  `--release` on its build;
+  `--release` on its build, and release run Y2 at the renewed record,
+  SIGNOFF PASS with every own check passed;
   coverage 100% of lines and 99.65% of branches, mutants 29 of 30 and 19
   of 20.
 
