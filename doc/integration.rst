@@ -191,9 +191,9 @@ While both streams run at full rate, each SRAM accepts four bus writes per
 instant, so a full 512-word table (1,024 bus writes) loads in 256 instants
 (43 us), and one lane's 256-word weight list in 64 instants. With the
 streams stopped, every cycle is free, and back-to-back writes to the table
-take 1.27 to 1.31 cycles of ``clk_fabric`` each, with ``clk_core`` at 120 MHz
-and ``clk_fabric`` at 50 MHz. About one write in four gets a wait state, set
-by the round trip of the queue pointers.
+take 1.25 cycles of ``clk_fabric`` each, with ``clk_core`` at 120 MHz and
+``clk_fabric`` at 50 MHz, because one write in four gets a wait state, set by
+the round trip of the queue pointers.
 
 9. Power and IR Drop
 ====================

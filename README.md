@@ -237,9 +237,9 @@ Open and listed:
   the first ECO round with RSZ-0074 (no global route tree for a net that
   the router had routed). Run Y's netlist does not meet it, and the cause
   was not traced (`runs/release_1_4.rst`, section 4).
-- The table write rate with the streams stopped (integration notes,
-  section 8: 1.27 to 1.31 `clk_fabric` cycles a write) was not measured
-  in this release's runs.
+- The table write rate with the streams stopped, given in the integration
+  notes (section 8), is not measured by the bench or by any run of this
+  project.
 - The multiplier check's RTL side rests on Yosys's elaboration and its own
   mapping of `*`, `+` and saturation. The partial products are also held to
   the integer product, but `scaled`, `square` and `shaped_gain` are not;
