@@ -135,8 +135,8 @@ placement (`make place`, spare cells included), the floorplan check and its
 bad-input case, the spare report on the placed database with its bad-input
 cases, `signoff run --early` on the placed database, the four-state reset
 check of the synthesized netlist and the area report with its bad-input
-case, and ends with a line of passed and failed steps. On a fresh clone of commit eb092a2 with an empty HOME it took 9
-minutes (9 steps passed).
+case, and ends with a line of passed and failed steps. On a fresh clone of
+commit afeac72 with an empty HOME it took 9 minutes (9 steps passed).
 
 | Target | Function |
 |---|---|
