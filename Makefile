@@ -7,7 +7,8 @@ CONFIG  := signoff/tbf.toml
 JOBS    ?= 6
 
 .PHONY: all bench function early xcheck check-floorplan ci signoff signoff-build scan-sim test-scan-sim clean \
-        reset-sram-timing test-reset-sram-timing xcheck-final queue-reset-timing test-queue-reset-timing
+        reset-sram-timing test-reset-sram-timing xcheck-final queue-reset-timing test-queue-reset-timing \
+        antenna-strict test-antenna-strict diode-check test-diode-check
 
 all: place
 
@@ -55,7 +56,8 @@ ci:
 OWN_CHECKS := check-floorplan test-check-floorplan scan-sim test-scan-sim clock-report routed-timing \
               test-routed-timing reset-sram-timing test-reset-sram-timing queue-reset-timing \
               test-queue-reset-timing xcheck xcheck-final test-views area-report test-area-report \
-              spare-report-final test-spare-report mult-check test-mult-check
+              spare-report-final test-spare-report mult-check test-mult-check diode-check test-diode-check \
+              antenna-strict test-antenna-strict
 
 signoff-build: gds route-image views
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j 8; status=$$?; \
@@ -121,3 +123,36 @@ test-queue-reset-timing: $(FINAL_ODB)
 
 clean:
 	rm -rf build/flow build/signoff build/views
+
+# ----------------------------------------------------------------------------
+# Antenna diodes at the SRAM pins, and the cumulative antenna rule on the GDS
+# with a diode counted only from the metal that joins it
+# ----------------------------------------------------------------------------
+diode-check: $(FINAL_ODB)
+	@mkdir -p $(FINAL_DIR)/reports
+	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) $(OPENROAD_ARGS) scripts/diode_check.tcl > $(FINAL_DIR)/reports/diode_check.rpt 2>&1; \
+	  status=$$?; grep -E "^(SRAM|Worst|PASS|FAIL)" $(FINAL_DIR)/reports/diode_check.rpt; test $$status -eq 0
+
+# Two diodes removed from the final database must fail the check, by name
+DIODE_BAD_ODB := $(FINAL_DIR)/tests/diode_removed.odb
+
+test-diode-check: $(FINAL_ODB)
+	@mkdir -p $(dir $(DIODE_BAD_ODB))
+	CHECK_ODB=$(FINAL_ODB) BAD_ODB=$(DIODE_BAD_ODB) $(OPENROAD) $(OPENROAD_ARGS) tests/cases/diode_removed.tcl
+	CHECK_ODB=$(DIODE_BAD_ODB) $(OPENROAD) $(OPENROAD_ARGS) scripts/diode_check.tcl > $(DIODE_BAD_ODB:.odb=.log) 2>&1; test $$? -eq 1
+	grep -q "^FAIL  SRAM input u_power_monitor/u_power_ram/u_macro/A_ADDR\[4\]" $(DIODE_BAD_ODB:.odb=.log)
+	grep -q "^FAIL  cell input .* driven by .*gen_lane.*u_weight_ram.*/A_DOUT\[0\]" $(DIODE_BAD_ODB:.odb=.log)
+	@echo "diode_check rejects the database with two diodes removed"
+
+ANTENNA_DIR := $(FINAL_DIR)/antenna_strict
+
+antenna-strict: $(FINAL_GDS)
+	@mkdir -p $(FINAL_DIR)/reports
+	$(PYTHON_EXE) scripts/antenna_strict.py run --gds $(FINAL_GDS) --top tbf --work $(ANTENNA_DIR) \
+	  --threads $(FLOW_THREADS) > $(FINAL_DIR)/reports/antenna_strict.rpt 2>&1; \
+	  status=$$?; cat $(FINAL_DIR)/reports/antenna_strict.rpt; test $$status -eq 0
+
+# Three small layouts: a diode joined on Metal1 passes, one joined only
+# through Metal2 and none at all fail on Metal1
+test-antenna-strict:
+	$(PYTHON_EXE) scripts/antenna_strict.py selftest --work build/tests/antenna_strict

@@ -6,6 +6,7 @@ source flow/settings.tcl
 source flow/stage.tcl
 set ::clock_tree_built 1
 open_stage {slow fast}
+source flow/diodes.tcl
 unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -506,6 +507,7 @@ if {$buffered} {
 # that it creates (EST-0027), so it split long routed nets with weak buffers
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
+diode_add_missing
 
 # Only new and resized cells move in legalization
 set locked {}
@@ -522,6 +524,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+diode_report_displacement
 
 # ----------------------------------------------------------------------------
 # Estimate

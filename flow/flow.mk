@@ -90,7 +90,7 @@ $(eval $(call stage,3_1_global_place,$(FLOW_DIR)/2_5_grid.odb,global_place))
 $(eval $(call stage,3_2_detail_place,$(FLOW_DIR)/3_1_global_place.odb,detail_place,flow/spares.tcl))
 
 $(eval $(call stage,4_1_cts,$(PLACED_ODB),cts))
-$(eval $(call stage,5_1_global_route,$(FLOW_DIR)/4_1_cts.odb,global_route))
+$(eval $(call stage,5_1_global_route,$(FLOW_DIR)/4_1_cts.odb,global_route,flow/diodes.tcl))
 $(eval $(call stage,5_2_detail_route,$(FLOW_DIR)/5_1_global_route.odb,detail_route))
 $(eval $(call stage,6_final,$(FLOW_DIR)/5_4_eco.odb,final,flow/extract.tcl))
 
@@ -107,7 +107,7 @@ $(ECO_PARASITICS).slow.spef: $(FLOW_DIR)/5_3_extract.md5
 	  $(OPENROAD) $(OPENROAD_ARGS) -log $(FLOW_DIR)/logs/5_3_extract.log flow/eco_extract.tcl
 
 $(FLOW_DIR)/5_3_eco.md5: $(ROUTED_ODB) $(ECO_PARASITICS).slow.spef FORCE
-	$(call stamp,$(ROUTED_ODB) $(ECO_PARASITICS).slow.spef $(ECO_PARASITICS).fast.spef flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl $(STAGE_COMMON))
+	$(call stamp,$(ROUTED_ODB) $(ECO_PARASITICS).slow.spef $(ECO_PARASITICS).fast.spef flow/eco.tcl flow/diodes.tcl flow/eco_extract.tcl flow/extract.tcl $(STAGE_COMMON))
 
 $(ECO_ODB): $(FLOW_DIR)/5_3_eco.md5
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -120,7 +120,7 @@ $(ECO_ODB): $(FLOW_DIR)/5_3_eco.md5
 # ns extracted, behind two buffered drivers). Without a change it keeps the
 # routing.
 $(FLOW_DIR)/5_4_eco.md5: $(ECO_ODB) FORCE
-	$(call stamp,$(ECO_ODB) $(FLOW_DIR)/5_3_eco_check.slow.spef $(FLOW_DIR)/5_3_eco_check.fast.spef flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl $(STAGE_COMMON))
+	$(call stamp,$(ECO_ODB) $(FLOW_DIR)/5_3_eco_check.slow.spef $(FLOW_DIR)/5_3_eco_check.fast.spef flow/eco.tcl flow/diodes.tcl flow/eco_extract.tcl flow/extract.tcl $(STAGE_COMMON))
 
 $(ECO2_ODB): $(FLOW_DIR)/5_4_eco.md5
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports

@@ -11,6 +11,13 @@ set_dont_use $dont_use_cells
 set report_dir [file dirname $::env(STAGE_OUTPUT)]/reports
 
 # ----------------------------------------------------------------------------
+# Antenna diodes at the SRAM pins
+# ----------------------------------------------------------------------------
+source flow/diodes.tcl
+diode_place
+diode_report_displacement
+
+# ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
 # Metal2 carries most pin access and Metal3 the west-edge pins, so both keep
@@ -39,6 +46,8 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+diode_place
+diode_report_displacement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 
 # ----------------------------------------------------------------------------

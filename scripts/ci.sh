@@ -46,6 +46,7 @@ step xcheck make xcheck
 step area-report make area-report test-area-report
 step test-check-floorplan make test-check-floorplan
 step early make early JOBS=4
+step test-antenna-strict make test-antenna-strict
 wait "$function_job"
 
 # Summary
