@@ -161,6 +161,9 @@ def describe(shape, cat, values):
 
 
 def run_deck(gds, top, work, threads):
+    # KLayout takes a relative report path from the layout's folder
+    gds = os.path.abspath(gds)
+    work = os.path.abspath(work)
     os.makedirs(work, exist_ok=True)
     deck = os.path.join(work, "strict.drc")
     write_deck(deck)
