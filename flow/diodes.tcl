@@ -11,9 +11,9 @@
 #
 # diode_add_missing adds a diode wherever none of the net's diodes lies
 # within reach. diode_place repeats it with legalization until none is
-# missing: at the global route stage before global routing, where it adds
-# them all, and after the timing repair, which may buffer these nets. The
-# ECO rounds call diode_add_missing before their own legalization.
+# missing, at the global route stage after its timing repair, where it adds
+# them all. The ECO rounds call diode_add_missing after their repair and
+# before their own legalization.
 
 set diode_cell          sg13g2_antennanp
 set diode_cell_pin      A

@@ -504,8 +504,15 @@ if {$buffered} {
 
 # No slew or fanout repair here: the antenna diodes count as loads against
 # the kit's fanout limit of 8, and the repair has no estimate for the nets
-# that it creates (EST-0027), so it split long routed nets with weak buffers
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+# that it creates (EST-0027), so it split long routed nets with weak buffers.
+# Setup is repaired by sizing alone. Buffering, cloning and buffer removal
+# need a tree of the net from the global routes, which this session does not
+# have for some routed nets: the repair warns (RSZ-0075) on feed-path
+# drivers in every run, and stopped with RSZ-0074 in run H0's first round
+# and run Z1's second. In the rebuild of release 1.4 (run Z0) both rounds
+# inserted, cloned and removed no buffer.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 diode_add_missing
 

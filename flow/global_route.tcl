@@ -10,12 +10,7 @@ unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_cells
 set report_dir [file dirname $::env(STAGE_OUTPUT)]/reports
 
-# ----------------------------------------------------------------------------
-# Antenna diodes at the SRAM pins
-# ----------------------------------------------------------------------------
 source flow/diodes.tcl
-diode_place
-diode_report_displacement
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -46,6 +41,12 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# Antenna diodes at the SRAM pins, after the timing repair, so that the
+# repair works on the netlist without them. Added before the repair (run
+# Z1), they changed its course: it hung 30 buffers in a row in front of one
+# load of a feed-path net, and that path, which had 2.7 ns of slack, became
+# the worst at +0.079 ns.
 diode_place
 diode_report_displacement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
