@@ -700,3 +700,27 @@ inputs on nets shared with another SRAM pin (table data and byte masks,
 weight-list data, four power-sum enables) get a buffer of their own beside
 the pin at global placement, so their slew does not depend on how the long
 write-data nets are routed.
+
+14.6 Antenna diodes at the SRAM pins
+------------------------------------
+
+Each SRAM input drives a gate inside the macro through the macro's own wire,
+which already gives a cumulative antenna ratio of up to 82.4 (the SRAM LEFs'
+``ANTENNAMAXAREACAR``, 41% of the limit of 200). OpenROAD's antenna check,
+which the routing stages repair against, counts the pin's gate area but not
+that wire. So every SRAM input on a signal or clock net has an antenna diode
+(``sg13g2_antennanp``) of its own beside the pin, just outside the 10 um
+pin-edge keep-out, where the first wire from the pin reaches it. An SRAM
+output's driver counts only from the metal that joins it to the pin, so
+every standard-cell input that an SRAM output drives has a diode beside its
+cell as well.
+
+The diodes are added at the global route stage after its timing repair,
+before the antenna repair (``flow/diodes.tcl``), so that the repair works on
+the netlist without them, and again wherever an ECO round's repair leaves
+such a pin without a diode on its net within reach: 60 um from an SRAM pin,
+40 um from a cell, centre to centre.
+``make diode-check`` holds the final database to these distances, and ``make
+antenna-strict`` checks the cumulative rule on the final GDS with the
+macros' own metal and gates, taking a diode or driver into account only from
+the metal that joins it.
