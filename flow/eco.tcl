@@ -636,10 +636,27 @@ if {$full_reroute} {
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-# Diodes go in before the fill, and each round routes their nets again
+# Diodes go in before the fill, and each round routes their nets again. A
+# round runs while the repair, which holds each net to the limit less the
+# margin, adds diodes, not only while a net breaks the limit itself: in run
+# Z2 an SRAM pin's tie net reached 195.5 on Metal2 by this check, which
+# with the SRAM's own wire broke the limit on the GDS.
+proc antenna_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::diode_cell} {
+      incr count
+    }
+  }
+  return $count
+}
 set round 0
-while {$route_needed && [check_antennas] && $round < $antenna_rounds} {
+while {$route_needed && $round < $antenna_rounds} {
+  set diodes_before [antenna_cells]
   repair_antennas -ratio_margin $antenna_margin
+  if {[antenna_cells] == $diodes_before} {
+    break
+  }
   detailed_route {*}$route_args -output_drc $drc_report
   incr round
 }

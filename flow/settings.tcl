@@ -207,5 +207,8 @@ set route_iterations  64
 set slew_margin       20
 set cap_margin        20
 set antenna_iterations 5
-set antenna_margin     30
+# OpenROAD's antenna check does not count an SRAM's own wire between its pin
+# and the gate, up to 41.2% of the limit (ANTENNAMAXAREACAR 82.4 against
+# 200), so the repair keeps every net below 55% of the limit
+set antenna_margin     45
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
