@@ -637,10 +637,11 @@ if {$full_reroute} {
 # Antennas
 # ----------------------------------------------------------------------------
 # Diodes go in before the fill, and each round routes their nets again. A
-# round runs while the repair, which holds each net to the limit less the
-# margin, adds diodes, not only while a net breaks the limit itself: in run
-# Z2 an SRAM pin's tie net reached 195.5 on Metal2 by this check, which
-# with the SRAM's own wire broke the limit on the GDS.
+# round runs while the repair adds diodes, not only while a net breaks the
+# limit itself, since the repair is asked to keep a margin. In run Z2 an
+# SRAM pin's tie net reached 195.5 on Metal2 by this check, which with the
+# SRAM's own wire broke the limit on the GDS; in run Z3 the repair left it
+# as it was.
 proc antenna_cells {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {

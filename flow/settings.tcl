@@ -209,6 +209,8 @@ set cap_margin        20
 set antenna_iterations 5
 # OpenROAD's antenna check does not count an SRAM's own wire between its pin
 # and the gate, up to 41.2% of the limit (ANTENNAMAXAREACAR 82.4 against
-# 200), so the repair keeps every net below 55% of the limit
+# 200), so the repair is asked for a margin of 45%. In run Z3 it gave the
+# same layout as 30% (run Z2), and a tie net that the check put at 195.5
+# on Metal2 was not repaired.
 set antenna_margin     45
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
