@@ -13,9 +13,10 @@ tbf Integration Notes
 RTL freeze) on IHP SG13G2, with five SRAM macros inside. Eight instances
 serve the chip's 128 feeds, 16 each. The ports and registers are given in
 the tbf Interface Description and the function in the tbf Specification.
-Release 1.4 is the signed-off hand-off (release run Y, commit 932d8c8).
-Every figure in these notes comes from release run Y unless another run is
-named.
+Release 1.5 is the hand-off (release run Z3, commit 7a40ba2): SIGNOFF PASS,
+with one SRAM pin over the cumulative antenna limit by the strict count of
+``make antenna-strict`` (section 2). Every figure in these notes comes from
+release run Z3 unless another run is named.
 
 2. Views
 ========
@@ -66,6 +67,15 @@ reaches an antenna diode carries the diode's diffusion area too. Partial
 metal areas are not given, so the chip's router sees the block's side of
 each pin as gate and diffusion area alone.
 
+Every SRAM input, and every cell input that an SRAM output drives, has an
+antenna diode of its own beside it (tbf Specification, section 14.6).
+``make antenna-strict`` applies the kit's cumulative antenna rule to
+``tbf.gds`` with the SRAMs' contents, counting a diode or driver only from
+the metal that joins it to the gate. It reports one pin over the limit of
+200: ``A_BIST_BM[48]`` of the predistortion table SRAM at 200.9 on Metal2,
+on a net that ties the input low inside the block. Sign-off's own antenna
+check passes. Release 1.4's layout had eight such pins, worst 247.3.
+
 3. Pins
 =======
 
@@ -110,19 +120,19 @@ below (``make clock-report``).
 ================  ========  =======  ==========  ===========  ==========  ==========
 Clock             Corner    Sinks    Min (ns)    Mean (ns)    Max (ns)    Skew (ns)
 ================  ========  =======  ==========  ===========  ==========  ==========
-``clk_core``      slow      5,012    1.723       1.932       2.017       0.294
-``clk_core``      fast      5,012    0.728       0.839       0.880       0.152
-``clk_fabric``    slow      281      0.503       0.627       0.636       0.132
-``clk_fabric``    fast      281      0.205       0.259       0.263       0.058
+``clk_core``      slow      5,012    1.722       1.927       2.007       0.285
+``clk_core``      fast      5,012    0.729       0.838       0.877       0.148
+``clk_fabric``    slow      281      0.499       0.624       0.633       0.134
+``clk_fabric``    fast      281      0.204       0.258       0.263       0.060
 ================  ========  =======  ==========  ===========  ==========  ==========
 
 The scan shift mode uses the same trees and gives the same figures. The
 sinks include the spare flip-flops (section 10): 73 on ``clk_core`` and 7
 on ``clk_fabric``. One ``clk_fabric`` spare flip-flop sits on a buffer
 above the leaf level and sets that clock's minimum at the slow corner
-(0.503 ns, against 0.618 ns for the earliest sink of the other three
+(0.499 ns, against 0.614 ns for the earliest sink of the other three
 first-level branches). It times no path while it is unused. Sign-off's own
-clock check, which also counts the SRAM clock pins, gave a skew of 0.289 ns
+clock check, which also counts the SRAM clock pins, gave a skew of 0.281 ns
 for ``clk_core`` at the slow corner.
 
 5. Resets
@@ -208,14 +218,14 @@ writes these points into ``signoff/tbf.power.toml``). The results at the
 activity of the bench's ``workload`` run are given below.
 
 ==================================  ==================
-Figure                              Release 1.4 (Y)
+Figure                              Release 1.5 (Z3)
 ==================================  ==================
 total power, typical corner         68.2 mW
 clock network                       25.6 mW
 SRAM macros                         5.6 mW
 leakage                             0.013 mW
 static IR drop, VDD                 0.22% (2.68 mV)
-static IR drop, VSS                 0.16% (1.96 mV)
+static IR drop, VSS                 0.16% (1.97 mV)
 ==================================  ==================
 
 The specification's limit of 2% per rail covers the block alone. The chip's
@@ -231,7 +241,7 @@ given in the tbf Specification, section 14.3. The base of a release is
 every cell and its place, the contacts, the Metal1 rails and the supply grid
 on Metal5, TopVia1 and TopMetal1, together with the pins. A metal-only change
 may alter the signal wiring on Metal1 to Metal5 and the vias Via1 to Via4.
-Its starting point is the final database of release 1.4, which ``make
+Its starting point is the final database of release 1.5, which ``make
 signoff`` rebuilds exactly at the release commit on 8 threads. No spare is
 in use. The spare counts are given below.
 

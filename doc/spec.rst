@@ -549,7 +549,7 @@ Release 1.1 maps the multipliers as radix-4 Booth multipliers in synthesis,
 which brings the standard-cell area to 655,305 um2 and the starting
 utilization to 50.88%. Release 1.2 adds 24,102 um2 of spare cells
 (section 14.3), counted beside the synthesized cells, for a starting
-utilization of 52.05%. In release 1.4 the spares take 24,242 um2 and the
+utilization of 52.05%. In releases 1.4 and 1.5 the spares take 24,242 um2 and the
 starting utilization is 52.07%. The floorplan check holds the starting
 utilization to at most 53.0%.
 

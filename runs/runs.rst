@@ -64,6 +64,10 @@ H0   e8c109c   detailed route      -0.196    -15.80    --         --        --  
 D1   a582652   sign-off            0.145     0.000     0.095      0         0      885,699     release_1_4.rst
 Y    932d8c8   sign-off            0.145     0.000     0.095      0         0      885,699     release_1_4.rst
 Y2   edfcd8b   sign-off            0.145     0.000     0.095      0         0      885,699     release_1_4.rst
+Z0   267aed7   GDS                 --        --        --         0         0      --          release_1_5.rst
+Z1   0d9795b   ECO                 0.075     0.000     --         --        --     --          release_1_5.rst
+Z2   1bf1aad   sign-off            0.130     0.000     0.095      0         0      891,970     release_1_5.rst
+Z3   7a40ba2   sign-off            0.130     0.000     0.095      0         0      891,970     release_1_5.rst
 ===  ========  ==================  ========  ========  =========  ========  =====  ==========  =======================================
 
 Runs A and B were made on the first complete RTL, before commit 60841e2
@@ -190,3 +194,15 @@ signoff`` in a fresh clone of commit edfcd8b with an empty build folder,
 the release run of release 1.4: 101 minutes on 8 threads, SIGNOFF PASS
 with 30 checks (lock not applicable in the clone), every own check passed,
 and its final DEF equal to run Y's byte for byte.
+
+Run Z0 is ``make gds`` at commit 267aed7 (release 1.4's design) in a fresh
+clone, to measure release 1.4's layout by the strict antenna check; its
+overflow is the global router's and its DRC count the detailed router's.
+Run Z1 took the SRAM diodes (commit 0d9795b) from run Z0's clock tree
+database on and stopped in the second ECO round with RSZ-0074; its WNS is
+that of the first round's extraction. Run Z2 took commit 1bf1aad the same
+way through ``make signoff``: SIGNOFF PASS, every own check passed but the
+strict antenna check (one pin at 200.9). Run Z3 is ``make signoff`` in a
+fresh clone of commit 7a40ba2 with an empty build folder, the release run
+of release 1.5: SIGNOFF PASS with 30 checks, and its final DEF equal to run
+Z2's byte for byte (``release_1_5.rst``).

@@ -11,10 +11,10 @@ power target every 2,048 instants. Plans, tables and gains are loaded over
 AHB-Lite on a 50 MHz fabric clock. The block is hardened flat on IHP SG13G2
 with five SRAM macros.
 
-![Routed tbf, release run Y](runs/routed_small.png)
+![Routed tbf, release run Z3](runs/routed_small.png)
 
-The picture shows the routed block of release run Y (1,155.36 x 1,840.86
-um die, `runs/routed_1_4.png` at full size): the three weight lists in the
+The picture shows the routed block of release run Z3 (1,155.36 x 1,840.86
+um die, `runs/routed_1_5.png` at full size): the three weight lists in the
 west column, the predistortion table and the power-sum SRAM in the east
 column, keep-outs in orange and the TopMetal1 supply straps in blue.
 `runs/placed_spares.png` shows release 1.2's placed standard cells coloured
@@ -22,74 +22,75 @@ by unit, with the spare-cell clusters in black.
 
 ## Status
 
-Release 1.4 is **signed off** (release runs Y and Y2, below). It mends four
-defects of release 1.3, each reachable with legal input
-(`runs/release_1_4.rst`):
+Release 1.5 passes sign-off (SIGNOFF PASS, release run Z3, below) with one
+listed miss. It adds antenna diodes at the SRAM pins to release 1.4's
+design (`runs/release_1_5.rst`, specification section 14.6):
 
-- The monitor's update at the end of a window is made in full even when
-  MON_CTRL.ENABLE is cleared during it. A GAIN write waits for it, and an
-  instant that starts draining meanwhile keeps the previous gain set, so no
-  instant uses part of an update and no GAIN write made while ENABLE is 0
-  is overwritten (specification, section 10.3).
-- The predistortion table is indexed over the whole power range, so all 32
-  segments of a feed can be reached (specification, section 3.4).
-- A core reset no longer discards posted writes. The fabric queues every
-  write that it answers OKAY and the core performs them after its reset, so
-  a write answered OKAY is never lost (specification, section 11.3).
-- `rst_fabric_n` is sampled like data, so no asynchronous clear reaches
-  the write queue's entries, which have no reset. `make
-  queue-reset-timing` checks this on the routed design (specification,
-  section 12).
+- The kit's cumulative antenna rule, applied to the GDS with the metal and
+  gates inside the SRAMs and a diffusion counted only from the metal that
+  joins it, failed on eight SRAM pins of release 1.4 (worst 247.3 against
+  200, run Z0). OpenROAD's check, which sign-off's `antenna` check and the
+  flow's repair use, does not count an SRAM's own wire between pin and
+  gate (up to 41.2% of the limit), and the kit's deck takes a net as
+  protected by a diffusion that only a higher metal joins.
+- Every SRAM input (1,054 pins, clock pins included) has a diode of its own
+  beside the pin, and every cell input that an SRAM output drives (192) has
+  one beside its cell. `make diode-check` holds the final database to this,
+  and `make antenna-strict` runs the kit's deck with the stricter count on
+  the final GDS.
+- Miss: one pin remains, `A_BIST_BM[48]` of the predistortion table SRAM,
+  at 200.9 on Metal2 against 200 (`make antenna-strict`). Its tie net runs
+  about 300 um on Metal2 from a tie cell below the SRAM, and the pin's diode
+  joins it only through Metal3. OpenROAD's check puts the net at 195.5, so
+  no repair touched it (`runs/release_1_5.rst`, section 5).
 
-Release 1.4 is a new layout from the repaired RTL through the whole flow,
-with the floorplan, pins, outline, supply grid and spare-cell plan of
-release 1.2. The repairs change two reset synchronizers, the write queue's
-control and the power monitor's gain registers, which a metal-only change
-with spare cells could not carry.
+Release 1.5 changes the flow from the global route stage on; the RTL and
+the stages up to the clock trees are release 1.4's. The diodes are added at
+the global route stage after its timing repair; the ECO rounds repair
+setup by sizing alone, since their buffering moves need global-route trees
+that the session lacks for some routed nets (RSZ-0074).
 
-Release run Y was `make signoff VIEWS_RUN_NAME=Y` in a fresh clone of
-commit 932d8c8 with an empty build folder, 103 minutes on 8 threads beside
-other work. Every own check passed and its final DEF equals that of
-development run D1 byte for byte, but sign-off failed its record check
-alone (29 checks passed), because the number of endpoints under timing
-exceptions fell from 372 to 368 once `rst_fabric_n` reached only a
-synchronizer's data input. `signoff run --record` on run Y's build renewed
-`runs/signoff.csv` (commit edfcd8b), and `signoff run --release` on the same
-build at that commit gave SIGNOFF PASS with 31 checks passed, lock and
-record among them. Release run Y2 then repeated `make signoff
-VIEWS_RUN_NAME=Y2` in a fresh clone of commit edfcd8b with an empty build
-folder: 101 minutes on 8 threads, SIGNOFF PASS with 30 checks passed (lock
-not applicable outside the project's home), every own check passed, exit 0,
-and a final DEF equal to run Y's byte for byte. The figures below are those
-of runs Y and Y2, which are the same.
+Release run Z3 was `make signoff VIEWS_RUN_NAME=Z3` in a fresh clone of
+commit 7a40ba2 with an empty build folder, about 85 minutes to sign-off on
+8 threads beside other work: SIGNOFF PASS with 30 checks passed (lock not
+applicable outside the project's home), and a final DEF equal to that of
+development run Z2 byte for byte. Every own check of runs Z2 and Z3 passed
+except `make antenna-strict` (the miss above), so `make signoff` exits 1.
+`signoff run --record` on run Z3's build, from the project's home, gave
+SIGNOFF PASS with 30 checks (lock among them) and renewed
+`runs/signoff.csv`. The figures below are those of run Z3.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner, OCV, extracted | 8.333 ns, slack >= 0 (release: +0.100 ns) | +0.145 ns (accumulate loop, lane 0) | sign-off |
+| Core clock, setup, slow corner, OCV, extracted | 8.333 ns, slack >= 0 (release: +0.100 ns) | +0.130 ns | sign-off |
 | Hold, every corner, both modes | slack >= 0 (release: +0.070 ns) | +0.095 ns (fast) | sign-off |
 | Fabric clock and scan shift setup | 20 ns and 40 ns | met | sign-off |
 | Throughput | <= 20 core cycles per instant | 20.0 | bench `workload` |
 | Throughput under the backpressure budget | 20 core cycles per instant | 20.0 | bench `backpressure` |
 | Bus writes to one SRAM at full stream rate | 4 per instant | 4.0 | bench `bus_load` |
-| Accumulate loop | one cycle | met; lanes 0, 1, 2 at +0.159, +0.230, +0.231 ns | `make routed-timing` |
+| Accumulate loop | one cycle | met; lanes 0, 1, 2 at +0.156, +0.170, +0.150 ns | `make routed-timing` |
 | Feed path, accumulator read to output register | <= 14 cycles | 11 cycles with the output buffer empty | RTL assertion, bench |
 | Outline height over width | about 1.6 | 1.593 (die), 1.602 (core) | frozen outline |
-| Starting utilization | 53% | 52.07% with the spares in the frozen outline (62.0% routed) | `make check-floorplan`, sign-off |
-| Spare cells | 1% to 3% of the cell area | 2,022 cells, 24,242 um2, 2.74% of the routed cell area, none in use | `make spare-report-final` |
+| Starting utilization | 53% | 52.07% with the spares in the frozen outline (62.3% routed) | `make check-floorplan`, sign-off |
+| Spare cells | 1% to 3% of the cell area | 2,022 cells, 24,242 um2, 2.72% of the routed cell area, none in use | `make spare-report-final` |
 | Spare coverage | 150 um (logic), 250 um (flip-flops) | 128.6 um, 148.8 um (`clk_core`), 122.2 um (`clk_fabric`) | `make spare-report-final` |
-| Placed cells | about 33,000 (estimate) | 60,740 routed, 52,237 synthesized | sign-off, `make spare-report-final` |
-| Accumulator file cell area | reported | 118,479 um2 | `make routed-timing` |
+| Placed cells | about 33,000 (estimate) | 61,893 routed, 52,237 synthesized | sign-off |
+| Accumulator file cell area | reported | 118,410 um2 | `make routed-timing` |
+| Antenna, OpenROAD's count | kit limits | met | sign-off |
+| Antenna, kit deck on the GDS with the SRAMs' contents, diffusion counted from the metal that joins it | 200 | 1 pin at 200.9 (miss); release 1.4: 8 pins, worst 247.3 | `make antenna-strict` |
+| Diodes at SRAM pins and at the cells they drive | every pin | 1,055 and 192; worst distance 59.98 um (reach 60) and 28.32 um (reach 40) | `make diode-check` |
 | Static IR drop | <= 2% per rail | 0.22% (2.68 mV, VDD) | sign-off |
 | Power, `workload` activity | reported | 68.2 mW, clock network 25.6 mW | sign-off |
-| Clock skew, insertion delay (`clk_core`, slow) | reported | 0.294 ns, 1.932 ns mean | `make clock-report` |
+| Clock skew, insertion delay (`clk_core`, slow) | reported | 0.285 ns, 1.927 ns mean | `make clock-report` |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off |
-| SRAM pins after a core reset, clear arcs timed | no path from the reset | none; worst pin +2.446 ns setup (slow), +0.103 ns hold (fast) | `make reset-sram-timing` |
-| Write queue entries after a fabric reset, clear arcs timed | no path from a reset pin | none; worst entry pin +9.208 ns setup (slow), +0.162 ns hold (fast) | `make queue-reset-timing` |
+| SRAM pins after a core reset, clear arcs timed | no path from the reset | none; worst pin +2.448 ns setup (slow), +0.105 ns hold (fast) | `make reset-sram-timing` |
+| Write queue entries after a fabric reset, clear arcs timed | no path from a reset pin | none; worst entry pin +9.194 ns setup (slow), +0.159 ns hold (fast) | `make queue-reset-timing` |
 | DRC, LVS | clean | 0 markers, pass | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `make signoff` in run Y2, `signoff run --release` on run Y's build |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `make signoff` in run Z3 |
 
-The commits after edfcd8b change only documents and run records, so `make
-signoff` at the head rebuilds the same design.
+The commits after 7a40ba2 change documents, run records and comments in
+`flow/settings.tcl` and `flow/eco.tcl`; no command changed, and the design
+was not rebuilt at them.
 
 ### Earlier releases
 
@@ -97,6 +98,7 @@ Each release is rebuilt by `make signoff` at the commit of its release run:
 
 | Release | Commit | Release run | Change |
 |---|---|---|---|
+| 1.5 | 7a40ba2 | Z3 | antenna diodes at the SRAM pins, new routing from the clock trees on (one pin missed, see above) |
 | 1.4 | edfcd8b | Y2 | four RTL repairs, new layout |
 | 1.3 | 9e9a5ca | X | symmetric output clamp, metal-only patch on release 1.2 |
 | 1.2 | c54fbb7 | T | spare cells |
@@ -135,8 +137,10 @@ placement (`make place`, spare cells included), the floorplan check and its
 bad-input case, the spare report on the placed database with its bad-input
 cases, `signoff run --early` on the placed database, the four-state reset
 check of the synthesized netlist and the area report with its bad-input
-case, and ends with a line of passed and failed steps. On a fresh clone of
-commit afeac72 with an empty HOME it took 9 minutes (9 steps passed).
+case, the strict antenna check's three small layouts (`make
+test-antenna-strict`), and ends with a line of passed and failed steps. On
+a fresh clone of commit 7a40ba2 with an empty HOME it took 9 minutes (10
+steps passed).
 
 | Target | Function |
 |---|---|
@@ -157,6 +161,8 @@ commit afeac72 with an empty HOME it took 9 minutes (9 steps passed).
 | `make clock-report` | insertion delay and skew of each clock on the final SPEFs, first-level branches, clock gates, SRAM clock pins and the tree paths of the extreme sinks |
 | `make area-report` | synthesized area by unit and by kind of cell (flip-flops, multipliers and adders with their operand widths, accumulator file multiplexers, reset and enable gates, ABC's buffers) in `build/flow/reports/area_report.txt` |
 | `make mult-check` | every multiplier register that sign-off's `rtl` check leaves on random cycles (its `build/signoff/full/rtl/points.txt`) proved for every operand value on the final and the synthesized netlists, against the RTL as Yosys elaborates it (`make test-mult-check`: a NOR2 in place of a NAND2 and a missing operand flip-flop) |
+| `make diode-check` | a diode within 60 um of every SRAM input and within 40 um of every cell input that an SRAM output drives, on the final database (`make test-diode-check`: two diodes removed) |
+| `make antenna-strict` | the kit's KLayout antenna deck, copied at run time with a diffusion counted only from the metal that joins it, on the final GDS with the SRAMs' contents; fails on any marker (`make test-antenna-strict`: three small layouts) |
 | `make signoff` | synthesis to GDS and the views, full `signoff run`, then every own check |
 
 `make signoff` takes about 100 minutes on 8 threads. The project
@@ -182,47 +188,40 @@ outputs go to `build/`.
 
 ## Closed and open items
 
-Closed in release 1.4, with the figures of release run Y:
+Closed in release 1.5, with the figures of release run Z3:
 
-- Window-end gain update: made in full, GAIN writes wait for it, and an
-  instant that starts draining during it keeps the previous set. The
-  bench's `window` run also runs `gain_update` (the two cases of a cleared
-  ENABLE, five windows); on release 1.3's RTL GAIN[0] to GAIN[2] read back
-  4095 and the instant after the window's last fitted no single gain set.
-- Predistortion index over the whole power range. The `saturation` run
-  also runs `top_segments` (segments 17 to 31 at zero gain must be reached,
-  segment 31 at full scale); on release 1.3's RTL no output used a segment
-  above 16.
-- Posted writes kept over a core reset. The `reset_core` run also runs
-  `reset_writes` (24 resets during back-to-back weight writes, every write
-  answered OKAY read back) and `reset_registers` (32 resets at
-  quarter-period steps through register writes); on release 1.3's RTL an
-  OKAY write was lost in every `reset_writes` trial.
-- Fabric reset sampled like data. `make queue-reset-timing` fails on run
-  H0's routed database of release 1.3's RTL (`rst_fabric_n reaches
-  u_ahb/queue_storage[3][26]$_DFFE_PP_/D through a clear`) and passes on
-  run Y's; `make test-queue-reset-timing` fails a database whose write
-  count is cleared from the pin.
-- Faults `window_update_partial`, `index_half_range` and `core_reset_drop`
-  restore each defect, and sign-off's `faults` check finds each caught.
-- The documents follow the repairs (specification 3.4, 10.3, 11.2, 11.3,
-  12; interface description 6.2, 7.4, 7.6, 8.1 to 8.3; integration notes
-  5 and 7), and a design review of the repairs added R27 to R36
-  (`doc/design_review.rst`).
-- Eight places where the documents left a rule to be guessed or stated a
-  false one (interface description 1, 5, 7.1, 7.5, 7.6, 8.2; integration
-  notes 5, 7, 8; specification 12).
-- Release from a clean checkout: release run Y, then `--record` and
-  `--release` on its build, and release run Y2 at the renewed record,
-  SIGNOFF PASS with every own check passed;
-  coverage 100% of lines and 99.65% of branches, mutants 29 of 30 and 19
-  of 20.
+- Antenna faults at SRAM inputs that the GDS shows once the SRAMs' own
+  wire and a diffusion's joining layer are counted: 8 pins over 200 in
+  release 1.4 (run Z0: 247.3, 236.4, 231.0, 218.7, 210.8, 207.0, 206.2,
+  202.8), 1 in release 1.5 (200.9, listed below as open). A diode of its
+  own beside every SRAM input and every cell input that an SRAM output
+  drives (1,055 and 192 diodes).
+- `make diode-check` and `make antenna-strict` in `make signoff`, each with
+  its bad-input case; `make test-antenna-strict` also in CI.
+- The ECO rounds no longer stop with RSZ-0074 (run Z1's second round):
+  setup is repaired by sizing alone.
+- Release from a clean checkout: release run Z3, SIGNOFF PASS; coverage
+  100% of lines and 99.65% of branches, mutants 29 of 30 and 19 of 20.
 
-The items closed in releases 1.0 to 1.3 are given in `runs/release_1_0.rst`
-to `runs/release_1_3.rst`.
+The items closed in releases 1.0 to 1.4 are given in `runs/release_1_0.rst`
+to `runs/release_1_4.rst`.
 
 Open and listed:
 
+- `A_BIST_BM[48]` of the predistortion table SRAM breaks the cumulative
+  antenna rule at 200.9 on Metal2 against 200 by `make antenna-strict`
+  (runs Z2 and Z3). Its tie net runs about 300 um on Metal2 from a tie cell
+  below the SRAM, and the pin's diode joins it only through Metal3. A
+  repair margin of 45% (commit 7a40ba2, against 30% before) changed nothing:
+  OpenROAD's check puts the net at 195.5 and the repair left it. No tie
+  cell beside the pin and no diode joined on Metal2 was tried.
+- Why the ECO session lacks global-route trees for some routed nets
+  (RSZ-0075 on feed-path drivers in every run, RSZ-0074 in runs H0 and Z1),
+  and why the global route stage's repair built a chain of 30 buffers when
+  the diodes came before it (run Z1), was not traced.
+- The strict antenna check runs on the final GDS only, and each SRAM pin's
+  diode may lie up to 60 um from the pin (worst 59.98 um) where the pins
+  are densest.
 - A MON_CTRL write that clears ENABLE during a window-end update also
   writes SHIFT, which the feeds not yet updated then use (review item R30).
   The interface description (section 7.4) asks software to keep SHIFT in
@@ -233,10 +232,6 @@ Open and listed:
   and no test performs a write that the fabric accepted between the fall
   of `rst_fabric_n` and its entry into reset. The `reset_registers` trial
   rests on the minimum write latency of specification 11.1.
-- Run H0, the whole flow on release 1.3's RTL (commit e8c109c), stopped in
-  the first ECO round with RSZ-0074 (no global route tree for a net that
-  the router had routed). Run Y's netlist does not meet it, and the cause
-  was not traced (`runs/release_1_4.rst`, section 4).
 - The table write rate with the streams stopped, given in the integration
   notes (section 8), is not measured by the bench or by any run of this
   project.
@@ -254,9 +249,9 @@ Open and listed:
   reads in idle cycles whose data is never sampled. The bench may not
   reach inside the design and mutants are simulated without RTL
   assertions, so port B's enable cannot be checked against the schedule.
-- The placed cell count (60,740 routed, 52,237 synthesized) is far above
+- The placed cell count (61,893 routed, 52,237 synthesized) is far above
   the requirement's estimate of 33,000, while the specification's locked
   limits plan 66,000 synthesized cells. LANES stays at 3
   (`runs/sizing.rst`).
 - The accumulator file's clock gates still receive the clock in
-  delay-buffer steps, which sets `clk_core`'s skew (0.294 ns in run Y).
+  delay-buffer steps, which sets `clk_core`'s skew (0.285 ns in run Z3).
